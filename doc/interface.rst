@@ -238,19 +238,18 @@ Fabric tag
 .. list-table::
    :header-rows: 1
 
-   * - bits (``W`` = 256)
+   * - bits
      - field
-   * - 21:20
+   * - 21:19
      - reset epoch
-   * - 19:11
+   * - 18:10
      - slot
-   * - 10:8
+   * - 9:7
      - port
-   * - 7:0
-     - PSN index (PSN modulo ``W``)
+   * - 6:0
+     - PSN index (PSN modulo ``W``, with ``W`` = 128)
 
-With another ``W`` the index takes the low ``IW`` bits, port and slot follow, and the
-epoch takes the bits left over. The fabric treats the tag as opaque. It must return each
+The fabric treats the tag as opaque. It must return each
 request exactly once, in any order, at most one return per core cycle, no earlier than
 the cycle after the request was taken. A return whose epoch is not the current one, or
 that arrives while ``rst_n`` is asserted, is dropped and not written. Returns dropped

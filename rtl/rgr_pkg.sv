@@ -18,6 +18,10 @@ package rgr_pkg;
   localparam int PORTS = 8;
   localparam int PORT_BITS = 3;
 
+  // partition window, set from the first synthesis
+  localparam int PORT_WINDOW_DEPTH = 128;
+  localparam int INDEX_BITS = $clog2(PORT_WINDOW_DEPTH);
+
   // port channels
   localparam int LANES = 4;
   localparam int LINK_CREDITS = 8;

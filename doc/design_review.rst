@@ -1,0 +1,188 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and
+the plan, and who worked concrete cases through it to find faults they could show. A
+second set of cases came from a later reading of the plan. Each row gives the failing
+case, its severity, the fix that is now in the specification or the reason for none,
+and the test or run that covers it. A testbench run is named by its plusargs.
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Seven ports at full rate and one light: spare grants let each port's granted but
+       unsent lines grow toward 256, the ring evicts them before they are sent, and
+       nearly every line is fetched twice.
+     - high
+     - Fetch-ahead credit, now measured: ``F`` = min(48, ceil(L/2) + 2) lines.
+     - ``test=workload``: latency jitter up to 380 core cycles, ``REFETCHES`` read as
+       0 on every port at the end
+   * - R2
+     - A delivery request waits through a ring lap under backpressure; its slot is
+       re-granted to another port and that port's line is sent as this one.
+     - high
+     - ``dq_`` carries {slot, generation}; the generation is checked at arrival and
+       every grant of the slot is watched while the request waits; every request gets
+       a verdict; lines are fetched again only on *evicted* (or past the 8-bit
+       generation's reach, by the port's own age timer).
+     - ``test=backpressure``: one port's ``rsp_ready`` low for more than a lap while
+       the others run, every response's data checked; the message model
+   * - R3
+     - One staging line per port cannot hold full rate with returns in random order.
+     - high
+     - Two staging lines per port; returns in request order per port bypass the banks;
+       the bank-bandwidth argument is in the specification (Rates).
+     - ``test=workload`` prints ``FIGURE rsp_bytes_per_port_cycle``;
+       ``test=out_of_order`` checks data and prints its own rate
+   * - R4
+     - ``rsp_ready`` falls for two port cycles mid-line and a link beat is
+       overwritten.
+     - high
+     - Link credits from the partition and an eight-beat buffer covering the credit
+       loop.
+     - ``test=random_ready``: random ``rsp_ready`` with mid-line stalls on every port
+   * - R5
+     - A re-phase stretches a port cycle to seven core cycles; seven fill notices meet
+       four lanes and three are lost.
+     - high
+     - Grants and deliveries pause while the divider is held; fills wait in a
+       three-entry queue per port.
+     - ``test=rephase``: out-of-phase ``div_sync`` in traffic with the eviction
+       assertions on; the pipeline model; the divider simulation
+   * - R6
+     - A fabric return from before ``rst_n`` lands in a slot granted again after it.
+     - high
+     - Reset epoch in the tag, kept through ``rst_n``; returns of another epoch or
+       during reset are dropped.
+     - ``test=resets``: ``rst_n`` in traffic, the fabric model keeps returning old
+       tags after the release
+   * - R7
+     - ``rst_n`` reset the divider and lost the neighbouring block's phase.
+     - high
+     - The counter is set only by ``div_sync`` and runs through every reset.
+     - ``test=resets``: the bench's own divider checks the stream timing after
+       ``rst_n``; the divider simulation
+   * - R8
+     - A register access to a port in soft reset is never answered and the register
+       port hangs.
+     - high
+     - The top answers accesses to a port in reset (reads 0, writes dropped).
+     - ``test=registers``
+   * - R9
+     - Horizontal routing at the spine's west edge overflows.
+     - high
+     - A datapath channel of about 30 um, and notices leaving the spine as shared
+       event buses.
+     - First placed top: global-route overflow and congestion map in the runs
+   * - R10
+     - The spine and the top's cell estimate were undersized.
+     - medium
+     - Spine about 130 um, top restated at about 40,000 cells, outline derived again
+       from the first synthesis.
+     - First top placement: utilization from the project's own floorplan check
+   * - R11
+     - ``clk_core`` to falling-edge paths start about 70 ps short on hold.
+     - high
+     - Divider at the ``clk_core`` root; top divided-clock flops balanced to
+       ``clk_core`` flops within 20 ps; the two divided clocks balanced in each
+       partition.
+     - Hold at FF after the clock trees at both levels (not yet built)
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Two delivery requests wait; the first is answered *evicted*, the second is
+       served, and its line overtakes the line that is fetched again.
+     - high
+     - A third verdict, *cancelled*, for every later request of that port until a
+       request marked as a restart.
+     - ``test=backpressure`` (stall that ends as the ring passes); the message model
+   * - C2
+     - A new get reuses the window entry of a PSN whose replay is still being fetched,
+       and the replay's data goes out under the new PSN.
+     - high
+     - A new get waits at the intake while its entry has a fetch, replay or verdict
+       outstanding, or its previous PSN's response has not left.
+     - ``test=duplicates``: a duplicate of the oldest PSN followed by a new get; the
+       message model
+   * - C3
+     - A port's soft reset with fabric returns outstanding either loses slots for good
+       or lets an old return land in a slot granted to another port.
+     - high
+     - Returns of a port in soft reset are written (freeing their slots) with no
+       notice, and the port is released only when its outstanding count is zero.
+     - ``test=resets``: soft reset with returns outstanding
+   * - C4
+     - A fixed fetch-ahead of 48 lines makes returns arrive far too early to bypass, so
+       every line needs a bank read and full rate is lost after a stall.
+     - high
+     - Fetch-ahead from the measured request-to-fill time.
+     - ``test=workload`` and ``test=backpressure`` (rate after the stall)
+   * - C5
+     - The metadata macros are busy in every cycle at full rate, so the delivery
+       engines' generation check has no access.
+     - high
+     - A flop generation table beside the busy bits, with its own read ports.
+     - Every run with replays or evictions; top cell count in the runs
+
+Lesser findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - finding
+     - answer
+     - covered by
+   * - The partition-to-top window is about 430 ps after skew, derate and
+       uncertainty, not 581 ps.
+     - The partition's output budgets are derived from 430 ps in the timing page.
+     - Placed timing at both levels
+   * - The eviction bound leaves four core cycles, so the partition may put at most
+       one ``clk_port`` stage between ``nt_`` and the replay state.
+     - One stage; RTL assertions on both sides of the boundary.
+     - Assertions in every run
+   * - Metadata valid bits are unknown after reset.
+     - Eviction notices are suppressed for slots not written since ``rst_n``.
+     - ``test=resets``
+   * - ``rst_mgmt_n`` in mid-access must not leave a phantom write.
+     - The core side registers address and data when it takes the request; a write
+       is performed once or not at all.
+     - ``test=registers``
+   * - Whether a line in progress finishes when its port's soft reset is set.
+     - It is cut; the interface page says so.
+     - ``test=resets``
+   * - Lines evicted while they wait behind an unfilled gap are fetched again each lap.
+     - The fetch-ahead credit bounds this.
+     - ``test=backpressure``
+   * - The SRAMs' 50 ps input hold.
+     - Met by their clock arrival, not by delay buffers.
+     - Clock tree stage (not yet built)
+   * - Rotated banks turn their M4 supply stripes parallel to M5.
+     - Joined from M6 in a macro grid, or the upright fallback.
+     - Power grid stage
+   * - Bypass needs the delivery request at the top before the return.
+     - Holds for fabric latencies above about 20 core cycles; the specification states
+       the range.
+     - ``test=workload``

@@ -1,0 +1,109 @@
+// Clock divider and scan bypass
+module rgr_clock_div (
+  input  logic       clk_core,
+  input  logic       scan_clk,
+  input  logic       scan_mode,
+  input  logic       div_sync,
+  output logic       clk_core_out,
+  output logic       clk_half,
+  output logic       clk_port,
+  output logic [1:0] phase,
+  output logic       held
+);
+
+  logic       sync_seen;
+  logic [1:0] reference;
+  logic [1:0] reference_next;
+  logic [1:0] count;
+  logic [1:0] count_next;
+  logic       clk_half_divided;
+  logic       clk_port_divided;
+
+  // Select the core clock
+  rgr_clock_mux u_core_mux (
+    .clk_a(clk_core),
+    .clk_b(scan_clk),
+    .select(scan_mode),
+    .clk_out(clk_core_out)
+  );
+
+  // Step the reference phase
+  always_comb begin
+    if (sync_seen) begin
+      reference_next = 2'd3;
+    end else begin
+      reference_next = reference - 2'd1;
+    end
+  end
+
+  // Step the counter, waiting at 0 for the reference
+  // An unknown count or reference resolves to a count of 0 in four-state
+  // simulation, so the divided clocks stay low until the first div_sync.
+  always_comb begin
+    case (count)
+      2'd3: count_next = 2'd2;
+      2'd2: count_next = 2'd1;
+      2'd1: count_next = 2'd0;
+      2'd0: begin
+        if (reference_next == 2'd3) begin
+          count_next = 2'd3;
+        end else begin
+          count_next = 2'd0;
+        end
+      end
+      default: count_next = 2'd0;
+    endcase
+  end
+
+  // Divider registers
+  // rst_n does not reach them, so the divided clocks keep their phase
+  // through every reset. Only div_sync sets the phase.
+  always_ff @(posedge clk_core_out) begin
+    sync_seen <= div_sync;
+    reference <= reference_next;
+    count <= count_next;
+  end
+
+  assign phase = count;
+  assign held = (count == 2'd0) && (reference_next != 2'd3);
+
+  // Buffer the divided clocks for their generated-clock definitions
+  rgr_clock_buffer u_half_buffer (
+    .clk_in(count[0]),
+    .clk_out(clk_half_divided)
+  );
+
+  rgr_clock_buffer u_port_buffer (
+    .clk_in(count[1]),
+    .clk_out(clk_port_divided)
+  );
+
+  // Bypass the divided clocks in scan mode
+  rgr_clock_mux u_half_mux (
+    .clk_a(clk_half_divided),
+    .clk_b(scan_clk),
+    .select(scan_mode),
+    .clk_out(clk_half)
+  );
+
+  rgr_clock_mux u_port_mux (
+    .clk_a(clk_port_divided),
+    .clk_b(scan_clk),
+    .select(scan_mode),
+    .clk_out(clk_port)
+  );
+
+  // Check the phase lengths
+  // The count only steps down or waits at 0, so neither divided clock has a
+  // high or low phase shorter than its nominal. The properties are written
+  // as plain expressions over $past so that Icarus can parse them.
+  assert property (@(posedge clk_core_out) $past(count) != 2'd3 || count == 2'd2);
+  assert property (@(posedge clk_core_out) $past(count) != 2'd2 || count == 2'd1);
+  assert property (@(posedge clk_core_out) $past(count) != 2'd1 || count == 2'd0);
+  assert property (@(posedge clk_core_out) $past(count) != 2'd0 || count == 2'd0 || count == 2'd3);
+
+  // Check the re-phase bound
+  // Both clocks rise one or five edges after the edge that samples div_sync.
+  assert property (@(posedge clk_core_out) !$past(sync_seen, 5) || count == 2'd3 || $past(count, 4) == 2'd3);
+
+endmodule

@@ -1,0 +1,684 @@
+// Port read tracker
+module rgr_port_tracker
+  import rgr_pkg::*;
+#(
+  parameter int WINDOW_DEPTH = 256,
+  localparam int IW = $clog2(WINDOW_DEPTH)
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+
+  // intake
+  input  logic                        take_new,
+  input  logic                        take_duplicate,
+  input  logic [IW-1:0]               head_index,
+  input  logic [ADDR_BITS-1:0]        head_addr,
+  output logic                        fetch_ready,
+  output logic                        replay_ready,
+
+  // window
+  output logic                        grant_write,
+  output logic [IW-1:0]               grant_index,
+  output logic [SLOT_BITS-1:0]        grant_slot,
+  output logic [GEN_BITS-1:0]         grant_gen,
+  output logic [IW-1:0]               read_index,
+  input  logic [ADDR_BITS-1:0]        read_addr,
+  input  logic [SLOT_BITS-1:0]        read_slot,
+  input  logic [GEN_BITS-1:0]         read_gen,
+
+  // replay-valid table
+  output logic [SLOT_BITS-1:0]        check_slot,
+  input  logic                        check_owned,
+  output logic [1:0]                  served_valid,
+  output logic [2*SLOT_BITS-1:0]      served_slot,
+
+  // response
+  input  logic                        line_done,
+
+  // fabric requests
+  output logic                        fq_valid,
+  output logic [ADDR_BITS-1:0]        fq_addr,
+  output logic [IW-1:0]               fq_index,
+
+  // delivery and replay requests
+  output logic                        dq_valid,
+  output logic [SLOT_BITS-1:0]        dq_slot,
+  output logic [GEN_BITS-1:0]         dq_gen,
+  output logic [IW-1:0]               dq_index,
+  output logic                        dq_restart,
+
+  // notices
+  input  logic [LANES-1:0]            nt_grant_valid,
+  input  logic [LANES*IW-1:0]         nt_grant_index,
+  input  logic [LANES*SLOT_BITS-1:0]  nt_grant_slot,
+  input  logic [LANES*GEN_BITS-1:0]   nt_grant_gen,
+  input  logic [LANES-1:0]            nt_fill_valid,
+  input  logic [LANES*IW-1:0]         nt_fill_index,
+  input  logic [LANES-1:0]            nt_verdict_valid,
+  input  logic [LANES*IW-1:0]         nt_verdict_index,
+  input  logic [LANES*2-1:0]          nt_verdict_code,
+
+  // fetch-ahead and counters
+  output logic [7:0]                  fetch_ahead,
+  output logic [15:0]                 fetch_latency,
+  output logic                        count_refetch,
+  output logic [1:0]                  count_replay
+);
+
+  // Lines between a delivery request and its last response beat: the two staging
+  // lines plus the link buffer. A request then always finds a free staging line
+  // within one line time, whatever rsp_ready does, so its wait is bounded.
+  localparam int COMMIT_LINES = 2 + LINK_CREDITS / 4;
+
+  // New-line pointers only need to span two tick periods of grants
+  localparam int MARK_BITS = 16;
+  localparam int TICK_BITS = 13;
+  localparam int REPLAY_DEPTH = 4;
+  localparam int KIND_DEPTH = 4;
+
+  localparam logic [1:0] KIND_NEW = 2'd0;
+  localparam logic [1:0] KIND_REPLAY = 2'd1;
+  localparam logic [1:0] KIND_RESTART = 2'd2;
+
+  localparam logic [2:0] ITEM_IDLE = 3'd0;
+  localparam logic [2:0] ITEM_CHECK = 3'd1;
+  localparam logic [2:0] ITEM_FETCH = 3'd2;
+  localparam logic [2:0] ITEM_GRANT = 3'd3;
+  localparam logic [2:0] ITEM_READY = 3'd4;
+
+  // captured notices
+  logic [1:0]            grant_valid_q;
+  logic [IW-1:0]         grant_index_q [2];
+  logic [SLOT_BITS-1:0]  grant_slot_q [2];
+  logic [GEN_BITS-1:0]   grant_gen_q [2];
+  logic [1:0]            verdict_valid_q;
+  logic [1:0]            verdict_code_q [2];
+  logic [IW-1:0]         verdict_index_q [2];
+  logic                  fill_hit_q;
+  logic [LANES-1:0]      fill_match;
+
+  // grant serializer
+  logic [1:0]            held_valid;
+  logic [IW-1:0]         held_index [2];
+  logic [SLOT_BITS-1:0]  held_slot [2];
+  logic [GEN_BITS-1:0]   held_gen [2];
+
+  // request kinds in fabric request order
+  logic [2:0]            kind_count;
+  logic [2:0]            kind_position;
+  logic [KIND_DEPTH-1:0] kind_refetch;
+  logic [KIND_DEPTH-1:0] kind_live;
+  logic [KIND_DEPTH-1:0] kind_refetch_next;
+  logic [KIND_DEPTH-1:0] kind_live_next;
+  logic                  refetch_grant;
+  logic                  new_grant;
+
+  // credits
+  logic [1:0]            fq_credit;
+  logic [1:0]            dq_credit;
+  logic [2:0]            committed;
+  logic [1:0]            grant_count;
+  logic [1:0]            verdict_count;
+  logic [1:0]            lost_count;
+  logic                  fq_room;
+  logic                  dq_room;
+  logic                  commit_room;
+
+  // fabric request selection
+  logic                  fetch_post;
+  logic                  post;
+
+  // current item
+  logic [2:0]            item_state;
+  logic [2:0]            load_state;
+  logic [IW-1:0]         item_index;
+  logic [1:0]            item_kind;
+  logic [1:0]            load_kind;
+  logic                  item_refetched;
+  logic [1:0]            item_age;
+  logic [1:0]            load_age;
+  logic [ADDR_BITS-1:0]  item_addr;
+  logic [SLOT_BITS-1:0]  item_slot;
+  logic [GEN_BITS-1:0]   item_gen;
+  logic                  item_addr_clk;
+  logic                  item_free;
+  logic                  item_load;
+  logic                  issue;
+
+  // item sources
+  logic                  restart_valid;
+  logic [IW-1:0]         restart_index;
+  logic [1:0]            reissue_valid;
+  logic [IW-1:0]         reissue_index [2];
+  logic [2:0]            replay_count;
+  logic [IW-1:0]         replay_index [REPLAY_DEPTH];
+  logic                  pick_restart;
+  logic                  pick_reissue;
+  logic                  pick_replay;
+  logic                  pick_new;
+  logic                  new_waiting;
+
+  // new-line pointers and age marks
+  logic [MARK_BITS-1:0]  deliver_psn;
+  logic [MARK_BITS-1:0]  granted_psn;
+  logic [MARK_BITS-1:0]  mark_recent;
+  logic [MARK_BITS-1:0]  mark_old;
+  logic [MARK_BITS-1:0]  since_recent;
+  logic [MARK_BITS-1:0]  since_old;
+  logic [1:0]            new_age;
+  logic [TICK_BITS-1:0]  tick_count;
+  logic                  tick;
+
+  // outstanding delivery requests
+  logic [1:0]            request_valid;
+  logic [IW-1:0]         request_index [2];
+  logic [SLOT_BITS-1:0]  request_slot [2];
+  logic [1:0]            request_kind [2];
+  logic [1:0]            request_buffer;
+  logic [1:0]            request_doomed;
+  logic [1:0]            served;
+  logic [1:0]            evicted;
+  logic [1:0]            cancelled;
+  logic                  evict_now;
+  logic                  follower_new;
+  logic                  follower_replay;
+  logic                  flush_new;
+  logic                  flush_replay;
+  logic                  flush_grant;
+
+  // fetch latency measurement
+  logic                  measure_active;
+  logic [IW-1:0]         measure_index;
+  logic [15:0]           measure_count;
+  logic [16:0]           latency_half;
+  logic [7:0]            ahead_next;
+
+  // fabric request address
+  logic                  fq_addr_clk;
+
+  // Capture notice lanes; a fill lane is compared before capture
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_fill
+    assign fill_match[lane] = nt_fill_valid[lane] & (nt_fill_index[lane*IW +: IW] == measure_index);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_valid_q <= '0;
+      verdict_valid_q <= '0;
+      fill_hit_q <= 1'b0;
+    end else begin
+      grant_valid_q <= nt_grant_valid[1:0];
+      verdict_valid_q <= nt_verdict_valid[1:0];
+      fill_hit_q <= measure_active & (|fill_match);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      grant_index_q[lane] <= nt_grant_index[lane*IW +: IW];
+      grant_slot_q[lane] <= nt_grant_slot[lane*SLOT_BITS +: SLOT_BITS];
+      grant_gen_q[lane] <= nt_grant_gen[lane*GEN_BITS +: GEN_BITS];
+      verdict_code_q[lane] <= nt_verdict_code[lane*2 +: 2];
+      verdict_index_q[lane] <= nt_verdict_index[lane*IW +: IW];
+    end
+  end
+
+  assign grant_count = {1'b0, grant_valid_q[0]} + {1'b0, grant_valid_q[1]};
+  assign verdict_count = {1'b0, verdict_valid_q[0]} + {1'b0, verdict_valid_q[1]};
+
+  // Serialize grants into one window write per cycle, oldest first
+  assign grant_write = held_valid[0] | grant_valid_q[0];
+  assign grant_index = held_valid[0] ? held_index[0] : grant_index_q[0];
+  assign grant_slot = held_valid[0] ? held_slot[0] : grant_slot_q[0];
+  assign grant_gen = held_valid[0] ? held_gen[0] : grant_gen_q[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= '0;
+    end else begin
+      held_valid[0] <= held_valid[1] | (held_valid[0] & grant_valid_q[0]) | grant_valid_q[1];
+      held_valid[1] <= held_valid[1] ? grant_valid_q[0] : (held_valid[0] & grant_valid_q[1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (held_valid[1]) begin
+      held_index[0] <= held_index[1];
+      held_slot[0] <= held_slot[1];
+      held_gen[0] <= held_gen[1];
+      held_index[1] <= grant_index_q[0];
+      held_slot[1] <= grant_slot_q[0];
+      held_gen[1] <= grant_gen_q[0];
+    end else if (held_valid[0]) begin
+      held_index[0] <= grant_index_q[0];
+      held_slot[0] <= grant_slot_q[0];
+      held_gen[0] <= grant_gen_q[0];
+      held_index[1] <= grant_index_q[1];
+      held_slot[1] <= grant_slot_q[1];
+      held_gen[1] <= grant_gen_q[1];
+    end else begin
+      held_index[0] <= grant_index_q[1];
+      held_slot[0] <= grant_slot_q[1];
+      held_gen[0] <= grant_gen_q[1];
+    end
+  end
+
+  // Match each written grant to the kind of its fabric request
+  assign refetch_grant = grant_write & kind_refetch[0] & kind_live[0];
+  assign new_grant = grant_write & !kind_refetch[0];
+  assign kind_position = kind_count - {2'b0, grant_write};
+
+  always_comb begin
+    kind_refetch_next = kind_refetch;
+    kind_live_next = kind_live;
+    if (grant_write) begin
+      kind_refetch_next = {1'b0, kind_refetch[KIND_DEPTH-1:1]};
+      kind_live_next = {1'b0, kind_live[KIND_DEPTH-1:1]};
+    end
+    if (flush_grant) begin
+      kind_live_next = '0;
+    end
+    if (post) begin
+      kind_refetch_next[kind_position[1:0]] = fetch_post;
+      kind_live_next[kind_position[1:0]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kind_count <= '0;
+      kind_refetch <= '0;
+      kind_live <= '0;
+    end else begin
+      kind_count <= kind_position + {2'b0, post};
+      kind_refetch <= kind_refetch_next;
+      kind_live <= kind_live_next;
+    end
+  end
+
+  // Decode verdicts against the outstanding delivery requests
+  for (genvar lane = 0; lane < 2; lane++) begin : g_verdict
+    assign served[lane] = verdict_valid_q[lane] & (verdict_code_q[lane] == VERDICT_SERVED);
+    assign evicted[lane] = verdict_valid_q[lane] & (verdict_code_q[lane] == VERDICT_EVICTED);
+    assign cancelled[lane] = verdict_valid_q[lane] & (verdict_code_q[lane] == VERDICT_CANCELLED);
+  end
+
+  assign evict_now = |evicted;
+  assign lost_count = {1'b0, evicted[0] | cancelled[0]} + {1'b0, evicted[1] | cancelled[1]};
+  assign served_valid = served;
+  assign served_slot = {request_slot[1], request_slot[0]};
+  assign count_replay = {1'b0, served[0] & request_buffer[0]} + {1'b0, served[1] & request_buffer[1]};
+
+  // An evicted request cancels the one behind it and the item in hand; both go back
+  // to their sources so that the restart is the next request
+  assign follower_new = evicted[0] & request_valid[1] & (request_kind[1] == KIND_NEW);
+  assign follower_replay = evicted[0] & request_valid[1] & (request_kind[1] == KIND_REPLAY);
+  assign flush_new = evict_now & (item_state != ITEM_IDLE) & (item_kind == KIND_NEW);
+  assign flush_replay = evict_now & (item_state != ITEM_IDLE) & (item_kind == KIND_REPLAY);
+  assign flush_grant = evict_now & (item_state == ITEM_GRANT);
+
+  // Check credits and the commit window
+  assign fq_room = (fq_credit != '0) | grant_valid_q[0];
+  assign dq_room = (dq_credit != '0) | verdict_valid_q[0];
+  assign commit_room = committed < 3'(COMMIT_LINES);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fq_credit <= 2'(FQ_CREDITS);
+      dq_credit <= 2'(DQ_CREDITS);
+      committed <= '0;
+    end else begin
+      fq_credit <= fq_credit + grant_count - {1'b0, post};
+      dq_credit <= dq_credit + verdict_count - {1'b0, issue};
+      committed <= committed + {2'b0, issue} - {1'b0, lost_count} - {2'b0, line_done};
+    end
+  end
+
+  // Give a refetch the fabric request channel ahead of new gets
+  assign fetch_post = (item_state == ITEM_FETCH) & fq_room & !evict_now;
+  assign fetch_ready = fq_room & (item_state != ITEM_FETCH);
+  assign post = fetch_post | take_new;
+  assign count_refetch = fetch_post;
+
+  rgr_clock_gate u_fq_addr_gate (
+    .clk(clk),
+    .enable(post),
+    .test_enable(scan_en),
+    .gated_clk(fq_addr_clk)
+  );
+
+  always_ff @(posedge fq_addr_clk) begin
+    fq_addr <= fetch_post ? item_addr : head_addr;
+    fq_index <= fetch_post ? item_index : head_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fq_valid <= 1'b0;
+    end else begin
+      fq_valid <= post;
+    end
+  end
+
+  // Pick the next item: restart, reissued replays, new replays, then new lines
+  assign new_waiting = deliver_psn[IW-1:0] != granted_psn[IW-1:0];
+  assign pick_restart = restart_valid;
+  assign pick_reissue = !restart_valid & reissue_valid[0];
+  assign pick_replay = !restart_valid & !reissue_valid[0] & (replay_count != '0);
+  assign pick_new = !restart_valid & !reissue_valid[0] & (replay_count == '0) & new_waiting;
+  assign item_free = (item_state == ITEM_IDLE) | issue;
+  assign item_load = item_free & !evict_now & (pick_restart | pick_reissue | pick_replay | pick_new);
+
+  always_comb begin
+    if (pick_restart) begin
+      read_index = restart_index;
+    end else if (pick_reissue) begin
+      read_index = reissue_index[0];
+    end else if (pick_replay) begin
+      read_index = replay_index[0];
+    end else begin
+      read_index = deliver_psn[IW-1:0];
+    end
+  end
+
+  // Age a new line by the ticks seen since its grant. A line granted before the
+  // tick before last is fetched again instead of requested, so that no generation
+  // check comes near the 256 laps after which the 8-bit generation repeats.
+  assign since_recent = deliver_psn - mark_recent;
+  assign since_old = deliver_psn - mark_old;
+
+  always_comb begin
+    if (tick) begin
+      new_age = since_recent[MARK_BITS-1] ? 2'd2 : 2'd1;
+    end else if (since_old[MARK_BITS-1]) begin
+      new_age = 2'd2;
+    end else begin
+      new_age = since_recent[MARK_BITS-1] ? 2'd1 : 2'd0;
+    end
+  end
+
+  always_comb begin
+    if (pick_restart) begin
+      load_kind = KIND_RESTART;
+      load_state = ITEM_FETCH;
+      load_age = 2'd0;
+    end else if (pick_reissue | pick_replay) begin
+      load_kind = KIND_REPLAY;
+      load_state = ITEM_CHECK;
+      load_age = {1'b0, tick};
+    end else begin
+      load_kind = KIND_NEW;
+      load_state = new_age[1] ? ITEM_FETCH : ITEM_READY;
+      load_age = new_age;
+    end
+  end
+
+  // Run the current item
+  assign issue = (item_state == ITEM_READY) & !item_age[1] & dq_room & commit_room & !evict_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      item_state <= ITEM_IDLE;
+    end else if (evict_now) begin
+      item_state <= ITEM_IDLE;
+    end else if (item_load) begin
+      item_state <= load_state;
+    end else if (issue) begin
+      item_state <= ITEM_IDLE;
+    end else begin
+      case (item_state)
+        ITEM_CHECK: item_state <= check_owned ? ITEM_READY : ITEM_FETCH;
+        ITEM_FETCH: item_state <= fetch_post ? ITEM_GRANT : ITEM_FETCH;
+        ITEM_GRANT: item_state <= refetch_grant ? ITEM_READY : ITEM_GRANT;
+        ITEM_READY: item_state <= item_age[1] ? ITEM_FETCH : ITEM_READY;
+        default: item_state <= ITEM_IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (item_load) begin
+      item_index <= read_index;
+      item_kind <= load_kind;
+      item_refetched <= 1'b0;
+      item_age <= load_age;
+    end else begin
+      item_refetched <= item_refetched | fetch_post;
+      if (refetch_grant) begin
+        item_age <= {1'b0, tick};
+      end else if (tick & !item_age[1]) begin
+        item_age <= item_age + 1'b1;
+      end
+    end
+  end
+
+  // Register the window lookup; a refetch grant replaces slot and generation
+  rgr_clock_gate u_item_addr_gate (
+    .clk(clk),
+    .enable(item_load),
+    .test_enable(scan_en),
+    .gated_clk(item_addr_clk)
+  );
+
+  always_ff @(posedge item_addr_clk) begin
+    item_addr <= read_addr;
+  end
+
+  always_ff @(posedge clk) begin
+    if (item_load) begin
+      item_slot <= read_slot;
+      item_gen <= read_gen;
+    end else if (refetch_grant) begin
+      item_slot <= grant_slot;
+      item_gen <= grant_gen;
+    end
+  end
+
+  assign check_slot = item_slot;
+
+  // Post delivery requests
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dq_valid <= 1'b0;
+    end else begin
+      dq_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      dq_slot <= item_slot;
+      dq_gen <= item_gen;
+      dq_index <= item_index;
+      dq_restart <= (item_kind == KIND_RESTART);
+    end
+  end
+
+  // Keep the outstanding requests in verdict order
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= '0;
+    end else begin
+      case (verdict_count)
+        2'd0: request_valid <= issue ? {request_valid[0], 1'b1} : request_valid;
+        2'd1: request_valid <= {issue & request_valid[1], request_valid[1] | issue};
+        default: request_valid <= {1'b0, issue};
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (verdict_count == 2'd1) begin
+      request_index[0] <= request_index[1];
+      request_slot[0] <= request_slot[1];
+      request_kind[0] <= request_kind[1];
+      request_buffer[0] <= request_buffer[1];
+      request_doomed[0] <= request_doomed[1] | evicted[0];
+    end
+    if (issue) begin
+      if ((verdict_count == 2'd0 & request_valid[0]) | (verdict_count == 2'd1 & request_valid[1])) begin
+        request_index[1] <= item_index;
+        request_slot[1] <= item_slot;
+        request_kind[1] <= item_kind;
+        request_buffer[1] <= (item_kind == KIND_REPLAY) & !item_refetched;
+        request_doomed[1] <= 1'b0;
+      end else begin
+        request_index[0] <= item_index;
+        request_slot[0] <= item_slot;
+        request_kind[0] <= item_kind;
+        request_buffer[0] <= (item_kind == KIND_REPLAY) & !item_refetched;
+        request_doomed[0] <= 1'b0;
+      end
+    end
+  end
+
+  // Hold the restart
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart_valid <= 1'b0;
+    end else begin
+      restart_valid <= evict_now | (restart_valid & !(item_load & pick_restart));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (evicted[0]) begin
+      restart_index <= request_index[0];
+    end else if (evicted[1]) begin
+      restart_index <= request_index[1];
+    end
+  end
+
+  // Queue cancelled replays for reissue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reissue_valid <= '0;
+    end else if (evict_now) begin
+      case ({reissue_valid[0], follower_replay, flush_replay})
+        3'b011: reissue_valid <= 2'b11;
+        3'b010: reissue_valid <= 2'b01;
+        3'b001: reissue_valid <= 2'b01;
+        3'b110: reissue_valid <= 2'b11;
+        3'b101: reissue_valid <= 2'b11;
+        default: reissue_valid <= reissue_valid;
+      endcase
+    end else if (item_load & pick_reissue) begin
+      reissue_valid <= {1'b0, reissue_valid[1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (evict_now) begin
+      if (reissue_valid[0]) begin
+        reissue_index[1] <= follower_replay ? request_index[1] : item_index;
+      end else begin
+        reissue_index[0] <= follower_replay ? request_index[1] : item_index;
+        reissue_index[1] <= item_index;
+      end
+    end else if (item_load & pick_reissue) begin
+      reissue_index[0] <= reissue_index[1];
+    end
+  end
+
+  // Queue accepted duplicates
+  assign replay_ready = replay_count != 3'(REPLAY_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_count <= '0;
+    end else begin
+      replay_count <= replay_count + {2'b0, take_duplicate} - {2'b0, item_load & pick_replay};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int position = 0; position < REPLAY_DEPTH; position++) begin
+      if (item_load & pick_replay) begin
+        if (take_duplicate & (3'(position + 1) == replay_count)) begin
+          replay_index[position] <= head_index;
+        end else if (position < REPLAY_DEPTH - 1) begin
+          replay_index[position] <= replay_index[position + 1];
+        end
+      end else if (take_duplicate & (3'(position) == replay_count)) begin
+        replay_index[position] <= head_index;
+      end
+    end
+  end
+
+  // Move the new-line pointers; a cancelled new line rewinds the delivery pointer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      deliver_psn <= '0;
+      granted_psn <= '0;
+    end else begin
+      deliver_psn <= deliver_psn + MARK_BITS'(item_load & pick_new)
+                   - MARK_BITS'(follower_new) - MARK_BITS'(flush_new);
+      granted_psn <= granted_psn + MARK_BITS'(new_grant);
+    end
+  end
+
+  // Tick every 8,192 port cycles and remember how far grants had reached
+  assign tick = &tick_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick_count <= '0;
+      mark_recent <= '0;
+      mark_old <= '0;
+    end else begin
+      tick_count <= tick_count + 1'b1;
+      if (tick) begin
+        mark_recent <= granted_psn;
+        mark_old <= mark_recent;
+      end
+    end
+  end
+
+  // Measure one fetch at a time from request to fill notice
+  assign latency_half = ({1'b0, measure_count} + 17'd1) >> 1;
+  assign ahead_next = (latency_half >= 17'(FETCH_AHEAD_MAX - 2)) ? 8'(FETCH_AHEAD_MAX) : 8'(latency_half + 17'd2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      measure_active <= 1'b0;
+      fetch_latency <= 16'd92;
+      fetch_ahead <= 8'(FETCH_AHEAD_MAX);
+    end else if (take_new & !measure_active) begin
+      measure_active <= 1'b1;
+    end else if (fill_hit_q) begin
+      measure_active <= 1'b0;
+      fetch_latency <= measure_count;
+      fetch_ahead <= ahead_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_new & !measure_active) begin
+      measure_index <= head_index;
+      measure_count <= '0;
+    end else if (measure_active & (measure_count != '1)) begin
+      measure_count <= measure_count + 1'b1;
+    end
+  end
+
+  // Protocol and credit checks
+  fq_credit_max: assert property (@(posedge clk) disable iff (!rst_n) fq_credit <= 2'(FQ_CREDITS));
+  dq_credit_max: assert property (@(posedge clk) disable iff (!rst_n) dq_credit <= 2'(DQ_CREDITS));
+  commit_max: assert property (@(posedge clk) disable iff (!rst_n) committed <= 3'(COMMIT_LINES));
+  grant_lanes: assert property (@(posedge clk) disable iff (!rst_n) nt_grant_valid[LANES-1:2] == '0);
+  verdict_lanes: assert property (@(posedge clk) disable iff (!rst_n) nt_verdict_valid[LANES-1:2] == '0);
+  grant_queue_room: assert property (@(posedge clk) disable iff (!rst_n) !(held_valid[1] & grant_valid_q[1]));
+  grant_has_request: assert property (@(posedge clk) disable iff (!rst_n) !(grant_write & kind_count == '0));
+  kind_queue_room: assert property (@(posedge clk) disable iff (!rst_n) kind_count <= 3'(KIND_DEPTH));
+  refetch_grant_awaited: assert property (@(posedge clk) disable iff (!rst_n) !refetch_grant || (item_state == ITEM_GRANT));
+  verdict_order_0: assert property (@(posedge clk) disable iff (!rst_n) !verdict_valid_q[0] || (request_valid[0] && verdict_index_q[0] == request_index[0]));
+  verdict_order_1: assert property (@(posedge clk) disable iff (!rst_n) !verdict_valid_q[1] || (request_valid[1] && verdict_index_q[1] == request_index[1]));
+  cancel_doomed_0: assert property (@(posedge clk) disable iff (!rst_n) !cancelled[0] || request_doomed[0]);
+  cancel_doomed_1: assert property (@(posedge clk) disable iff (!rst_n) !cancelled[1] || request_doomed[1] || evicted[0]);
+  verdict_code_0: assert property (@(posedge clk) disable iff (!rst_n) !verdict_valid_q[0] || (verdict_code_q[0] != 2'd3));
+  verdict_code_1: assert property (@(posedge clk) disable iff (!rst_n) !verdict_valid_q[1] || (verdict_code_q[1] != 2'd3));
+  restart_not_flushed: assert property (@(posedge clk) disable iff (!rst_n) !evict_now || (item_kind != KIND_RESTART) || (item_state == ITEM_IDLE));
+  reissue_room: assert property (@(posedge clk) disable iff (!rst_n) !evict_now || !(reissue_valid[1] && (follower_replay || flush_replay)));
+
+endmodule

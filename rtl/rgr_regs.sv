@@ -1,0 +1,257 @@
+// Top registers and port register bus
+module rgr_regs (
+  input  logic           clk_core,
+  input  logic           core_rst_n,
+  input  logic           clk_port,
+  input  logic [1:0]     phase,
+  input  logic           held,
+
+  // register access from the bridge
+  input  logic           reg_valid,
+  input  logic           reg_we,
+  input  logic [15:0]    reg_addr,
+  input  logic [31:0]    reg_wdata,
+  output logic           reg_done,
+  output logic [31:0]    reg_rdata,
+
+  // datapath events and status
+  input  logic           grant_event,
+  input  logic           evict_event,
+  input  logic           stale_drop_event,
+  input  logic [1:0]     epoch,
+  input  logic [7:0]     outstanding_zero,
+
+  // port resets
+  output logic [7:0]     port_reset,
+  output logic [7:0]     part_rst_n,
+
+  // port register bus
+  output logic [7:0]     rg_valid,
+  output logic           rg_we,
+  output logic [3:0]     rg_addr,
+  output logic [31:0]    rg_wdata,
+  input  logic [7:0]     rg_ack,
+  input  logic [8*32-1:0] rg_rdata
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h5247_5201;
+
+  typedef enum logic [1:0] {
+    ACCESS_IDLE,
+    ACCESS_LAUNCH,
+    ACCESS_WAIT
+  } access_state_t;
+
+  access_state_t access_state;
+  logic [7:0]    soft_reset;
+  logic [7:0]    draining;
+  logic [7:0]    reset_status;
+  logic [7:0]    port_reset_held;
+  logic [31:0]   grants;
+  logic [31:0]   evictions;
+  logic [31:0]   stale_drops;
+  logic [31:0]   scratch;
+
+  logic          top_range;
+  logic          top_mapped;
+  logic          port_range;
+  logic [2:0]    port_number;
+  logic [7:0]    port_decoded;
+  logic          port_ready;
+  logic [31:0]   top_rdata;
+
+  logic [7:0]    port_select;
+  logic          request_we;
+  logic [3:0]    request_addr;
+  logic [31:0]   request_wdata;
+  logic          launch;
+  logic          answer_ack;
+  logic [31:0]   answer_rdata;
+  logic          selected_ack;
+  logic [31:0]   selected_rdata;
+
+  // Decode the address
+  assign top_range = reg_addr[15:12] == 4'd0;
+  assign top_mapped = top_range && reg_addr[11:3] == 9'd0;
+  assign port_range = reg_addr[15:12] >= 4'd1 && reg_addr[15:12] <= 4'd8;
+  assign port_number = 3'(reg_addr[15:12] - 4'd1);
+  assign port_decoded = 8'd1 << port_number;
+
+  // Answer a port in reset locally
+  // part_rst_n joins the check so that a request is launched only after the
+  // partition has seen its reset released.
+  assign port_ready = |(port_decoded & ~port_reset & part_rst_n);
+
+  // Read the top registers
+  always_comb begin
+    case (reg_addr[2:0])
+      3'd0: top_rdata = ID_VALUE;
+      3'd1: top_rdata = {24'd0, soft_reset};
+      3'd2: top_rdata = {24'd0, reset_status};
+      3'd3: top_rdata = grants;
+      3'd4: top_rdata = evictions;
+      3'd5: top_rdata = stale_drops;
+      3'd6: top_rdata = {23'd0, held, 6'd0, epoch};
+      default: top_rdata = scratch;
+    endcase
+  end
+
+  // Sequence each access
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      access_state <= ACCESS_IDLE;
+      reg_done <= 1'b0;
+      reg_rdata <= '0;
+      port_select <= '0;
+      request_we <= 1'b0;
+      request_addr <= '0;
+      request_wdata <= '0;
+      launch <= 1'b0;
+    end else begin
+      reg_done <= 1'b0;
+
+      // Hold launch through the cycles with phase 2 and 1
+      // The falling edge of clk_port ends the cycle with phase 2. Zero-delay
+      // simulation samples the value after that edge and the layout the value
+      // before it, so the two must agree.
+      if (phase == 2'd1) begin
+        launch <= 1'b0;
+      end
+
+      case (access_state)
+        ACCESS_IDLE: begin
+          if (reg_valid) begin
+            if (port_range && port_ready) begin
+              port_select <= port_decoded;
+              request_we <= reg_we;
+              request_addr <= reg_addr[3:0];
+              request_wdata <= reg_wdata;
+              access_state <= ACCESS_LAUNCH;
+            end else begin
+              reg_done <= 1'b1;
+              if (top_mapped && !reg_we) begin
+                reg_rdata <= top_rdata;
+              end else begin
+                reg_rdata <= '0;
+              end
+            end
+          end
+        end
+        ACCESS_LAUNCH: begin
+          if (phase == 2'd3) begin
+            launch <= 1'b1;
+            access_state <= ACCESS_WAIT;
+          end
+        end
+        ACCESS_WAIT: begin
+          if (answer_ack) begin
+            reg_done <= 1'b1;
+            if (request_we) begin
+              reg_rdata <= '0;
+            end else begin
+              reg_rdata <= answer_rdata;
+            end
+            port_select <= '0;
+            access_state <= ACCESS_IDLE;
+          end
+        end
+        default: begin
+          access_state <= ACCESS_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Select the answering partition
+  always_comb begin
+    selected_ack = 1'b0;
+    selected_rdata = '0;
+    for (int port = 0; port < 8; port++) begin
+      selected_ack = selected_ack | (rg_ack[port] & port_select[port]);
+      selected_rdata = selected_rdata | (rg_rdata[port*32 +: 32] & {32{port_select[port]}});
+    end
+  end
+
+  // Capture the partition answer
+  // Partition outputs change at the clk_port rise, which starts the cycle
+  // with phase 3, so they are taken only at the end of that cycle.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      answer_ack <= 1'b0;
+      answer_rdata <= '0;
+    end else if (phase == 2'd3) begin
+      answer_ack <= selected_ack && access_state == ACCESS_WAIT;
+      answer_rdata <= selected_rdata;
+    end
+  end
+
+  // Write the top registers
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      soft_reset <= '0;
+      scratch <= '0;
+    end else if (access_state == ACCESS_IDLE && reg_valid && reg_we && top_mapped) begin
+      if (reg_addr[2:0] == 3'd1) begin
+        soft_reset <= reg_wdata[7:0];
+      end
+      if (reg_addr[2:0] == 3'd7) begin
+        scratch <= reg_wdata;
+      end
+    end
+  end
+
+  // Hold each port in reset until its returns are in
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      draining <= '0;
+    end else begin
+      draining <= soft_reset | (draining & ~outstanding_zero);
+    end
+  end
+
+  assign reset_status = soft_reset | draining;
+  assign port_reset = reset_status | {8{~core_rst_n}};
+
+  // Hold the port resets across the falling edge of clk_port
+  // The copy does not change at the edge that ends phase 2, for the same
+  // reason as launch.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      port_reset_held <= '1;
+    end else if (phase != 2'd2) begin
+      port_reset_held <= port_reset;
+    end
+  end
+
+  // Count the datapath events
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      grants <= '0;
+      evictions <= '0;
+      stale_drops <= '0;
+    end else begin
+      if (grant_event) begin
+        grants <= grants + 32'd1;
+      end
+      if (evict_event) begin
+        evictions <= evictions + 32'd1;
+      end
+      if (stale_drop_event) begin
+        stale_drops <= stale_drops + 32'd1;
+      end
+    end
+  end
+
+  // Launch the port resets and register bus on the falling edge of clk_port
+  // These flops take no reset of their own. Their inputs come from clk_core
+  // flops that are reset, so they are known at the first falling edge after
+  // the core reset.
+  always_ff @(negedge clk_port) begin
+    part_rst_n <= ~port_reset_held;
+    rg_valid <= port_select & {8{launch}};
+    rg_we <= request_we;
+    rg_addr <= request_addr;
+    rg_wdata <= request_wdata;
+  end
+
+endmodule
