@@ -1,9 +1,7 @@
 // Port request channel
 module rgr_port_channel
   import rgr_pkg::*;
-#(
-  parameter int INDEX_BITS = 8
-) (
+(
   input  logic                  clk,
   input  logic                  reset,
   input  logic                  scan_en,

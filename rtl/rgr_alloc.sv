@@ -1,0 +1,548 @@
+// Slot allocator
+module rgr_alloc
+  import rgr_pkg::*;
+#(
+  localparam int EPOCH_BITS = TAG_BITS - SLOT_BITS - PORT_BITS - INDEX_BITS
+) (
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 held,
+  input  logic                                 scan_en,
+  input  logic [PORTS-1:0]                     port_reset,
+  input  logic [EPOCH_BITS-1:0]                epoch,
+  input  logic                                 epoch_ready,
+
+  // held fabric requests
+  input  logic [PORTS-1:0]                     request_valid,
+  input  logic [PORTS-1:0][ADDR_BITS-1:0]      request_addr,
+  input  logic [PORTS-1:0][INDEX_BITS-1:0]     request_index,
+  output logic [PORTS-1:0]                     request_pop,
+
+  // fabric request pins
+  output logic                                 fab_req_valid,
+  input  logic                                 fab_req_ready,
+  output logic [ADDR_BITS-1:0]                 fab_req_addr,
+  output logic [TAG_BITS-1:0]                  fab_req_tag,
+
+  // buffer writes
+  input  logic                                 write_valid,
+  input  logic [SLOT_BITS-1:0]                 write_slot,
+  input  logic [PORT_BITS-1:0]                 write_port,
+
+  // grant event bus
+  output logic                                 grant_valid,
+  output logic [PORT_BITS-1:0]                 grant_port,
+  output logic [INDEX_BITS-1:0]                grant_index,
+  output logic [SLOT_BITS-1:0]                 grant_slot,
+  output logic [GEN_BITS-1:0]                  grant_gen,
+
+  // eviction event bus
+  output logic                                 evict_valid,
+  output logic [PORT_BITS-1:0]                 evict_port,
+  output logic [INDEX_BITS-1:0]                evict_index,
+  output logic [SLOT_BITS-1:0]                 evict_slot,
+  output logic [GEN_BITS-1:0]                  evict_gen,
+
+  // generation and busy checks for the delivery engines
+  input  logic [PORTS-1:0]                     check_req,
+  input  logic [PORTS-1:0][SLOT_BITS-1:0]      check_slot,
+  output logic [PORTS-1:0]                     check_issue,
+  output logic [PORTS-1:0]                     check_done,
+  output logic [PORTS-1:0][GEN_BITS-1:0]       check_gen,
+  output logic [PORTS-1:0]                     check_busy,
+
+  // returns still to come, per port
+  output logic [PORTS-1:0]                     outstanding_zero
+);
+
+  localparam int FREE_DEPTH = 4;
+  localparam int OUT_DEPTH = 3;
+  localparam int REQUEST_BITS = ADDR_BITS + TAG_BITS;
+  localparam int CHECK_PORTS = 4;
+  localparam int CHECK_BITS = $clog2(CHECK_PORTS);
+  localparam int CHECK_ROWS = SLOTS / CHECK_PORTS;
+  localparam int COUNT_BITS = SLOT_BITS + 1;
+
+  // Pick the first requester after the last one granted
+  function automatic logic [PORTS-1:0] round_robin(input logic [PORTS-1:0] requests,
+                                                   input logic [PORT_BITS-1:0] last);
+    logic [PORTS-1:0] pick;
+    logic             found;
+    logic [PORT_BITS-1:0] candidate;
+    pick = '0;
+    found = 1'b0;
+    for (int step = 1; step <= PORTS; step++) begin
+      candidate = PORT_BITS'(last + PORT_BITS'(step));
+      if (!found && requests[candidate]) begin
+        pick[candidate] = 1'b1;
+        found = 1'b1;
+      end
+    end
+    return pick;
+  endfunction
+
+  function automatic logic [PORT_BITS-1:0] encode_port(input logic [PORTS-1:0] onehot);
+    logic [PORT_BITS-1:0] number;
+    number = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      if (onehot[port]) begin
+        number = number | PORT_BITS'(port);
+      end
+    end
+    return number;
+  endfunction
+
+  // slot tables
+  logic [SLOTS-1:0]                busy;
+  logic [SLOTS-1:0][GEN_BITS-1:0]  generation;
+  logic [SLOTS-1:0]                busy_set;
+  logic [SLOTS-1:0]                busy_clear;
+
+  // ring and free-slot queue
+  logic [SLOT_BITS-1:0]            ring_slot;
+  logic [GEN_BITS-1:0]             ring_lap;
+  logic                            ring_first;
+  logic                            ring_advance;
+  logic                            look_valid;
+  logic                            look_busy;
+  logic                            look_first;
+  logic [SLOT_BITS-1:0]            look_slot;
+  logic [GEN_BITS-1:0]             look_gen;
+  logic                            free_push;
+  logic                            free_pop;
+  logic [FREE_DEPTH-1:0]           free_valid;
+  logic [FREE_DEPTH-1:0][SLOT_BITS-1:0] free_slot;
+  logic [FREE_DEPTH-1:0][GEN_BITS-1:0]  free_gen;
+  logic [FREE_DEPTH-1:0]           free_first;
+  logic [FREE_DEPTH-1:0]           free_shifted;
+  logic [FREE_DEPTH-1:0]           free_write;
+
+  // arbitration
+  logic [PORTS-1:0]                eligible;
+  logic [PORTS-1:0]                pick;
+  logic [PORT_BITS-1:0]            last_port;
+  logic                            parity_ok;
+  logic                            out_space;
+  logic                            grant;
+  logic [ADDR_BITS-1:0]            pick_addr;
+  logic [INDEX_BITS-1:0]           pick_index;
+
+  // grant stage
+  logic                            grant1_valid;
+  logic [PORT_BITS-1:0]            grant1_port;
+  logic [INDEX_BITS-1:0]           grant1_index;
+  logic [ADDR_BITS-1:0]            grant1_addr;
+  logic [SLOT_BITS-1:0]            grant1_slot;
+  logic [GEN_BITS-1:0]             grant1_gen;
+  logic                            grant1_first;
+
+  // metadata stage
+  logic                            grant2_valid;
+  logic [PORT_BITS-1:0]            grant2_port;
+  logic [INDEX_BITS-1:0]           grant2_index;
+  logic [SLOT_BITS-1:0]            grant2_slot;
+  logic [GEN_BITS-1:0]             grant2_gen;
+  logic                            grant2_first;
+  logic [1:0]                      meta_read;
+  logic [1:0]                      meta_write;
+  logic [1:0][63:0]                meta_rdata;
+  logic [1:0][ROW_BITS-1:0]        meta_address;
+  logic [63:0]                     meta_wdata;
+  logic [63:0]                     owner;
+
+  // fabric request queue, entry 0 on the pins
+  logic [OUT_DEPTH-1:0]            out_valid;
+  logic [OUT_DEPTH-1:0][REQUEST_BITS-1:0] out_data;
+  logic [REQUEST_BITS-1:0]         grant1_request;
+  logic                            out_pop;
+  logic [OUT_DEPTH-1:0]            out_shifted;
+  logic [OUT_DEPTH-1:0]            out_write;
+
+  // outstanding returns
+  logic [PORTS-1:0][COUNT_BITS-1:0] outstanding;
+  logic [PORTS-1:0]                count_up;
+  logic [PORTS-1:0]                count_down;
+
+  // check ports
+  logic [CHECK_PORTS-1:0]                  select_valid;
+  logic [CHECK_PORTS-1:0][PORT_BITS-1:0]   select_id;
+  logic [CHECK_PORTS-1:0][SLOT_BITS-CHECK_BITS-1:0] select_row;
+  logic [CHECK_PORTS-1:0][PORT_BITS-1:0]   select_last;
+  logic [CHECK_PORTS-1:0]                  result_valid;
+  logic [CHECK_PORTS-1:0][PORT_BITS-1:0]   result_id;
+  logic [CHECK_PORTS-1:0][GEN_BITS-1:0]    result_gen;
+  logic [CHECK_PORTS-1:0]                  result_busy;
+
+  // Walk the ring
+  // The walk looks one slot ahead per cycle and queues the free ones with
+  // their lap. Only grants set busy bits, and they take slots from behind the
+  // walk, so a queued slot stays free until its grant.
+  assign ring_advance = !free_valid[FREE_DEPTH-1] && !(free_valid[FREE_DEPTH-2] && look_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_slot <= '0;
+      ring_lap <= '0;
+      ring_first <= 1'b1;
+      look_valid <= 1'b0;
+    end else begin
+      look_valid <= ring_advance;
+      if (ring_advance) begin
+        ring_slot <= ring_slot + 1'b1;
+        if (ring_slot == SLOT_BITS'(SLOTS - 1)) begin
+          ring_lap <= ring_lap + 1'b1;
+          ring_first <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    look_slot <= ring_slot;
+    look_gen <= ring_lap;
+    look_first <= ring_first;
+    look_busy <= busy[ring_slot];
+  end
+
+  // Queue the free slots
+  assign free_push = look_valid && !look_busy;
+  assign free_pop = grant;
+
+  always_comb begin
+    free_shifted = free_pop ? (free_valid >> 1) : free_valid;
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < FREE_DEPTH; entry++) begin
+      free_write[entry] = free_push && !free_shifted[entry]
+                          && (entry == 0 || free_shifted[entry-1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_valid <= '0;
+    end else begin
+      free_valid <= free_shifted | free_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < FREE_DEPTH; entry++) begin
+      if (free_write[entry]) begin
+        free_slot[entry] <= look_slot;
+        free_gen[entry] <= look_gen;
+        free_first[entry] <= look_first;
+      end else if (free_pop && entry < FREE_DEPTH - 1) begin
+        free_slot[entry] <= free_slot[(entry + 1) % FREE_DEPTH];
+        free_gen[entry] <= free_gen[(entry + 1) % FREE_DEPTH];
+        free_first[entry] <= free_first[(entry + 1) % FREE_DEPTH];
+      end
+    end
+  end
+
+  // Arbitrate among the ports
+  // Consecutive grants must use opposite metadata macros, because the grant in
+  // the metadata stage writes the macro that the next grant would read.
+  assign eligible = request_valid & ~port_reset;
+  assign pick = round_robin(eligible, last_port);
+  assign parity_ok = !(grant1_valid && free_slot[0][0] == grant1_slot[0]);
+  assign out_space = !out_valid[OUT_DEPTH-1] && !(out_valid[OUT_DEPTH-2] && grant1_valid);
+  assign grant = rst_n && epoch_ready && !held && free_valid[0] && parity_ok && out_space
+                 && |eligible;
+  assign request_pop = grant ? pick : '0;
+
+  always_comb begin
+    pick_addr = '0;
+    pick_index = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      pick_addr = pick_addr | (request_addr[port] & {ADDR_BITS{pick[port]}});
+      pick_index = pick_index | (request_index[port] & {INDEX_BITS{pick[port]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant1_valid <= 1'b0;
+      last_port <= '0;
+    end else begin
+      grant1_valid <= grant;
+      if (grant) begin
+        last_port <= encode_port(pick);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    grant1_port <= encode_port(pick);
+    grant1_index <= pick_index;
+    grant1_addr <= pick_addr;
+    grant1_slot <= free_slot[0];
+    grant1_gen <= free_gen[0];
+    grant1_first <= free_first[0];
+  end
+
+  // Mark the slot busy until its return is written
+  always_comb begin
+    busy_set = '0;
+    busy_clear = '0;
+    busy_set[grant1_slot] = grant1_valid;
+    busy_clear[write_slot] = write_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= '0;
+    end else begin
+      busy <= (busy | busy_set) & ~busy_clear;
+    end
+  end
+
+  // Write the generation table at grant
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_generation
+    logic                generation_clock;
+    logic [GEN_BITS-1:0] stored;
+
+    rgr_clock_gate u_gate (
+      .clk(clk),
+      .enable(busy_set[slot]),
+      .test_enable(scan_en),
+      .gated_clk(generation_clock)
+    );
+
+    always_ff @(posedge generation_clock) begin
+      stored <= grant1_gen;
+    end
+
+    assign generation[slot] = stored;
+  end
+
+  // Read the old owner, then write the new one
+  for (genvar macro = 0; macro < 2; macro++) begin : g_meta
+    assign meta_read[macro] = grant1_valid && grant1_slot[0] == macro[0];
+    assign meta_write[macro] = grant2_valid && grant2_slot[0] == macro[0];
+    assign meta_address[macro] = meta_write[macro] ? grant2_slot[SLOT_BITS-1:1] : grant1_slot[SLOT_BITS-1:1];
+  end
+
+  assign meta_wdata = 64'({grant2_port, grant2_index, grant2_gen});
+
+  rgr_meta_ram u_meta_g0 (
+    .clk(clk),
+    .enable(meta_read[0] || meta_write[0]),
+    .write(meta_write[0]),
+    .address(meta_address[0]),
+    .write_data(meta_wdata),
+    .read_data(meta_rdata[0])
+  );
+
+  rgr_meta_ram u_meta_g1 (
+    .clk(clk),
+    .enable(meta_read[1] || meta_write[1]),
+    .write(meta_write[1]),
+    .address(meta_address[1]),
+    .write_data(meta_wdata),
+    .read_data(meta_rdata[1])
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant2_valid <= 1'b0;
+    end else begin
+      grant2_valid <= grant1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    grant2_port <= grant1_port;
+    grant2_index <= grant1_index;
+    grant2_slot <= grant1_slot;
+    grant2_gen <= grant1_gen;
+    grant2_first <= grant1_first;
+  end
+
+  // Broadcast the grant
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_valid <= 1'b0;
+    end else begin
+      grant_valid <= grant1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    grant_port <= grant1_port;
+    grant_index <= grant1_index;
+    grant_slot <= grant1_slot;
+    grant_gen <= grant1_gen;
+  end
+
+  // Broadcast the eviction of the old owner
+  // In the first lap after reset no slot has been written, and the metadata
+  // is unknown, so no eviction is sent.
+  assign owner = meta_rdata[grant2_slot[0]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evict_valid <= 1'b0;
+    end else begin
+      evict_valid <= grant2_valid && !grant2_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    {evict_port, evict_index, evict_gen} <= owner[PORT_BITS+INDEX_BITS+GEN_BITS-1:0];
+    evict_slot <= grant2_slot;
+  end
+
+  // Queue the fabric requests
+  // Three entries let grants continue while the request on the pins waits
+  // one cycle for fab_req_ready, without a path from that pin to the arbiter.
+  assign grant1_request = {grant1_addr, epoch, grant1_slot, grant1_port, grant1_index};
+  assign out_pop = out_valid[0] && fab_req_ready;
+
+  always_comb begin
+    out_shifted = out_pop ? (out_valid >> 1) : out_valid;
+    for (int entry = 0; entry < OUT_DEPTH; entry++) begin
+      out_write[entry] = grant1_valid && !out_shifted[entry]
+                         && (entry == 0 || out_shifted[entry-1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= '0;
+    end else begin
+      out_valid <= out_shifted | out_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < OUT_DEPTH; entry++) begin
+      if (out_write[entry]) begin
+        out_data[entry] <= grant1_request;
+      end else if (out_pop && entry < OUT_DEPTH - 1) begin
+        out_data[entry] <= out_data[(entry + 1) % OUT_DEPTH];
+      end
+    end
+  end
+
+  assign fab_req_valid = out_valid[0];
+  assign {fab_req_addr, fab_req_tag} = out_data[0];
+
+  // Count the returns still to come
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      count_up[port] = grant1_valid && grant1_port == PORT_BITS'(port);
+      count_down[port] = write_valid && write_port == PORT_BITS'(port);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        if (count_up[port] && !count_down[port]) begin
+          outstanding[port] <= outstanding[port] + 1'b1;
+        end else if (count_down[port] && !count_up[port]) begin
+          outstanding[port] <= outstanding[port] - 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      outstanding_zero[port] = outstanding[port] == '0 && !count_up[port];
+    end
+  end
+
+  // Serve the generation checks
+  // Each check port reads a quarter of the slots, chosen by the slot's low
+  // bits. At full load every port's grants fall on one slot residue, so the
+  // eight engines spread over the four ports. A check reads the tables one
+  // cycle after its selection, and the engine watches grants and writes from
+  // its capture on, so whatever the tables miss in between is seen on the
+  // buses.
+  for (genvar share = 0; share < CHECK_PORTS; share++) begin : g_check
+    logic [PORTS-1:0]                   requests;
+    logic [PORT_BITS-1:0]               picked_id;
+    logic                               found;
+    logic [CHECK_ROWS-1:0][GEN_BITS-1:0] quarter_gen;
+    logic [CHECK_ROWS-1:0]              quarter_busy;
+
+    for (genvar row = 0; row < CHECK_ROWS; row++) begin : g_row
+      assign quarter_gen[row] = generation[row*CHECK_PORTS + share];
+      assign quarter_busy[row] = busy[row*CHECK_PORTS + share];
+    end
+
+    always_comb begin
+      for (int engine = 0; engine < PORTS; engine++) begin
+        requests[engine] = check_req[engine]
+                           && check_slot[engine][CHECK_BITS-1:0] == CHECK_BITS'(share);
+      end
+      found = 1'b0;
+      picked_id = '0;
+      for (int step = 1; step <= PORTS; step++) begin
+        if (!found && requests[PORT_BITS'(select_last[share] + PORT_BITS'(step))]) begin
+          found = 1'b1;
+          picked_id = PORT_BITS'(select_last[share] + PORT_BITS'(step));
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        select_valid[share] <= 1'b0;
+        select_last[share] <= '0;
+        result_valid[share] <= 1'b0;
+      end else begin
+        select_valid[share] <= found;
+        if (found) begin
+          select_last[share] <= picked_id;
+        end
+        result_valid[share] <= select_valid[share];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      select_id[share] <= picked_id;
+      select_row[share] <= check_slot[picked_id][SLOT_BITS-1:CHECK_BITS];
+      result_id[share] <= select_id[share];
+      result_gen[share] <= quarter_gen[select_row[share]];
+      result_busy[share] <= quarter_busy[select_row[share]];
+    end
+  end
+
+  // Return each engine's check from the port that served it
+  always_comb begin
+    check_issue = '0;
+    check_done = '0;
+    check_gen = '0;
+    check_busy = '0;
+    for (int share = 0; share < CHECK_PORTS; share++) begin
+      for (int engine = 0; engine < PORTS; engine++) begin
+        if (select_valid[share] && select_id[share] == PORT_BITS'(engine)) begin
+          check_issue[engine] = 1'b1;
+        end
+        if (result_valid[share] && result_id[share] == PORT_BITS'(engine)) begin
+          check_done[engine] = 1'b1;
+          check_gen[engine] = result_gen[share];
+          check_busy[engine] = result_busy[share];
+        end
+      end
+    end
+  end
+
+  // Check the grant rules
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(request_pop));
+  assert property (@(posedge clk) disable iff (!rst_n) !(meta_read[0] && meta_write[0]));
+  assert property (@(posedge clk) disable iff (!rst_n) !(meta_read[1] && meta_write[1]));
+  assert property (@(posedge clk) disable iff (!rst_n) grant1_valid |-> !busy[grant1_slot]);
+  assert property (@(posedge clk) disable iff (!rst_n) write_valid |-> busy[write_slot]);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   free_push |-> !(free_valid[FREE_DEPTH-1] && !free_pop));
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   grant1_valid |-> !(out_valid[OUT_DEPTH-1] && !out_pop));
+
+endmodule

@@ -1,0 +1,168 @@
+// Fabric return path
+module rgr_fabric
+  import rgr_pkg::*;
+#(
+  localparam int EPOCH_BITS = TAG_BITS - SLOT_BITS - PORT_BITS - INDEX_BITS
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic [PORTS-1:0]      port_reset,
+
+  // fabric return pins
+  input  logic                  fab_rsp_valid,
+  input  logic [TAG_BITS-1:0]   fab_rsp_tag,
+  input  logic [LINE_BITS-1:0]  fab_rsp_data,
+
+  // reset epoch
+  output logic [EPOCH_BITS-1:0] epoch,
+  output logic                  epoch_ready,
+  output logic                  stale_drop_event,
+
+  // buffer write in the next cycle, for the bank scheduler
+  output logic                  next_valid,
+  output logic                  next_group,
+
+  // buffer write and bypass source
+  output logic                  write_valid,
+  output logic [SLOT_BITS-1:0]  write_slot,
+  output logic [PORT_BITS-1:0]  write_port,
+  output logic [LINE_BITS-1:0]  write_data,
+
+  // fill event bus
+  output logic                  fill_valid,
+  output logic [PORT_BITS-1:0]  fill_port,
+  output logic [INDEX_BITS-1:0] fill_index
+);
+
+  localparam int QUARTERS = LINE_BITS / LINK_BITS;
+  localparam logic [EPOCH_BITS-1:0] EPOCH_LAST = '1;
+
+  logic                  first_cycle;
+  logic                  entry_valid;
+  logic [TAG_BITS-1:0]   entry_tag;
+  logic [LINE_BITS-1:0]  entry_data;
+  logic [EPOCH_BITS-1:0] entry_epoch;
+  logic [SLOT_BITS-1:0]  entry_slot;
+  logic [PORT_BITS-1:0]  entry_port;
+  logic [INDEX_BITS-1:0] entry_index;
+  logic                  entry_open;
+  logic                  accept;
+  logic                  stale;
+  logic [INDEX_BITS-1:0] write_index;
+
+  // Mark the first cycle after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_cycle <= 1'b1;
+    end else begin
+      first_cycle <= 1'b0;
+    end
+  end
+
+  // Advance the epoch once per reset
+  // The epoch has no reset of its own. An unknown value takes the else arm in
+  // four-state simulation, so it becomes 0 at the end of the first reset.
+  always_ff @(posedge clk) begin
+    if (rst_n && first_cycle) begin
+      if (epoch < EPOCH_LAST) begin
+        epoch <= epoch + 1'b1;
+      end else begin
+        epoch <= '0;
+      end
+    end
+  end
+
+  assign epoch_ready = !first_cycle;
+
+  // Register the return at the fabric entry
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= 1'b0;
+    end else begin
+      entry_valid <= fab_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_tag <= fab_rsp_tag;
+  end
+
+  for (genvar quarter = 0; quarter < QUARTERS; quarter++) begin : g_entry
+    logic                 entry_clock;
+    logic [LINK_BITS-1:0] stored;
+
+    rgr_clock_gate u_gate (
+      .clk(clk),
+      .enable(fab_rsp_valid),
+      .test_enable(scan_en),
+      .gated_clk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      stored <= fab_rsp_data[quarter*LINK_BITS +: LINK_BITS];
+    end
+
+    assign entry_data[quarter*LINK_BITS +: LINK_BITS] = stored;
+  end
+
+  // Check the epoch
+  // Returns in the first cycle after reset are dropped with the ones that
+  // arrive in reset, because the epoch only changes at the end of that cycle.
+  assign {entry_epoch, entry_slot, entry_port, entry_index} = entry_tag;
+  assign entry_open = entry_valid && rst_n && !first_cycle;
+  assign accept = entry_open && entry_epoch == epoch;
+  assign stale = entry_open && entry_epoch != epoch;
+  assign next_valid = accept;
+  assign next_group = entry_slot[0];
+
+  // Register the return beside the banks
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      stale_drop_event <= 1'b0;
+    end else begin
+      write_valid <= accept;
+      stale_drop_event <= stale;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_slot <= entry_slot;
+    write_port <= entry_port;
+    write_index <= entry_index;
+  end
+
+  for (genvar quarter = 0; quarter < QUARTERS; quarter++) begin : g_write
+    logic                 write_clock;
+    logic [LINK_BITS-1:0] stored;
+
+    rgr_clock_gate u_gate (
+      .clk(clk),
+      .enable(accept),
+      .test_enable(scan_en),
+      .gated_clk(write_clock)
+    );
+
+    always_ff @(posedge write_clock) begin
+      stored <= entry_data[quarter*LINK_BITS +: LINK_BITS];
+    end
+
+    assign write_data[quarter*LINK_BITS +: LINK_BITS] = stored;
+  end
+
+  // Send a fill event unless the port is in reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_valid <= 1'b0;
+    end else begin
+      fill_valid <= write_valid && !port_reset[write_port];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_port <= write_port;
+    fill_index <= write_index;
+  end
+
+endmodule

@@ -1,0 +1,138 @@
+// Notice lanes of one kind
+module rgr_notice_lanes
+  import rgr_pkg::*;
+#(
+  parameter int WIDTH = 8,
+  parameter int PARK_DEPTH = 1,
+  parameter int AGE_LIMIT = 0
+) (
+  input  logic                         clk,
+  input  logic                         reset,
+  input  logic                         held,
+  input  logic [1:0]                   phase,
+  input  logic                         in_valid,
+  input  logic [WIDTH-1:0]             in_data,
+  output logic [LANES-1:0]             lane_valid,
+  output logic [LANES-1:0][WIDTH-1:0]  lane_data
+);
+
+  logic                                freeze;
+  logic                                refill;
+  logic                                to_park;
+  logic [LANES:0]                      lane_count;
+  logic [PARK_DEPTH:0]                 park_count;
+  logic [LANES-1:0]                    lane_write;
+  logic [LANES-1:0]                    lane_from_park;
+  logic [LANES-1:0]                    lane_valid_next;
+  logic [PARK_DEPTH-1:0]               park_valid;
+  logic [PARK_DEPTH-1:0][WIDTH-1:0]    park_data;
+  logic [PARK_DEPTH-1:0]               park_write;
+  logic [PARK_DEPTH-1:0]               park_valid_next;
+
+  // Hold the lanes in the cycle that ends at the clk_port falling edge
+  // The launch flops take the lanes at that edge, so the lanes must not change
+  // there. Events of that cycle are parked, and the lanes are refilled from
+  // the park at the end of the next cycle, in event order.
+  assign freeze = phase == 2'd2;
+  assign refill = phase == 2'd1;
+
+  // Decode the lane and park counts, both filled from entry 0 upward
+  always_comb begin
+    for (int count = 0; count <= LANES; count++) begin
+      lane_count[count] = (count == 0 || lane_valid[(count + LANES - 1) % LANES])
+                          && (count == LANES || !lane_valid[count % LANES]);
+    end
+    for (int count = 0; count <= PARK_DEPTH; count++) begin
+      park_count[count] = (count == 0 || park_valid[(count + PARK_DEPTH - 1) % PARK_DEPTH])
+                          && (count == PARK_DEPTH || !park_valid[count % PARK_DEPTH]);
+    end
+  end
+
+  assign to_park = in_valid && !refill && (freeze || lane_valid[LANES-1]);
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (refill) begin
+        lane_from_park[lane] = lane < PARK_DEPTH && park_valid[lane % PARK_DEPTH];
+        lane_write[lane] = lane_from_park[lane]
+                           || (lane <= PARK_DEPTH && in_valid && park_count[lane % (PARK_DEPTH + 1)]);
+        lane_valid_next[lane] = lane_write[lane];
+      end else begin
+        lane_from_park[lane] = 1'b0;
+        lane_write[lane] = in_valid && !freeze && lane_count[lane];
+        lane_valid_next[lane] = lane_valid[lane] || lane_write[lane];
+      end
+    end
+    for (int entry = 0; entry < PARK_DEPTH; entry++) begin
+      if (refill) begin
+        park_write[entry] = entry == 0 && PARK_DEPTH == LANES && in_valid && park_count[PARK_DEPTH];
+        park_valid_next[entry] = park_write[entry];
+      end else begin
+        park_write[entry] = to_park && park_count[entry];
+        park_valid_next[entry] = park_valid[entry] || park_write[entry];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      park_valid <= '0;
+      if (!freeze) begin
+        lane_valid <= '0;
+      end
+    end else begin
+      lane_valid <= lane_valid_next;
+      park_valid <= park_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_write[lane]) begin
+        lane_data[lane] <= lane_from_park[lane] ? park_data[lane % PARK_DEPTH] : in_data;
+      end
+    end
+    for (int entry = 0; entry < PARK_DEPTH; entry++) begin
+      if (park_write[entry]) begin
+        park_data[entry] <= in_data;
+      end
+    end
+  end
+
+  // Check that no event is lost
+  assert property (@(posedge clk) disable iff (reset) to_park |-> !park_valid[PARK_DEPTH-1]);
+
+  // Check the age of the oldest event at launch
+  // The age counts the core cycles, held ones aside, from the cycle in which
+  // the event was on the bus to the launch cycle. These counters feed only the
+  // assertion.
+  if (AGE_LIMIT > 0) begin : g_age
+    logic [3:0] lane_age;
+    logic [3:0] park_age;
+    logic [3:0] step;
+
+    assign step = {3'd0, !held};
+
+    always_ff @(posedge clk) begin
+      if (refill) begin
+        lane_age <= park_valid[0] ? park_age + step : step;
+        park_age <= step;
+      end else begin
+        if (!lane_valid[0]) begin
+          lane_age <= step;
+        end else if (lane_age != 4'hf) begin
+          lane_age <= lane_age + step;
+        end
+        if (!park_valid[0]) begin
+          park_age <= step;
+        end else if (park_age != 4'hf) begin
+          park_age <= park_age + step;
+        end
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (reset)
+                     (freeze && lane_valid[0]) |-> lane_age <= 4'(AGE_LIMIT));
+  end
+
+endmodule
