@@ -24,7 +24,7 @@ Serious findings
        unsent lines grow toward 256, the ring evicts them before they are sent, and
        nearly every line is fetched twice.
      - high
-     - Fetch-ahead credit, now measured: ``F`` = min(48, ceil(L/2) + 2) lines.
+     - Fetch-ahead credit, now measured: ``F`` = min(56, ceil(L/2) + 6) lines.
      - ``test=workload``: latency jitter up to 380 core cycles, ``REFETCHES`` read as
        0 on every port at the end
    * - R2

@@ -332,8 +332,8 @@ request, every port returns 64 bytes per port cycle once the pipeline has filled
 return orders and latencies are handled correctly at a lower rate.
 
 Each port fetches ahead by at most ``F`` lines beyond the next line it must send, with
-``F`` = min(48, ceil(``L`` / 2) + 2) and ``L`` the last measured time, in port cycles,
-from a fabric request to its fill notice (``L`` is taken as 92 until the first
+``F`` = min(56, ceil(``L`` / 2) + 6) and ``L`` the last measured time, in port cycles,
+from a fabric request to its fill notice (``L`` is taken as 100 until the first
 measurement). Returns then arrive close to the cycle in which the delivery engine can
 take them directly, instead of waiting in the banks.
 
@@ -519,7 +519,7 @@ takes about 20 ``clk_mgmt`` cycles through the clock-domain bridge.
    * - 0x9
      - ``FETCH_AHEAD``
      - RO
-     - 0x0000_5C30
+     - 0x0000_6438
      - bits 7:0 ``F``, bits 23:8 ``L``
 
 Counters are 32 bits and wrap. ``mgmt_addr[11:4]`` is ignored in a port's range, and
@@ -563,28 +563,31 @@ the falling edge of the clock that captures it in the partition (``clk_port``, o
        ``dq_restart``
      - out
      - ``clk_port``
-     - delivery or replay request, one per port cycle at most; two credits, each
+     - delivery or replay request, one per port cycle at most; four credits, each
        returned by a verdict
-   * - ``nt_grant_valid[3:0]``, ``_index``, ``_slot``, ``_gen``
+   * - ``nt_grant_valid[1:0]``, ``_index``, ``_slot``, ``_gen``
      - in
      - ``clk_port``
-     - grant lanes: a slot was granted to the fabric request with that index
+     - grant lanes: a slot was granted to the fabric request with that index (two
+       lanes, since the port has two fabric-request credits)
    * - ``nt_fill_valid[3:0]``, ``_index``
      - in
      - ``clk_port``
      - fill lanes: the return for that index was written
-   * - ``nt_evict_valid[3:0]``, ``_index``, ``_slot``, ``_gen``
+   * - ``nt_evict_valid[3:0]``, ``_slot``
      - in
      - ``clk_port``
-     - eviction lanes: this port's grant {slot, gen} for that index was evicted
-   * - ``nt_verdict_valid[3:0]``, ``_index``, ``_code[1:0]``
+     - eviction lanes: a slot that last held a line of this port was granted again
+   * - ``nt_verdict_valid[3:0]``, ``_code``
      - in
      - ``clk_port``
-     - verdict lanes: 0 served, 1 evicted, 2 cancelled
-   * - ``ld_valid``, ``ld_data[255:0]``, ``ld_index[IW-1:0]``, ``ld_beat[1:0]``
+     - verdict lanes, in the order of the delivery requests: 0 served, 1 evicted,
+       2 cancelled
+   * - ``ld_valid``, ``ld_data[255:0]``, ``ld_index[IW-1:0]``
      - in
      - ``clk_half``
-     - link data: beat ``b`` carries bits 256b+255:256b of the line for that index
+     - link data: four beats per line in order, beat ``b`` carrying bits 256b+255:256b
+       of the line for that index
    * - ``lc_count[1:0]``
      - out
      - ``clk_port``

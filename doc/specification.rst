@@ -91,7 +91,7 @@ each run at their full rate with no spare cycle.
 The banks give exactly the 2,048 bits per core cycle that one write and one read of a
 line need, so full rate depends on the bypass. Two rules make the bypass the normal
 case. The fabric returns each port's lines in request order, and each port fetches only
-as far ahead as the measured fabric latency needs (``F`` = min(48, ceil(L/2) + 2), with
+as far ahead as the measured fabric latency needs (``F`` = min(56, ceil(L/2) + 6), with
 ``L`` the request-to-fill time in port cycles). A return then arrives within about one
 line time of the moment its staging register frees, and is loaded in its arrival cycle.
 A line that misses the bypass is read from the banks in a cycle in which its group is
@@ -99,9 +99,10 @@ not being written. With returns in request order, consecutive grants alternate g
 so one group is free in every cycle and a missed bypass is made up within a few cycles.
 With a fixed fetch-ahead of 48 lines, returns at 100 core cycles of latency would arrive
 about 35 lines early, every line would need a bank read, and the banks would run at 100%
-of their bandwidth with writes winning, which loses rate for good. The cap of 48 lines
-covers 384 core cycles of fabric latency and keeps every port's granted lines well
-inside one ring lap.
+of their bandwidth with writes winning, which loses rate for good. The cap of 56 lines
+covers a request-to-fill time of about 100 port cycles (380 core cycles of fabric
+latency plus the top's own request and fill path), and eight ports' 448 granted lines
+stay inside one lap of the 512-slot ring.
 
 Slots, replay and eviction
 --------------------------
@@ -130,7 +131,8 @@ generation}; one whose bit is clear is fetched again at once. The tracker also f
 line again on an evicted verdict. A line that waited more than one tick of an 8,192 port
 cycle timer between its grant and its delivery turn is fetched again without asking,
 which keeps every delivery request far inside the 256 laps after which the 8-bit
-generation would repeat.
+generation would repeat. For the same reason, a duplicate of a PSN whose first grant
+lies more than two ticks back is fetched again rather than replayed.
 
 An eviction reaches the port's slot bit within 16 core cycles of the grant:
 

@@ -26,8 +26,8 @@ package rgr_pkg;
   localparam int LANES = 4;
   localparam int LINK_CREDITS = 8;
   localparam int FQ_CREDITS = 2;
-  localparam int DQ_CREDITS = 2;
-  localparam int FETCH_AHEAD_MAX = 48;
+  localparam int DQ_CREDITS = 4;
+  localparam int FETCH_AHEAD_MAX = 56;
 
   // verdict codes
   localparam logic [1:0] VERDICT_SERVED = 2'd0;

@@ -45,25 +45,21 @@ module rgr_port
   output logic                     dq_restart,
 
   // notice lanes from the top
-  input  logic [LANES-1:0]           nt_grant_valid,
-  input  logic [LANES*IW-1:0]        nt_grant_index,
-  input  logic [LANES*SLOT_BITS-1:0] nt_grant_slot,
-  input  logic [LANES*GEN_BITS-1:0]  nt_grant_gen,
-  input  logic [LANES-1:0]           nt_fill_valid,
-  input  logic [LANES*IW-1:0]        nt_fill_index,
-  input  logic [LANES-1:0]           nt_evict_valid,
-  input  logic [LANES*IW-1:0]        nt_evict_index,
-  input  logic [LANES*SLOT_BITS-1:0] nt_evict_slot,
-  input  logic [LANES*GEN_BITS-1:0]  nt_evict_gen,
-  input  logic [LANES-1:0]           nt_verdict_valid,
-  input  logic [LANES*IW-1:0]        nt_verdict_index,
-  input  logic [LANES*2-1:0]         nt_verdict_code,
+  input  logic [FQ_CREDITS-1:0]           nt_grant_valid,
+  input  logic [FQ_CREDITS*IW-1:0]        nt_grant_index,
+  input  logic [FQ_CREDITS*SLOT_BITS-1:0] nt_grant_slot,
+  input  logic [FQ_CREDITS*GEN_BITS-1:0]  nt_grant_gen,
+  input  logic [LANES-1:0]                nt_fill_valid,
+  input  logic [LANES*IW-1:0]             nt_fill_index,
+  input  logic [LANES-1:0]                nt_evict_valid,
+  input  logic [LANES*SLOT_BITS-1:0]      nt_evict_slot,
+  input  logic [DQ_CREDITS-1:0]           nt_verdict_valid,
+  input  logic [DQ_CREDITS*2-1:0]         nt_verdict_code,
 
   // link data from the top, on clk_half
   input  logic                     ld_valid,
   input  logic [LINK_BITS-1:0]     ld_data,
   input  logic [IW-1:0]            ld_index,
-  input  logic [1:0]               ld_beat,
 
   // link credits to the top
   output logic [1:0]               lc_count,
@@ -101,8 +97,8 @@ module rgr_port
   logic [GEN_BITS-1:0]   read_gen;
   logic [SLOT_BITS-1:0]  check_slot;
   logic                  check_owned;
-  logic [1:0]            served_valid;
-  logic [2*SLOT_BITS-1:0] served_slot;
+  logic [DQ_CREDITS-1:0] served_valid;
+  logic [DQ_CREDITS*SLOT_BITS-1:0] served_slot;
   logic [7:0]            fetch_ahead;
   logic [15:0]           fetch_latency;
 
@@ -121,7 +117,7 @@ module rgr_port
   logic [7:0]            ack_count;
   logic [15:0]           ack_timer;
   logic                  count_refetch;
-  logic [1:0]            count_replay;
+  logic [2:0]            count_replay;
   logic                  count_nak;
 
   // Register the reset once; rst_n is already synchronous to clk_port
@@ -232,7 +228,6 @@ module rgr_port
     .nt_fill_valid(nt_fill_valid),
     .nt_fill_index(nt_fill_index),
     .nt_verdict_valid(nt_verdict_valid),
-    .nt_verdict_index(nt_verdict_index),
     .nt_verdict_code(nt_verdict_code),
     .fetch_ahead(fetch_ahead),
     .fetch_latency(fetch_latency),
@@ -317,8 +312,7 @@ module rgr_port
     .ack_timer(ack_timer)
   );
 
-  // Link beats arrive in order, four per line, and never overrun the buffer
-  assert property (@(posedge clk_half) disable iff (!reset_n) !ld_valid || (ld_beat == written_beats[1:0]));
+  // Link beats never overrun the buffer
   assert property (@(posedge clk_half) disable iff (!reset_n) !ld_valid || (4'(written_beats - read_beats) < 4'(LINK_CREDITS - 2)));
 
 endmodule

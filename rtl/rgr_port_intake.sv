@@ -122,7 +122,7 @@ module rgr_port_intake
   assign in_window = (behind[PSN_BITS-1:IW] == '0)
                    & (window_full | (behind[IW-1:0] < expected[IW-1:0]));
 
-  // Fetch-ahead never exceeds 48 lines, so E - S stays below the window and the
+  // Fetch-ahead never exceeds 56 lines, so E - S stays below the window and the
   // low IW + 1 bits decide whether a PSN's first response has left.
   assign since_sent = head_psn[IW:0] - sent_psn[IW:0];
   assign unsent = !since_sent[IW];

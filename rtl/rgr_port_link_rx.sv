@@ -25,6 +25,7 @@ module rgr_port_link_rx
 );
 
   logic [2:0]            write_position;
+  logic [2:0]            last_position;
   logic [BEATS-1:0]      write_select;
   logic [LINK_BITS-1:0]  beat_data [BEATS];
   logic [IW-1:0]         line_index [PAIRS];
@@ -81,5 +82,10 @@ module rgr_port_link_rx
       pair_index = pair_index | (line_index[pair] & {IW{read_pair[pair]}});
     end
   end
+
+  // Beats of one line arrive in a row with one index
+  assign last_position = (write_position == '0) ? 3'(BEATS - 1) : write_position - 1'b1;
+
+  line_beats: assert property (@(posedge clk_half) disable iff (!rst_n) !ld_valid || (written_beats[1:0] == 2'd0) || (ld_index == line_index[last_position / 2]));
 
 endmodule

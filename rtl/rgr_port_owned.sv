@@ -10,8 +10,8 @@ module rgr_port_owned
   input  logic [LANES*SLOT_BITS-1:0]  nt_evict_slot,
 
   // served verdicts of the same bundle
-  input  logic [1:0]                  served_valid,
-  input  logic [2*SLOT_BITS-1:0]      served_slot,
+  input  logic [DQ_CREDITS-1:0]           served_valid,
+  input  logic [DQ_CREDITS*SLOT_BITS-1:0] served_slot,
 
   // lookup
   input  logic [SLOT_BITS-1:0]        check_slot,
@@ -27,14 +27,14 @@ module rgr_port_owned
   logic [LANES-1:0]      evict_valid_q;
   logic [SLOT_BITS-1:0]  evict_slot_q [LANES];
   logic [ROWS-1:0]       evict_row [LANES];
-  logic [COLUMNS-1:0]       evict_column [LANES];
-  logic [ROWS-1:0]       served_row [2];
-  logic [COLUMNS-1:0]       served_column [2];
+  logic [COLUMNS-1:0]    evict_column [LANES];
+  logic [ROWS-1:0]       served_row [DQ_CREDITS];
+  logic [COLUMNS-1:0]    served_column [DQ_CREDITS];
   logic [SLOTS-1:0]      owned;
   logic [SLOTS-1:0]      set_mask;
   logic [SLOTS-1:0]      clear_mask;
   logic [ROWS-1:0]       check_row;
-  logic [COLUMNS-1:0]       check_column;
+  logic [COLUMNS-1:0]    check_column;
   logic [ROWS-1:0]       row_owned;
 
   // Capture eviction lanes
@@ -58,20 +58,20 @@ module rgr_port_owned
     assign evict_column[lane] = {{(COLUMNS-1){1'b0}}, 1'b1} << evict_slot_q[lane][COLUMN_BITS-1:0];
   end
 
-  for (genvar lane = 0; lane < 2; lane++) begin : g_served_lane
+  for (genvar lane = 0; lane < DQ_CREDITS; lane++) begin : g_served_lane
     assign served_row[lane] = {{(ROWS-1){1'b0}}, served_valid[lane]} << served_slot[lane*SLOT_BITS+COLUMN_BITS +: ROW_SELECT_BITS];
     assign served_column[lane] = {{(COLUMNS-1){1'b0}}, 1'b1} << served_slot[lane*SLOT_BITS +: COLUMN_BITS];
   end
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic [LANES-1:0] evict_hit;
-    logic [1:0]       served_hit;
+    logic [DQ_CREDITS-1:0] served_hit;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_evict_hit
       assign evict_hit[lane] = evict_row[lane][slot/COLUMNS] & evict_column[lane][slot%COLUMNS];
     end
 
-    for (genvar lane = 0; lane < 2; lane++) begin : g_served_hit
+    for (genvar lane = 0; lane < DQ_CREDITS; lane++) begin : g_served_hit
       assign served_hit[lane] = served_row[lane][slot/COLUMNS] & served_column[lane][slot%COLUMNS];
     end
 

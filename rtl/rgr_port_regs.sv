@@ -22,7 +22,7 @@ module rgr_port_regs
   input  logic                 count_get,
   input  logic                 count_duplicate,
   input  logic                 count_dup_drop,
-  input  logic [1:0]           count_replay,
+  input  logic [2:0]           count_replay,
   input  logic                 count_refetch,
   input  logic                 count_nak,
   input  logic                 count_drop,
@@ -77,7 +77,7 @@ module rgr_port_regs
       gets <= gets + {31'd0, count_get};
       duplicates <= duplicates + {31'd0, count_duplicate};
       dup_drops <= dup_drops + {31'd0, count_dup_drop};
-      replays <= replays + {30'd0, count_replay};
+      replays <= replays + {29'd0, count_replay};
       refetches <= refetches + {31'd0, count_refetch};
       naks <= naks + {31'd0, count_nak};
       drops <= drops + {31'd0, count_drop};

@@ -30,8 +30,8 @@ module rgr_port_tracker
   // replay-valid table
   output logic [SLOT_BITS-1:0]        check_slot,
   input  logic                        check_owned,
-  output logic [1:0]                  served_valid,
-  output logic [2*SLOT_BITS-1:0]      served_slot,
+  output logic [DQ_CREDITS-1:0]           served_valid,
+  output logic [DQ_CREDITS*SLOT_BITS-1:0] served_slot,
 
   // response
   input  logic                        line_done,
@@ -49,33 +49,38 @@ module rgr_port_tracker
   output logic                        dq_restart,
 
   // notices
-  input  logic [LANES-1:0]            nt_grant_valid,
-  input  logic [LANES*IW-1:0]         nt_grant_index,
-  input  logic [LANES*SLOT_BITS-1:0]  nt_grant_slot,
-  input  logic [LANES*GEN_BITS-1:0]   nt_grant_gen,
-  input  logic [LANES-1:0]            nt_fill_valid,
-  input  logic [LANES*IW-1:0]         nt_fill_index,
-  input  logic [LANES-1:0]            nt_verdict_valid,
-  input  logic [LANES*IW-1:0]         nt_verdict_index,
-  input  logic [LANES*2-1:0]          nt_verdict_code,
+  input  logic [FQ_CREDITS-1:0]            nt_grant_valid,
+  input  logic [FQ_CREDITS*IW-1:0]         nt_grant_index,
+  input  logic [FQ_CREDITS*SLOT_BITS-1:0]  nt_grant_slot,
+  input  logic [FQ_CREDITS*GEN_BITS-1:0]   nt_grant_gen,
+  input  logic [LANES-1:0]                 nt_fill_valid,
+  input  logic [LANES*IW-1:0]              nt_fill_index,
+  input  logic [DQ_CREDITS-1:0]            nt_verdict_valid,
+  input  logic [DQ_CREDITS*2-1:0]          nt_verdict_code,
 
   // fetch-ahead and counters
   output logic [7:0]                  fetch_ahead,
   output logic [15:0]                 fetch_latency,
   output logic                        count_refetch,
-  output logic [1:0]                  count_replay
+  output logic [2:0]                  count_replay
 );
 
-  // Lines between a delivery request and its last response beat: the two staging
-  // lines plus the link buffer. A request then always finds a free staging line
-  // within one line time, whatever rsp_ready does, so its wait is bounded.
-  localparam int COMMIT_LINES = 2 + LINK_CREDITS / 4;
+  // Lines between a delivery request and its last response beat. A request may wait
+  // at the top for a staging line as long as rsp_ready stays low, which is safe
+  // because the delivery engine watches the slot's grants while it waits.
+  localparam int COMMIT_LINES = 8;
+
+  // Fetch-ahead from the measured request-to-fill time
+  localparam int AHEAD_LIMIT = 56;
+  localparam int AHEAD_MARGIN = 6;
+  localparam int LATENCY_RESET = 100;
 
   // New-line pointers only need to span two tick periods of grants
   localparam int MARK_BITS = 16;
   localparam int TICK_BITS = 13;
   localparam int REPLAY_DEPTH = 4;
   localparam int KIND_DEPTH = 4;
+  localparam int COUNT_BITS = $clog2(DQ_CREDITS + 1);
 
   localparam logic [1:0] KIND_NEW = 2'd0;
   localparam logic [1:0] KIND_REPLAY = 2'd1;
@@ -88,13 +93,12 @@ module rgr_port_tracker
   localparam logic [2:0] ITEM_READY = 3'd4;
 
   // captured notices
-  logic [1:0]            grant_valid_q;
-  logic [IW-1:0]         grant_index_q [2];
-  logic [SLOT_BITS-1:0]  grant_slot_q [2];
-  logic [GEN_BITS-1:0]   grant_gen_q [2];
-  logic [1:0]            verdict_valid_q;
-  logic [1:0]            verdict_code_q [2];
-  logic [IW-1:0]         verdict_index_q [2];
+  logic [FQ_CREDITS-1:0] grant_valid_q;
+  logic [IW-1:0]         grant_index_q [FQ_CREDITS];
+  logic [SLOT_BITS-1:0]  grant_slot_q [FQ_CREDITS];
+  logic [GEN_BITS-1:0]   grant_gen_q [FQ_CREDITS];
+  logic [DQ_CREDITS-1:0] verdict_valid_q;
+  logic [1:0]            verdict_code_q [DQ_CREDITS];
   logic                  fill_hit_q;
   logic [LANES-1:0]      fill_match;
 
@@ -116,11 +120,10 @@ module rgr_port_tracker
 
   // credits
   logic [1:0]            fq_credit;
-  logic [1:0]            dq_credit;
-  logic [2:0]            committed;
+  logic [3:0]            committed;
   logic [1:0]            grant_count;
-  logic [1:0]            verdict_count;
-  logic [1:0]            lost_count;
+  logic [COUNT_BITS-1:0] verdict_count;
+  logic [COUNT_BITS-1:0] lost_count;
   logic                  fq_room;
   logic                  dq_room;
   logic                  commit_room;
@@ -149,8 +152,8 @@ module rgr_port_tracker
   // item sources
   logic                  restart_valid;
   logic [IW-1:0]         restart_index;
-  logic [1:0]            reissue_valid;
-  logic [IW-1:0]         reissue_index [2];
+  logic [COUNT_BITS-1:0] reissue_count;
+  logic [IW-1:0]         reissue_index [DQ_CREDITS];
   logic [2:0]            replay_count;
   logic [IW-1:0]         replay_index [REPLAY_DEPTH];
   logic                  pick_restart;
@@ -162,6 +165,10 @@ module rgr_port_tracker
   // new-line pointers and age marks
   logic [MARK_BITS-1:0]  deliver_psn;
   logic [MARK_BITS-1:0]  granted_psn;
+  logic [MARK_BITS-1:0]  granted_last;
+  logic [MARK_BITS-IW-1:0] replay_high;
+  logic [MARK_BITS-1:0]  replay_psn;
+  logic [MARK_BITS-1:0]  load_psn;
   logic [MARK_BITS-1:0]  mark_recent;
   logic [MARK_BITS-1:0]  mark_old;
   logic [MARK_BITS-1:0]  since_recent;
@@ -170,19 +177,24 @@ module rgr_port_tracker
   logic [TICK_BITS-1:0]  tick_count;
   logic                  tick;
 
-  // outstanding delivery requests
-  logic [1:0]            request_valid;
-  logic [IW-1:0]         request_index [2];
-  logic [SLOT_BITS-1:0]  request_slot [2];
-  logic [1:0]            request_kind [2];
-  logic [1:0]            request_buffer;
-  logic [1:0]            request_doomed;
-  logic [1:0]            served;
-  logic [1:0]            evicted;
-  logic [1:0]            cancelled;
+  // outstanding delivery requests, oldest at position 0
+  logic [COUNT_BITS-1:0] request_count;
+  logic [COUNT_BITS-1:0] request_left;
+  logic [IW-1:0]         request_index [DQ_CREDITS];
+  logic [SLOT_BITS-1:0]  request_slot [DQ_CREDITS];
+  logic [1:0]            request_kind [DQ_CREDITS];
+  logic [DQ_CREDITS-1:0] request_buffer;
+  logic [DQ_CREDITS-1:0] request_doomed;
+  logic [DQ_CREDITS-1:0] served;
+  logic [DQ_CREDITS-1:0] evicted;
+  logic [DQ_CREDITS-1:0] cancelled;
+  logic [DQ_CREDITS-1:0] evicted_before;
+  logic [DQ_CREDITS-1:0] follower;
+  logic [COUNT_BITS-1:0] rewind_count;
+  logic [DQ_CREDITS-1:0] requeue_valid;
+  logic [IW-1:0]         requeue_index [DQ_CREDITS];
+  logic [COUNT_BITS-1:0] requeue_position [DQ_CREDITS+1];
   logic                  evict_now;
-  logic                  follower_new;
-  logic                  follower_replay;
   logic                  flush_new;
   logic                  flush_replay;
   logic                  flush_grant;
@@ -208,24 +220,24 @@ module rgr_port_tracker
       verdict_valid_q <= '0;
       fill_hit_q <= 1'b0;
     end else begin
-      grant_valid_q <= nt_grant_valid[1:0];
-      verdict_valid_q <= nt_verdict_valid[1:0];
+      grant_valid_q <= nt_grant_valid;
+      verdict_valid_q <= nt_verdict_valid;
       fill_hit_q <= measure_active & (|fill_match);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
+    for (int lane = 0; lane < FQ_CREDITS; lane++) begin
       grant_index_q[lane] <= nt_grant_index[lane*IW +: IW];
       grant_slot_q[lane] <= nt_grant_slot[lane*SLOT_BITS +: SLOT_BITS];
       grant_gen_q[lane] <= nt_grant_gen[lane*GEN_BITS +: GEN_BITS];
+    end
+    for (int lane = 0; lane < DQ_CREDITS; lane++) begin
       verdict_code_q[lane] <= nt_verdict_code[lane*2 +: 2];
-      verdict_index_q[lane] <= nt_verdict_index[lane*IW +: IW];
     end
   end
 
   assign grant_count = {1'b0, grant_valid_q[0]} + {1'b0, grant_valid_q[1]};
-  assign verdict_count = {1'b0, verdict_valid_q[0]} + {1'b0, verdict_valid_q[1]};
 
   // Serialize grants into one window write per cycle, oldest first
   assign grant_write = held_valid[0] | grant_valid_q[0];
@@ -297,41 +309,72 @@ module rgr_port_tracker
     end
   end
 
-  // Decode verdicts against the outstanding delivery requests
-  for (genvar lane = 0; lane < 2; lane++) begin : g_verdict
+  // Decode verdicts; lane n answers outstanding request n
+  for (genvar lane = 0; lane < DQ_CREDITS; lane++) begin : g_verdict
     assign served[lane] = verdict_valid_q[lane] & (verdict_code_q[lane] == VERDICT_SERVED);
     assign evicted[lane] = verdict_valid_q[lane] & (verdict_code_q[lane] == VERDICT_EVICTED);
     assign cancelled[lane] = verdict_valid_q[lane] & (verdict_code_q[lane] == VERDICT_CANCELLED);
+    assign served_slot[lane*SLOT_BITS +: SLOT_BITS] = request_slot[lane];
+  end
+
+  always_comb begin
+    verdict_count = '0;
+    lost_count = '0;
+    count_replay = '0;
+    for (int lane = 0; lane < DQ_CREDITS; lane++) begin
+      verdict_count = verdict_count + COUNT_BITS'(verdict_valid_q[lane]);
+      lost_count = lost_count + COUNT_BITS'(evicted[lane] | cancelled[lane]);
+      count_replay = count_replay + 3'(served[lane] & request_buffer[lane]);
+    end
   end
 
   assign evict_now = |evicted;
-  assign lost_count = {1'b0, evicted[0] | cancelled[0]} + {1'b0, evicted[1] | cancelled[1]};
   assign served_valid = served;
-  assign served_slot = {request_slot[1], request_slot[0]};
-  assign count_replay = {1'b0, served[0] & request_buffer[0]} + {1'b0, served[1] & request_buffer[1]};
 
-  // An evicted request cancels the one behind it and the item in hand; both go back
-  // to their sources so that the restart is the next request
-  assign follower_new = evicted[0] & request_valid[1] & (request_kind[1] == KIND_NEW);
-  assign follower_replay = evicted[0] & request_valid[1] & (request_kind[1] == KIND_REPLAY);
+  // An evicted request dooms every request behind it and the item in hand. They go
+  // back to their sources, so the restart is the next request and no later line
+  // overtakes it. New lines rewind the delivery pointer, replays are queued again.
+  assign evicted_before[0] = 1'b0;
+
+  for (genvar position = 1; position < DQ_CREDITS; position++) begin : g_evicted_before
+    assign evicted_before[position] = evicted_before[position-1] | evicted[position-1];
+  end
+
+  for (genvar position = 0; position < DQ_CREDITS; position++) begin : g_follower
+    assign follower[position] = (COUNT_BITS'(position) < request_count) & evicted_before[position];
+  end
+
   assign flush_new = evict_now & (item_state != ITEM_IDLE) & (item_kind == KIND_NEW);
   assign flush_replay = evict_now & (item_state != ITEM_IDLE) & (item_kind == KIND_REPLAY);
   assign flush_grant = evict_now & (item_state == ITEM_GRANT);
 
+  always_comb begin
+    rewind_count = COUNT_BITS'(flush_new);
+    for (int position = 1; position < DQ_CREDITS; position++) begin
+      rewind_count = rewind_count + COUNT_BITS'(follower[position] & (request_kind[position] == KIND_NEW));
+    end
+  end
+
+  for (genvar position = 1; position < DQ_CREDITS; position++) begin : g_requeue
+    assign requeue_valid[position-1] = follower[position] & (request_kind[position] == KIND_REPLAY);
+    assign requeue_index[position-1] = request_index[position];
+  end
+
+  assign requeue_valid[DQ_CREDITS-1] = flush_replay;
+  assign requeue_index[DQ_CREDITS-1] = item_index;
+
   // Check credits and the commit window
   assign fq_room = (fq_credit != '0) | grant_valid_q[0];
-  assign dq_room = (dq_credit != '0) | verdict_valid_q[0];
-  assign commit_room = committed < 3'(COMMIT_LINES);
+  assign dq_room = (request_count != COUNT_BITS'(DQ_CREDITS)) | verdict_valid_q[0];
+  assign commit_room = committed < 4'(COMMIT_LINES);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fq_credit <= 2'(FQ_CREDITS);
-      dq_credit <= 2'(DQ_CREDITS);
       committed <= '0;
     end else begin
       fq_credit <= fq_credit + grant_count - {1'b0, post};
-      dq_credit <= dq_credit + verdict_count - {1'b0, issue};
-      committed <= committed + {2'b0, issue} - {1'b0, lost_count} - {2'b0, line_done};
+      committed <= committed + 4'(issue) - 4'(lost_count) - 4'(line_done);
     end
   end
 
@@ -364,9 +407,9 @@ module rgr_port_tracker
   // Pick the next item: restart, reissued replays, new replays, then new lines
   assign new_waiting = deliver_psn[IW-1:0] != granted_psn[IW-1:0];
   assign pick_restart = restart_valid;
-  assign pick_reissue = !restart_valid & reissue_valid[0];
-  assign pick_replay = !restart_valid & !reissue_valid[0] & (replay_count != '0);
-  assign pick_new = !restart_valid & !reissue_valid[0] & (replay_count == '0) & new_waiting;
+  assign pick_reissue = !restart_valid & (reissue_count != '0);
+  assign pick_replay = !restart_valid & (reissue_count == '0) & (replay_count != '0);
+  assign pick_new = !restart_valid & (reissue_count == '0) & (replay_count == '0) & new_waiting;
   assign item_free = (item_state == ITEM_IDLE) | issue;
   assign item_load = item_free & !evict_now & (pick_restart | pick_reissue | pick_replay | pick_new);
 
@@ -382,11 +425,17 @@ module rgr_port_tracker
     end
   end
 
-  // Age a new line by the ticks seen since its grant. A line granted before the
-  // tick before last is fetched again instead of requested, so that no generation
-  // check comes near the 256 laps after which the 8-bit generation repeats.
-  assign since_recent = deliver_psn - mark_recent;
-  assign since_old = deliver_psn - mark_old;
+  // Age a line by the ticks seen since its first grant. A new line or a replay
+  // granted before the tick before last is fetched again, so that no generation
+  // check comes near the 256 laps after which the 8-bit generation repeats. A
+  // replay's PSN is rebuilt from its index, since it lies in the W PSNs below the
+  // grant pointer while its entry is busy.
+  assign granted_last = granted_psn - 1'b1;
+  assign replay_high = granted_last[MARK_BITS-1:IW] - (MARK_BITS-IW)'(read_index > granted_last[IW-1:0]);
+  assign replay_psn = {replay_high, read_index};
+  assign load_psn = pick_new ? deliver_psn : replay_psn;
+  assign since_recent = load_psn - mark_recent;
+  assign since_old = load_psn - mark_old;
 
   always_comb begin
     if (tick) begin
@@ -405,8 +454,8 @@ module rgr_port_tracker
       load_age = 2'd0;
     end else if (pick_reissue | pick_replay) begin
       load_kind = KIND_REPLAY;
-      load_state = ITEM_CHECK;
-      load_age = {1'b0, tick};
+      load_state = new_age[1] ? ITEM_FETCH : ITEM_CHECK;
+      load_age = new_age;
     end else begin
       load_kind = KIND_NEW;
       load_state = new_age[1] ? ITEM_FETCH : ITEM_READY;
@@ -495,40 +544,32 @@ module rgr_port_tracker
     end
   end
 
-  // Keep the outstanding requests in verdict order
+  // Keep the outstanding requests in verdict order; a bundle retires its lanes
+  // from the front and an issue joins behind the requests that are left
+  assign request_left = request_count - verdict_count;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_valid <= '0;
+      request_count <= '0;
     end else begin
-      case (verdict_count)
-        2'd0: request_valid <= issue ? {request_valid[0], 1'b1} : request_valid;
-        2'd1: request_valid <= {issue & request_valid[1], request_valid[1] | issue};
-        default: request_valid <= {1'b0, issue};
-      endcase
+      request_count <= request_left + COUNT_BITS'(issue);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (verdict_count == 2'd1) begin
-      request_index[0] <= request_index[1];
-      request_slot[0] <= request_slot[1];
-      request_kind[0] <= request_kind[1];
-      request_buffer[0] <= request_buffer[1];
-      request_doomed[0] <= request_doomed[1] | evicted[0];
-    end
-    if (issue) begin
-      if ((verdict_count == 2'd0 & request_valid[0]) | (verdict_count == 2'd1 & request_valid[1])) begin
-        request_index[1] <= item_index;
-        request_slot[1] <= item_slot;
-        request_kind[1] <= item_kind;
-        request_buffer[1] <= (item_kind == KIND_REPLAY) & !item_refetched;
-        request_doomed[1] <= 1'b0;
-      end else begin
-        request_index[0] <= item_index;
-        request_slot[0] <= item_slot;
-        request_kind[0] <= item_kind;
-        request_buffer[0] <= (item_kind == KIND_REPLAY) & !item_refetched;
-        request_doomed[0] <= 1'b0;
+    for (int position = 0; position < DQ_CREDITS; position++) begin
+      if (issue & (COUNT_BITS'(position) == request_left)) begin
+        request_index[position] <= item_index;
+        request_slot[position] <= item_slot;
+        request_kind[position] <= item_kind;
+        request_buffer[position] <= (item_kind == KIND_REPLAY) & !item_refetched;
+        request_doomed[position] <= 1'b0;
+      end else if (position + int'(verdict_count) < DQ_CREDITS) begin
+        request_index[position] <= request_index[position + int'(verdict_count)];
+        request_slot[position] <= request_slot[position + int'(verdict_count)];
+        request_kind[position] <= request_kind[position + int'(verdict_count)];
+        request_buffer[position] <= request_buffer[position + int'(verdict_count)];
+        request_doomed[position] <= request_doomed[position + int'(verdict_count)] | evict_now;
       end
     end
   end
@@ -543,41 +584,41 @@ module rgr_port_tracker
   end
 
   always_ff @(posedge clk) begin
-    if (evicted[0]) begin
-      restart_index <= request_index[0];
-    end else if (evicted[1]) begin
-      restart_index <= request_index[1];
+    for (int lane = DQ_CREDITS - 1; lane >= 0; lane--) begin
+      if (evicted[lane]) begin
+        restart_index <= request_index[lane];
+      end
     end
   end
 
-  // Queue cancelled replays for reissue
+  // Queue doomed replays for reissue, in request order
+  assign requeue_position[0] = reissue_count;
+
+  for (genvar entry = 1; entry <= DQ_CREDITS; entry++) begin : g_requeue_position
+    assign requeue_position[entry] = requeue_position[entry-1] + COUNT_BITS'(requeue_valid[entry-1]);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reissue_valid <= '0;
+      reissue_count <= '0;
     end else if (evict_now) begin
-      case ({reissue_valid[0], follower_replay, flush_replay})
-        3'b011: reissue_valid <= 2'b11;
-        3'b010: reissue_valid <= 2'b01;
-        3'b001: reissue_valid <= 2'b01;
-        3'b110: reissue_valid <= 2'b11;
-        3'b101: reissue_valid <= 2'b11;
-        default: reissue_valid <= reissue_valid;
-      endcase
+      reissue_count <= requeue_position[DQ_CREDITS];
     end else if (item_load & pick_reissue) begin
-      reissue_valid <= {1'b0, reissue_valid[1]};
+      reissue_count <= reissue_count - 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (evict_now) begin
-      if (reissue_valid[0]) begin
-        reissue_index[1] <= follower_replay ? request_index[1] : item_index;
-      end else begin
-        reissue_index[0] <= follower_replay ? request_index[1] : item_index;
-        reissue_index[1] <= item_index;
+    for (int position = 0; position < DQ_CREDITS; position++) begin
+      if (evict_now) begin
+        for (int entry = 0; entry < DQ_CREDITS; entry++) begin
+          if (requeue_valid[entry] & (requeue_position[entry] == COUNT_BITS'(position))) begin
+            reissue_index[position] <= requeue_index[entry];
+          end
+        end
+      end else if (item_load & pick_reissue & (position < DQ_CREDITS - 1)) begin
+        reissue_index[position] <= reissue_index[position + 1];
       end
-    end else if (item_load & pick_reissue) begin
-      reissue_index[0] <= reissue_index[1];
     end
   end
 
@@ -612,8 +653,7 @@ module rgr_port_tracker
       deliver_psn <= '0;
       granted_psn <= '0;
     end else begin
-      deliver_psn <= deliver_psn + MARK_BITS'(item_load & pick_new)
-                   - MARK_BITS'(follower_new) - MARK_BITS'(flush_new);
+      deliver_psn <= deliver_psn + MARK_BITS'(item_load & pick_new) - MARK_BITS'(rewind_count);
       granted_psn <= granted_psn + MARK_BITS'(new_grant);
     end
   end
@@ -637,13 +677,13 @@ module rgr_port_tracker
 
   // Measure one fetch at a time from request to fill notice
   assign latency_half = ({1'b0, measure_count} + 17'd1) >> 1;
-  assign ahead_next = (latency_half >= 17'(FETCH_AHEAD_MAX - 2)) ? 8'(FETCH_AHEAD_MAX) : 8'(latency_half + 17'd2);
+  assign ahead_next = (latency_half >= 17'(AHEAD_LIMIT - AHEAD_MARGIN)) ? 8'(AHEAD_LIMIT) : 8'(latency_half + 17'(AHEAD_MARGIN));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       measure_active <= 1'b0;
-      fetch_latency <= 16'd92;
-      fetch_ahead <= 8'(FETCH_AHEAD_MAX);
+      fetch_latency <= 16'(LATENCY_RESET);
+      fetch_ahead <= 8'(AHEAD_LIMIT);
     end else if (take_new & !measure_active) begin
       measure_active <= 1'b1;
     end else if (fill_hit_q) begin
@@ -664,21 +704,28 @@ module rgr_port_tracker
 
   // Protocol and credit checks
   fq_credit_max: assert property (@(posedge clk) disable iff (!rst_n) fq_credit <= 2'(FQ_CREDITS));
-  dq_credit_max: assert property (@(posedge clk) disable iff (!rst_n) dq_credit <= 2'(DQ_CREDITS));
-  commit_max: assert property (@(posedge clk) disable iff (!rst_n) committed <= 3'(COMMIT_LINES));
-  grant_lanes: assert property (@(posedge clk) disable iff (!rst_n) nt_grant_valid[LANES-1:2] == '0);
-  verdict_lanes: assert property (@(posedge clk) disable iff (!rst_n) nt_verdict_valid[LANES-1:2] == '0);
+  request_count_max: assert property (@(posedge clk) disable iff (!rst_n) request_count <= COUNT_BITS'(DQ_CREDITS));
+  commit_max: assert property (@(posedge clk) disable iff (!rst_n) committed <= 4'(COMMIT_LINES));
+  grant_lanes: assert property (@(posedge clk) disable iff (!rst_n) grant_valid_q[0] || !grant_valid_q[1]);
+  verdict_lanes: assert property (@(posedge clk) disable iff (!rst_n) (verdict_valid_q & (verdict_valid_q + 1'b1)) == '0);
+  verdict_order: assert property (@(posedge clk) disable iff (!rst_n) verdict_count <= request_count);
   grant_queue_room: assert property (@(posedge clk) disable iff (!rst_n) !(held_valid[1] & grant_valid_q[1]));
   grant_has_request: assert property (@(posedge clk) disable iff (!rst_n) !(grant_write & kind_count == '0));
   kind_queue_room: assert property (@(posedge clk) disable iff (!rst_n) kind_count <= 3'(KIND_DEPTH));
   refetch_grant_awaited: assert property (@(posedge clk) disable iff (!rst_n) !refetch_grant || (item_state == ITEM_GRANT));
-  verdict_order_0: assert property (@(posedge clk) disable iff (!rst_n) !verdict_valid_q[0] || (request_valid[0] && verdict_index_q[0] == request_index[0]));
-  verdict_order_1: assert property (@(posedge clk) disable iff (!rst_n) !verdict_valid_q[1] || (request_valid[1] && verdict_index_q[1] == request_index[1]));
-  cancel_doomed_0: assert property (@(posedge clk) disable iff (!rst_n) !cancelled[0] || request_doomed[0]);
-  cancel_doomed_1: assert property (@(posedge clk) disable iff (!rst_n) !cancelled[1] || request_doomed[1] || evicted[0]);
-  verdict_code_0: assert property (@(posedge clk) disable iff (!rst_n) !verdict_valid_q[0] || (verdict_code_q[0] != 2'd3));
-  verdict_code_1: assert property (@(posedge clk) disable iff (!rst_n) !verdict_valid_q[1] || (verdict_code_q[1] != 2'd3));
+  one_eviction: assert property (@(posedge clk) disable iff (!rst_n) (evicted & (evicted - 1'b1)) == '0);
+  eviction_restarted: assert property (@(posedge clk) disable iff (!rst_n) !(evict_now & restart_valid));
   restart_not_flushed: assert property (@(posedge clk) disable iff (!rst_n) !evict_now || (item_kind != KIND_RESTART) || (item_state == ITEM_IDLE));
-  reissue_room: assert property (@(posedge clk) disable iff (!rst_n) !evict_now || !(reissue_valid[1] && (follower_replay || flush_replay)));
+  reissue_room: assert property (@(posedge clk) disable iff (!rst_n) !evict_now || (requeue_position[DQ_CREDITS] <= COUNT_BITS'(DQ_CREDITS)));
+
+  for (genvar lane = 0; lane < DQ_CREDITS; lane++) begin : g_verdict_check
+    if (lane == 0) begin : g_first
+      cancel_doomed: assert property (@(posedge clk) disable iff (!rst_n) !cancelled[lane] || request_doomed[lane]);
+    end else begin : g_later
+      cancel_doomed: assert property (@(posedge clk) disable iff (!rst_n) !cancelled[lane] || request_doomed[lane] || (|evicted[lane-1:0]));
+      follower_not_restart: assert property (@(posedge clk) disable iff (!rst_n) !follower[lane] || (request_kind[lane] != KIND_RESTART));
+    end
+    verdict_code: assert property (@(posedge clk) disable iff (!rst_n) !verdict_valid_q[lane] || (verdict_code_q[lane] != 2'd3));
+  end
 
 endmodule

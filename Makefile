@@ -1,0 +1,32 @@
+# Merganser-RGR build
+
+SHELL := /bin/bash
+THREADS ?= 4
+export FLOW_THREADS := $(THREADS)
+
+.PHONY: all test ci bench model signoff clean-build
+all: place-port place-top
+
+include flow/flow.mk
+-include model/model.mk
+
+# Reference model tests
+test-model:
+	python3 -m pytest -q tests
+
+# Testbench, coverage and mutants through the sign-off command
+bench:
+	signoff run signoff/rgr_top.toml --only lock,design,bench -v
+
+# Checks that CI runs on every landing
+ci: test-model ci-function ci-flow ci-early
+
+ci-function:
+	signoff run signoff/rgr_top.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci_top
+	signoff run signoff/rgr_port.toml -j $(THREADS) --only lock,design --out build/signoff/ci_port
+
+ci-flow: flow-ci
+
+ci-early: flow-ci build/flow/rgr_top/1_synth.v
+	signoff run signoff/rgr_port.toml -j $(THREADS) --early build/flow/rgr_port/5_gplace.odb --out build/signoff/early_port
+	signoff run signoff/rgr_top.toml -j $(THREADS) --early build/flow/rgr_top/1_synth.v --out build/signoff/early_top

@@ -1,0 +1,251 @@
+Timing constraints
+==================
+
+Merganser-RGR is timed in two modes at each level: functional (``func``) and scan shift
+(``shift``). Each level has one SDC file for each mode, in ``constraints/``. Times are in
+picoseconds and loads in femtofarads, the units of the ASAP7 Liberty files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - level and mode
+   * - ``constraints/rgr_top.func.sdc``
+     - top, functional
+   * - ``constraints/rgr_top.shift.sdc``
+     - top, scan shift
+   * - ``constraints/rgr_port.func.sdc``
+     - port partition, functional
+   * - ``constraints/rgr_port.shift.sdc``
+     - port partition, scan shift
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - defined on
+     - period (ps)
+     - setup uncertainty (ps)
+     - mode
+   * - ``clk_core``
+     - top pin ``clk_core``
+     - 941.18
+     - 28.24
+     - func
+   * - ``clk_half``
+     - ``u_clock_div/u_half_buffer/u_buffer/Y``, divide-by-2 of ``clk_core``; in a
+       partition, pin ``clk_half``
+     - 1882.36
+     - 56.47
+     - func
+   * - ``clk_port``
+     - ``u_clock_div/u_port_buffer/u_buffer/Y``, divide-by-4 of ``clk_core``; in a
+       partition, pin ``clk_port``
+     - 3764.72
+     - 112.94
+     - func
+   * - ``clk_mgmt``
+     - top pin ``clk_mgmt``
+     - 10000
+     - 300
+     - func
+   * - ``scan_clk``
+     - top pin ``scan_clk``; in a partition, both clock pins
+     - 10000
+     - 300
+     - shift
+
+Setup uncertainty is 3% of each period and hold uncertainty is 8 ps for every clock.
+
+The divided clocks are generated clocks on the outputs of the two clock buffers that
+follow the divider's counter bits, ahead of the scan-bypass muxes. Both have
+``clk_core`` as their source and rise on the same ``clk_core`` edge, the one at which the
+down counter wraps from 0 to 3, which is the default edge alignment of ``-divide_by``.
+``scan_mode`` and ``scan_en`` are held at 0 by case analysis in ``func`` and at 1 in
+``shift``, so every bypass mux passes exactly one clock in each mode and no exclusive
+clock groups are needed.
+
+In a partition, ``clk_half`` and ``clk_port`` are created as two clocks on the two
+clock pins with the same time origin, so OpenSTA times the paths between them as
+synchronous, as they are at the top. In shift mode one clock, ``scan_clk``, is created
+on both pins.
+
+Derates
+-------
+
+Every SDC derates cell and net delays by 5%, early and late. The SRAM macros have only a
+typical Liberty view, so the top derates their own delays and checks by 10%. A
+partition's timing view is written without derates, because the top derates its arcs
+once, as it does any other cell.
+
+Top port budgets
+----------------
+
+The top's port budgets are the specification's. Each delay counts from the mean clock
+arrival at the top's registers of its clock: the SDC takes the clock and reference pin
+from ``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``. Before the clock tree is built this
+gives the ideal clock, and once the tree exists, the register nearest the mean. Every
+minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input max (ps)
+     - output max (ps)
+   * - ``p<N>_get_*``, ``p<N>_rsp_*``, ``p<N>_ack_*``
+     - ``clk_port``
+     - 1700
+     - 1700
+   * - ``fab_req_*``, ``fab_rsp_*``
+     - ``clk_core``
+     - 380
+     - 380
+   * - ``div_sync``
+     - ``clk_core``
+     - 470
+     -
+   * - ``mgmt_*``
+     - ``clk_mgmt``
+     - 5000
+     - 5000
+   * - every data port, shift mode
+     - ``scan_clk``
+     - 5000
+     - 5000
+
+Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs see 5 fF. In ``func`` the scan
+ports still reach the first and last register of each chain, whose scan input is
+checked whatever ``scan_en`` holds, so ``scan_in`` and ``scan_out`` get the stream
+ports' budget on ``clk_port``. They have no budget of the specification in ``func``.
+
+Partition budgets
+-----------------
+
+The partition's budgets are derived from the top's budgets and from the planned clock
+insertion delays at SS: 350 ps at the top's registers of every clock, and 710 ps at the
+partitions' registers. A partition's registers therefore see each edge
+:math:`\Delta = 710 - 350 = 360` ps after the top's registers. Partition budgets, like the
+top's, count from the mean arrival at the partition's own registers.
+
+Stream ports
+~~~~~~~~~~~~
+
+The stream pins of a partition lie right above the top's pins, so 20 ps is allowed for
+the top's wiring between them. An input that arrives 1700 ps after the top's registers'
+edge arrives :math:`1700 + 20 - \Delta = 1360` ps after the partition's. An output that
+the top must deliver 1700 ps before the next edge at the top's registers must leave the
+partition :math:`1700 + 20 + \Delta = 2080` ps before the partition's next edge.
+
+For hold, an input may change right at the top's edge, which is :math:`\Delta` before the
+partition's, so its minimum input delay is :math:`-360` ps. The partition must hold its
+stream inputs for those 360 ps with delay of its own, which is the cost of the late
+partition clock against the specification's minimum of 0. An output may change as
+early as :math:`\Delta` before the partition's edge and still meet the top's hold, so its
+minimum output delay is 360 ps.
+
+Paths to the top
+~~~~~~~~~~~~~~~~
+
+``fq_``, ``dq_``, ``lc_``, ``rg_ack`` and ``rg_rdata`` are launched on the ``clk_port``
+rise in the partition and captured by ``clk_core`` at the top on the next core edge.
+The window at SS is :math:`941.18 + 350 - 710 = 581` ps before skew, derates and
+uncertainty. The partition keeps 250 ps of it, from its register's edge to its pin, and
+the top keeps 331 ps for its wiring, setup, the 28 ps ``clk_core`` uncertainty, skew and
+derates. At the partition level these outputs are checked against ``clk_port``, whose
+113 ps setup uncertainty the real path does not carry, so the output delay returns it:
+
+.. math::
+
+   3764.72 - 250 - 112.94 = 3401.78 \text{ ps}
+
+The minimum output delay is 360 ps, because the capturing ``clk_core`` edge at the top
+comes :math:`\Delta` before the launching edge in the partition.
+
+Paths from the top
+~~~~~~~~~~~~~~~~~~
+
+``nt_``, the ``rg_`` requests and ``rst_n`` are launched by the top on the ``clk_port``
+fall and captured on the next ``clk_port`` rise in the partition, a window of
+:math:`1882.36 + \Delta = 2242` ps. ``ld_`` is launched on the ``clk_half`` fall and
+captured on the next ``clk_half`` rise, a window of :math:`941.18 + \Delta = 1301` ps. The
+top keeps 400 ps of each for its register and wiring to the partition's pin, so the
+input delay against the partition's falling edge is :math:`400 - \Delta = 40` ps, and
+the minimum, with no delay at all at the top, is :math:`-360` ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock, edge
+     - max (ps)
+     - min (ps)
+   * - inputs ``get_*``, ``rsp_ready``, ``ack_ready``, ``scan_in``
+     - ``clk_port`` rise
+     - 1360
+     - -360
+   * - outputs ``get_ready``, ``rsp_*``, ``ack_*``, ``scan_out``
+     - ``clk_port`` rise
+     - 2080
+     - 360
+   * - outputs ``fq_*``, ``dq_*``, ``lc_*``, ``rg_ack``, ``rg_rdata``
+     - ``clk_port`` rise
+     - 3401.78
+     - 360
+   * - inputs ``nt_*``, ``rg_valid``, ``rg_we``, ``rg_addr``, ``rg_wdata``, ``rst_n``
+     - ``clk_port`` fall
+     - 40
+     - -360
+   * - inputs ``ld_*``
+     - ``clk_half`` fall
+     - 40
+     - -360
+   * - every data port, shift mode
+     - ``scan_clk`` rise
+     - in 4660, out 5380
+     - in -360, out 360
+
+The shift budgets follow the same rule from the top's 5 ns, with the same :math:`\Delta`,
+since the scan clock reaches both levels through the same trees. The partition's inputs
+see a 20 ps transition and its outputs a 5 fF load. Because these figures rest on the SS
+insertion delays, they are conservative at FF, where both insertion delays and their
+difference are smaller.
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - level, mode
+     - reason
+   * - ``set_case_analysis`` on ``scan_mode`` and ``scan_en``
+     - both, both
+     - selects the mode
+   * - ``set_max_delay 941.18 -ignore_clock_latency`` and ``set_false_path -hold``
+       between ``clk_mgmt`` and ``clk_core``
+     - top, func
+     - the register port crosses through synchronisers and held data; one core period
+       keeps the held data settled before its qualifier is synchronised
+   * - ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold`` from
+       ``rst_n`` and ``rst_mgmt_n``
+     - top, both
+     - the resets assert asynchronously and release through synchronisers; the bound
+       (941.18 ps in ``func``, 5 ns in ``shift``) makes every synchroniser see the
+       assertion in time
+
+There is no clock group and no multicycle path.
+
+Estimates before the clock tree
+-------------------------------
+
+Until the clock tree is built, the top's flow models the planned insertion delays with
+a source latency of 350 ps on ``clk_core``, ``clk_half`` and ``clk_port``, and with a
+further 360 ps of latency on the partitions' clock pins. Because port budgets count from
+the registers' mean arrival, the source latency moves the ports and the registers
+together. The partition's flow uses ideal clocks for the same reason.

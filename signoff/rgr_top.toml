@@ -1,0 +1,28 @@
+include = "signoff/rgr_top.limits.toml"
+design = "designs/rgr_top.json"
+patience = 4
+
+[files]
+synth = "build/flow/rgr_top/1_synth.v"
+odb = "build/flow/rgr_top/final.odb"
+gds = "build/flow/rgr_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rgr_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rgr_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "rgr_port"
+lef = "build/flow/rgr_port/views/rgr_port.lef"
+gds = "build/flow/rgr_port/final.gds"
+lib = { slow = "build/flow/rgr_port/views/rgr_port_slow.lib", fast = "build/flow/rgr_port/views/rgr_port_fast.lib", typical = "build/flow/rgr_port/views/rgr_port_typical.lib" }
