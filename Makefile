@@ -9,6 +9,7 @@ all: place-port place-top
 
 include flow/flow.mk
 -include model/model.mk
+include tests/checks.mk
 
 # Reference model tests
 test-model:

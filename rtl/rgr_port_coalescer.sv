@@ -100,8 +100,16 @@ module rgr_port_coalescer
 
   always_ff @(posedge clk) begin
     if (put_nak | put_ack) begin
-      ack_nak <= put_nak;
       ack_psn <= put_nak ? nak_psn : expected_psn - 1'b1;
+    end
+  end
+
+  // Reset the NAK flag so that it is known from reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_nak <= 1'b0;
+    end else if (put_nak | put_ack) begin
+      ack_nak <= put_nak;
     end
   end
 

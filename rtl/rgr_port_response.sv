@@ -83,7 +83,15 @@ module rgr_port_response
 
   always_ff @(posedge data_clk) begin
     rsp_data <= pair_data;
-    rsp_last <= second_half;
+  end
+
+  // Reset the last-beat flag so that it is known from reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_last <= 1'b0;
+    end else if (load) begin
+      rsp_last <= second_half;
+    end
   end
 
   // Find the line's PSN in the window below E; its entry is not reused while the
