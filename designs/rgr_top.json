@@ -76,6 +76,7 @@
       "+test=workload",
       "+test=reorder",
       "+test=replay",
+      "+test=replay +seed=2",
       "+test=backpressure",
       "+test=gaps",
       "+test=registers",
@@ -83,7 +84,8 @@
       "+test=mgmt_reset",
       "+test=soft_reset",
       "+test=rephase"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/rgr_ref.py",

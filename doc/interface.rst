@@ -98,7 +98,10 @@ Resets
      - the other seven ports, the allocator and the buffer contents
 
 Both pins assert asynchronously and are released through synchronizers, so a release
-takes effect two or three cycles of each domain's clock later.
+takes effect two or three cycles of each domain's clock later. ``rst_n`` reaches the
+partitions through the top's reset register on the falling edge of ``clk_port``, so a
+port may still complete a transfer at the first two ``clk_port`` rising edges after
+``rst_n`` falls, and completes none from the third edge until the release.
 
 While the logic behind a port is in reset, that port accepts no transfer:
 ``p<N>_get_ready`` is 0, ``p<N>_rsp_valid`` and ``p<N>_ack_valid`` are 0,

@@ -118,10 +118,10 @@ minimum delay is 0.
      - 5000
      - 5000
 
-Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs see 5 fF. In ``func`` the scan
-ports still reach the first and last register of each chain, whose scan input is
-checked whatever ``scan_en`` holds, so ``scan_in`` and ``scan_out`` get the stream
-ports' budget on ``clk_port``. They have no budget of the specification in ``func``.
+Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs see 5 fF. The specification gives
+the scan ports no budget in ``func``. There they get the stream ports' budget on
+``clk_port``, which times the partitions' scan inputs at the top and keeps every scan
+port constrained.
 
 Partition budgets
 -----------------
@@ -239,7 +239,18 @@ Exceptions
        (941.18 ps in ``func``, 5 ns in ``shift``) makes every synchroniser see the
        assertion in time
 
-There is no clock group and no multicycle path.
+   * - ``set_disable_timing -from CLK -to SI`` on the kit's scan flip-flops
+     - both, func
+     - the kit's Liberty checks SI also without an SE condition, so case analysis
+       leaves it timed; SI is never selected in ``func``, and ``shift`` times it
+   * - ``set_false_path -to scan_out``
+     - both, func
+     - the scan outputs follow the chains' last registers, whatever their clock, and
+       carry nothing in ``func``
+
+There is no clock group and no multicycle path. The partition's timing view is written
+with the case analysis and the disabled SI checks removed, so that one view serves the
+top in both modes.
 
 Estimates before the clock tree
 -------------------------------

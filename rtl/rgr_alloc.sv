@@ -7,7 +7,6 @@ module rgr_alloc
   input  logic                                 clk,
   input  logic                                 rst_n,
   input  logic                                 held,
-  input  logic                                 scan_en,
   input  logic [PORTS-1:0]                     port_reset,
   input  logic [EPOCH_BITS-1:0]                epoch,
   input  logic                                 epoch_ready,
@@ -39,16 +38,15 @@ module rgr_alloc
   // eviction event bus
   output logic                                 evict_valid,
   output logic [PORT_BITS-1:0]                 evict_port,
-  output logic [INDEX_BITS-1:0]                evict_index,
   output logic [SLOT_BITS-1:0]                 evict_slot,
-  output logic [GEN_BITS-1:0]                  evict_gen,
 
   // generation and busy checks for the delivery engines
   input  logic [PORTS-1:0]                     check_req,
   input  logic [PORTS-1:0][SLOT_BITS-1:0]      check_slot,
+  input  logic [PORTS-1:0][GEN_BITS-1:0]       check_gen,
   output logic [PORTS-1:0]                     check_issue,
   output logic [PORTS-1:0]                     check_done,
-  output logic [PORTS-1:0][GEN_BITS-1:0]       check_gen,
+  output logic [PORTS-1:0]                     check_evicted,
   output logic [PORTS-1:0]                     check_busy,
 
   // returns still to come, per port
@@ -58,7 +56,7 @@ module rgr_alloc
   localparam int FREE_DEPTH = 4;
   localparam int OUT_DEPTH = 3;
   localparam int REQUEST_BITS = ADDR_BITS + TAG_BITS;
-  localparam int CHECK_PORTS = 4;
+  localparam int CHECK_PORTS = 2;
   localparam int CHECK_BITS = $clog2(CHECK_PORTS);
   localparam int CHECK_ROWS = SLOTS / CHECK_PORTS;
   localparam int COUNT_BITS = SLOT_BITS + 1;
@@ -94,7 +92,6 @@ module rgr_alloc
 
   // slot tables
   logic [SLOTS-1:0]                busy;
-  logic [SLOTS-1:0][GEN_BITS-1:0]  generation;
   logic [SLOTS-1:0]                busy_set;
   logic [SLOTS-1:0]                busy_clear;
 
@@ -145,10 +142,11 @@ module rgr_alloc
   logic                            grant2_first;
   logic [1:0]                      meta_read;
   logic [1:0]                      meta_write;
+  logic [1:0]                      meta_enable;
   logic [1:0][63:0]                meta_rdata;
   logic [1:0][ROW_BITS-1:0]        meta_address;
   logic [63:0]                     meta_wdata;
-  logic [63:0]                     owner;
+  logic [PORT_BITS-1:0]            owner_port;
 
   // fabric request queue, entry 0 on the pins
   logic [OUT_DEPTH-1:0]            out_valid;
@@ -170,8 +168,26 @@ module rgr_alloc
   logic [CHECK_PORTS-1:0][PORT_BITS-1:0]   select_last;
   logic [CHECK_PORTS-1:0]                  result_valid;
   logic [CHECK_PORTS-1:0][PORT_BITS-1:0]   result_id;
-  logic [CHECK_PORTS-1:0][GEN_BITS-1:0]    result_gen;
+  logic [CHECK_PORTS-1:0][GEN_BITS-1:0]    select_gen;
+  logic [CHECK_PORTS-1:0]                  result_stale;
   logic [CHECK_PORTS-1:0]                  result_busy;
+
+  // checks that read the metadata
+  logic [PORTS-1:0]                        slow_pending;
+  logic [PORTS-1:0]                        slow_next;
+  logic [PORTS-1:0]                        slow_busy;
+  logic [PORTS-1:0]                        slow_pick;
+  logic                                    slow_found;
+  logic [PORT_BITS-1:0]                    slow_picked;
+  logic [PORT_BITS-1:0]                    slow_last;
+  logic                                    slow_active;
+  logic                                    slow_read;
+  logic                                    slow_data;
+  logic [PORT_BITS-1:0]                    slow_engine;
+  logic [SLOT_BITS-1:0]                    slow_slot;
+  logic [GEN_BITS-1:0]                     slow_gen;
+  logic                                    slow_done;
+  logic                                    slow_evicted;
 
   // Walk the ring
   // The walk looks one slot ahead per cycle and queues the free ones with
@@ -249,7 +265,7 @@ module rgr_alloc
   assign parity_ok = !(grant1_valid && free_slot[0][0] == grant1_slot[0]);
   assign out_space = !out_valid[OUT_DEPTH-1] && !(out_valid[OUT_DEPTH-2] && grant1_valid);
   assign grant = rst_n && epoch_ready && !held && free_valid[0] && parity_ok && out_space
-                 && |eligible;
+                 && !slow_active && |eligible;
   assign request_pop = grant ? pick : '0;
 
   always_comb begin
@@ -298,37 +314,35 @@ module rgr_alloc
     end
   end
 
-  // Write the generation table at grant
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_generation
-    logic                generation_clock;
-    logic [GEN_BITS-1:0] stored;
-
-    rgr_clock_gate u_gate (
-      .clk(clk),
-      .enable(busy_set[slot]),
-      .test_enable(scan_en),
-      .gated_clk(generation_clock)
-    );
-
-    always_ff @(posedge generation_clock) begin
-      stored <= grant1_gen;
-    end
-
-    assign generation[slot] = stored;
-  end
-
   // Read the old owner, then write the new one
+  // A generation check that needs the metadata reads it when the grants
+  // have drained from its macro.
+  assign slow_read = slow_active && !slow_data && !meta_read[slow_slot[0]] && !meta_write[slow_slot[0]];
+
   for (genvar macro = 0; macro < 2; macro++) begin : g_meta
+    logic check_read;
+
     assign meta_read[macro] = grant1_valid && grant1_slot[0] == macro[0];
     assign meta_write[macro] = grant2_valid && grant2_slot[0] == macro[0];
-    assign meta_address[macro] = meta_write[macro] ? grant2_slot[SLOT_BITS-1:1] : grant1_slot[SLOT_BITS-1:1];
+    assign check_read = slow_read && slow_slot[0] == macro[0];
+    assign meta_enable[macro] = meta_read[macro] || meta_write[macro] || check_read;
+
+    always_comb begin
+      if (meta_write[macro]) begin
+        meta_address[macro] = grant2_slot[SLOT_BITS-1:1];
+      end else if (meta_read[macro]) begin
+        meta_address[macro] = grant1_slot[SLOT_BITS-1:1];
+      end else begin
+        meta_address[macro] = slow_slot[SLOT_BITS-1:1];
+      end
+    end
   end
 
   assign meta_wdata = 64'({grant2_port, grant2_index, grant2_gen});
 
   rgr_meta_ram u_meta_g0 (
     .clk(clk),
-    .enable(meta_read[0] || meta_write[0]),
+    .enable(meta_enable[0]),
     .write(meta_write[0]),
     .address(meta_address[0]),
     .write_data(meta_wdata),
@@ -337,7 +351,7 @@ module rgr_alloc
 
   rgr_meta_ram u_meta_g1 (
     .clk(clk),
-    .enable(meta_read[1] || meta_write[1]),
+    .enable(meta_enable[1]),
     .write(meta_write[1]),
     .address(meta_address[1]),
     .write_data(meta_wdata),
@@ -378,8 +392,9 @@ module rgr_alloc
 
   // Broadcast the eviction of the old owner
   // In the first lap after reset no slot has been written, and the metadata
-  // is unknown, so no eviction is sent.
-  assign owner = meta_rdata[grant2_slot[0]];
+  // is unknown, so no eviction is sent. The ports need only the owner's
+  // number and the slot, so the rest of the old record is not read out.
+  assign owner_port = PORT_BITS'(meta_rdata[grant2_slot[0]] >> (INDEX_BITS + GEN_BITS));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -390,7 +405,7 @@ module rgr_alloc
   end
 
   always_ff @(posedge clk) begin
-    {evict_port, evict_index, evict_gen} <= owner[PORT_BITS+INDEX_BITS+GEN_BITS-1:0];
+    evict_port <= owner_port;
     evict_slot <= grant2_slot;
   end
 
@@ -458,28 +473,34 @@ module rgr_alloc
   end
 
   // Serve the generation checks
-  // Each check port reads a quarter of the slots, chosen by the slot's low
-  // bits. At full load every port's grants fall on one slot residue, so the
-  // eight engines spread over the four ports. A check reads the tables one
-  // cycle after its selection, and the engine watches grants and writes from
-  // its capture on, so whatever the tables miss in between is seen on the
-  // buses.
+  // Each check port reads the busy bits of half of the slots, chosen by the
+  // slot's low bit. At full load consecutive grants alternate halves, so the
+  // eight engines spread over the two ports, each asked about once in two
+  // cycles. A check reads the table one cycle after its selection, and the
+  // engine watches grants and writes from its capture on, so whatever the
+  // table misses in between is seen on the buses.
+  // Grants follow the ring, so a slot cannot have been granted again while
+  // the ring has not passed it in a later lap than the request's generation.
+  // Only a request older than that, which is rare, reads the generation from
+  // the metadata.
   for (genvar share = 0; share < CHECK_PORTS; share++) begin : g_check
     logic [PORTS-1:0]                   requests;
     logic [PORT_BITS-1:0]               picked_id;
     logic                               found;
-    logic [CHECK_ROWS-1:0][GEN_BITS-1:0] quarter_gen;
-    logic [CHECK_ROWS-1:0]              quarter_busy;
+    logic [CHECK_ROWS-1:0]              half_busy;
+    logic                               row_busy;
+    logic [SLOT_BITS-1:0]               select_slot;
+    logic [GEN_BITS-1:0]                lap_distance;
+    logic                               passed;
 
     for (genvar row = 0; row < CHECK_ROWS; row++) begin : g_row
-      assign quarter_gen[row] = generation[row*CHECK_PORTS + share];
-      assign quarter_busy[row] = busy[row*CHECK_PORTS + share];
+      assign half_busy[row] = busy[row*CHECK_PORTS + share];
     end
 
     always_comb begin
       for (int engine = 0; engine < PORTS; engine++) begin
         requests[engine] = check_req[engine]
-                           && check_slot[engine][CHECK_BITS-1:0] == CHECK_BITS'(share);
+                           && CHECK_BITS'(check_slot[engine]) == CHECK_BITS'(share);
       end
       found = 1'b0;
       picked_id = '0;
@@ -490,6 +511,21 @@ module rgr_alloc
         end
       end
     end
+
+    // Read the busy bit as an AND-OR of decoded selects
+    always_comb begin
+      row_busy = 1'b0;
+      for (int row = 0; row < CHECK_ROWS; row++) begin
+        if (select_row[share] == (SLOT_BITS-CHECK_BITS)'(row)) begin
+          row_busy = row_busy | half_busy[row];
+        end
+      end
+    end
+
+    // Find whether the ring has passed the slot since the request's lap
+    assign select_slot = {select_row[share], CHECK_BITS'(share)};
+    assign lap_distance = ring_lap - select_gen[share];
+    assign passed = !(lap_distance == '0 || (lap_distance == GEN_BITS'(1) && select_slot >= ring_slot));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -507,29 +543,111 @@ module rgr_alloc
 
     always_ff @(posedge clk) begin
       select_id[share] <= picked_id;
-      select_row[share] <= check_slot[picked_id][SLOT_BITS-1:CHECK_BITS];
+      select_row[share] <= (SLOT_BITS-CHECK_BITS)'(check_slot[picked_id] >> CHECK_BITS);
+      select_gen[share] <= check_gen[picked_id];
       result_id[share] <= select_id[share];
-      result_gen[share] <= quarter_gen[select_row[share]];
-      result_busy[share] <= quarter_busy[select_row[share]];
+      result_stale[share] <= passed;
+      result_busy[share] <= row_busy;
     end
   end
 
-  // Return each engine's check from the port that served it
+  // Hand the stale checks to the metadata reader
+  // A port in reset drops its stale check, and the reader's answer for it is
+  // not returned.
+  always_comb begin
+    slow_next = slow_pending;
+    for (int share = 0; share < CHECK_PORTS; share++) begin
+      if (result_valid[share] && result_stale[share]) begin
+        slow_next[result_id[share]] = 1'b1;
+      end
+    end
+    if (slow_done) begin
+      slow_next[slow_engine] = 1'b0;
+    end
+    slow_next = slow_next & ~port_reset;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slow_pending <= '0;
+    end else begin
+      slow_pending <= slow_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int share = 0; share < CHECK_PORTS; share++) begin
+      if (result_valid[share] && result_stale[share]) begin
+        slow_busy[result_id[share]] <= result_busy[share];
+      end
+    end
+  end
+
+  // Read the metadata for one stale check at a time
+  // Grants stop while the check waits, so that a macro becomes free within
+  // two cycles. The check holds its slot and generation until it is done.
+  always_comb begin
+    slow_found = 1'b0;
+    slow_picked = '0;
+    for (int step = 1; step <= PORTS; step++) begin
+      if (!slow_found && slow_pending[PORT_BITS'(slow_last + PORT_BITS'(step))]) begin
+        slow_found = 1'b1;
+        slow_picked = PORT_BITS'(slow_last + PORT_BITS'(step));
+      end
+    end
+    slow_pick = '0;
+    slow_pick[slow_picked] = slow_found && !slow_active;
+  end
+
+  assign slow_done = slow_active && slow_data;
+  assign slow_evicted = GEN_BITS'(meta_rdata[slow_slot[0]]) != slow_gen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slow_active <= 1'b0;
+      slow_data <= 1'b0;
+      slow_last <= '0;
+    end else begin
+      slow_data <= slow_read;
+      if (slow_done) begin
+        slow_active <= 1'b0;
+      end else if (|slow_pick) begin
+        slow_active <= 1'b1;
+        slow_last <= slow_picked;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|slow_pick) begin
+      slow_engine <= slow_picked;
+      slow_slot <= check_slot[slow_picked];
+      slow_gen <= check_gen[slow_picked];
+    end
+  end
+
+  // Return each engine's check from the port or the reader that served it
   always_comb begin
     check_issue = '0;
     check_done = '0;
-    check_gen = '0;
+    check_evicted = '0;
     check_busy = '0;
     for (int share = 0; share < CHECK_PORTS; share++) begin
       for (int engine = 0; engine < PORTS; engine++) begin
         if (select_valid[share] && select_id[share] == PORT_BITS'(engine)) begin
           check_issue[engine] = 1'b1;
         end
-        if (result_valid[share] && result_id[share] == PORT_BITS'(engine)) begin
+        if (result_valid[share] && !result_stale[share] && result_id[share] == PORT_BITS'(engine)) begin
           check_done[engine] = 1'b1;
-          check_gen[engine] = result_gen[share];
           check_busy[engine] = result_busy[share];
         end
+      end
+    end
+    for (int engine = 0; engine < PORTS; engine++) begin
+      if (slow_done && slow_engine == PORT_BITS'(engine) && !port_reset[engine]) begin
+        check_done[engine] = 1'b1;
+        check_evicted[engine] = slow_evicted;
+        check_busy[engine] = slow_busy[engine];
       end
     end
   end
@@ -537,6 +655,7 @@ module rgr_alloc
   // Check the grant rules
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0(request_pop));
   assert property (@(posedge clk) disable iff (!rst_n) !(meta_read[0] && meta_write[0]));
+  assert property (@(posedge clk) disable iff (!rst_n) slow_read |-> slow_active);
   assert property (@(posedge clk) disable iff (!rst_n) !(meta_read[1] && meta_write[1]));
   assert property (@(posedge clk) disable iff (!rst_n) grant1_valid |-> !busy[grant1_slot]);
   assert property (@(posedge clk) disable iff (!rst_n) write_valid |-> busy[write_slot]);

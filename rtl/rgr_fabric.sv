@@ -133,9 +133,11 @@ module rgr_fabric
     write_index <= entry_index;
   end
 
+  // The write register holds the complement of the entry register, so that
+  // neither register needs an inverter behind its inverted-output flops.
   for (genvar quarter = 0; quarter < QUARTERS; quarter++) begin : g_write
     logic                 write_clock;
-    logic [LINK_BITS-1:0] stored;
+    logic [LINK_BITS-1:0] stored_n;
 
     rgr_clock_gate u_gate (
       .clk(clk),
@@ -145,10 +147,10 @@ module rgr_fabric
     );
 
     always_ff @(posedge write_clock) begin
-      stored <= entry_data[quarter*LINK_BITS +: LINK_BITS];
+      stored_n <= ~entry_data[quarter*LINK_BITS +: LINK_BITS];
     end
 
-    assign write_data[quarter*LINK_BITS +: LINK_BITS] = stored;
+    assign write_data[quarter*LINK_BITS +: LINK_BITS] = ~stored_n;
   end
 
   // Send a fill event unless the port is in reset

@@ -4,68 +4,69 @@ module rgr_link_tx
 #(
   parameter int PORT = 0
 ) (
-  input  logic                           clk,
-  input  logic                           clk_half,
-  input  logic                           clk_port,
-  input  logic                           reset,
-  input  logic                           held,
-  input  logic [1:0]                     phase,
+  input  logic                             clk,
+  input  logic                             clk_half,
+  input  logic                             clk_port,
+  input  logic                             reset,
+  input  logic                             scan_en,
+  input  logic                             held,
+  input  logic [1:0]                       phase,
 
   // committed beat from the delivery engine
-  input  logic                           beat_valid,
-  input  logic [LINK_BITS-1:0]           beat_data,
-  input  logic [INDEX_BITS-1:0]          beat_index,
-  input  logic [1:0]                     beat_number,
+  input  logic                             beat_valid,
+  input  logic [LINK_BITS-1:0]             beat_data,
+  input  logic [INDEX_BITS-1:0]            beat_index,
 
   // shared event buses and this port's verdicts
-  input  logic                           grant_valid,
-  input  logic [PORT_BITS-1:0]           grant_port,
-  input  logic [INDEX_BITS-1:0]          grant_index,
-  input  logic [SLOT_BITS-1:0]           grant_slot,
-  input  logic [GEN_BITS-1:0]            grant_gen,
-  input  logic                           evict_valid,
-  input  logic [PORT_BITS-1:0]           evict_port,
-  input  logic [INDEX_BITS-1:0]          evict_index,
-  input  logic [SLOT_BITS-1:0]           evict_slot,
-  input  logic [GEN_BITS-1:0]            evict_gen,
-  input  logic                           fill_valid,
-  input  logic [PORT_BITS-1:0]           fill_port,
-  input  logic [INDEX_BITS-1:0]          fill_index,
-  input  logic                           verdict_valid,
-  input  logic [INDEX_BITS-1:0]          verdict_index,
-  input  logic [1:0]                     verdict_code,
+  input  logic                             grant_valid,
+  input  logic [PORT_BITS-1:0]             grant_port,
+  input  logic [INDEX_BITS-1:0]            grant_index,
+  input  logic [SLOT_BITS-1:0]             grant_slot,
+  input  logic [GEN_BITS-1:0]              grant_gen,
+  input  logic                             evict_valid,
+  input  logic [PORT_BITS-1:0]             evict_port,
+  input  logic [SLOT_BITS-1:0]             evict_slot,
+  input  logic                             fill_valid,
+  input  logic [PORT_BITS-1:0]             fill_port,
+  input  logic [INDEX_BITS-1:0]            fill_index,
+  input  logic                             verdict_valid,
+  input  logic [1:0]                       verdict_code,
 
   // link data to the partition
-  output logic                           ld_valid,
-  output logic [LINK_BITS-1:0]           ld_data,
-  output logic [INDEX_BITS-1:0]          ld_index,
-  output logic [1:0]                     ld_beat,
+  output logic                             ld_valid,
+  output logic [LINK_BITS-1:0]             ld_data,
+  output logic [INDEX_BITS-1:0]            ld_index,
 
   // notice lanes to the partition
-  output logic [LANES-1:0]               nt_grant_valid,
-  output logic [LANES*INDEX_BITS-1:0]    nt_grant_index,
-  output logic [LANES*SLOT_BITS-1:0]     nt_grant_slot,
-  output logic [LANES*GEN_BITS-1:0]      nt_grant_gen,
-  output logic [LANES-1:0]               nt_fill_valid,
-  output logic [LANES*INDEX_BITS-1:0]    nt_fill_index,
-  output logic [LANES-1:0]               nt_evict_valid,
-  output logic [LANES*INDEX_BITS-1:0]    nt_evict_index,
-  output logic [LANES*SLOT_BITS-1:0]     nt_evict_slot,
-  output logic [LANES*GEN_BITS-1:0]      nt_evict_gen,
-  output logic [LANES-1:0]               nt_verdict_valid,
-  output logic [LANES*INDEX_BITS-1:0]    nt_verdict_index,
-  output logic [LANES*2-1:0]             nt_verdict_code
+  output logic [FQ_CREDITS-1:0]            nt_grant_valid,
+  output logic [FQ_CREDITS*INDEX_BITS-1:0] nt_grant_index,
+  output logic [FQ_CREDITS*SLOT_BITS-1:0]  nt_grant_slot,
+  output logic [FQ_CREDITS*GEN_BITS-1:0]   nt_grant_gen,
+  output logic [LANES-1:0]                 nt_fill_valid,
+  output logic [LANES*INDEX_BITS-1:0]      nt_fill_index,
+  output logic [LANES-1:0]                 nt_evict_valid,
+  output logic [LANES*SLOT_BITS-1:0]       nt_evict_slot,
+  output logic [DQ_CREDITS-1:0]            nt_verdict_valid,
+  output logic [DQ_CREDITS*2-1:0]          nt_verdict_code
 );
 
+  logic                  ld_valid_n;
+  logic [LINK_BITS-1:0]  ld_data_n;
+  logic [INDEX_BITS-1:0] ld_index_n;
+
   // Launch each beat on the falling edge of clk_half
-  // The beat register in the delivery engine holds across this edge. These
-  // flops take no reset, because the beat's valid bit is reset there.
+  // The delivery engine holds the beat and its valid bit across this edge.
+  // These flops take no reset, because the beat's valid bit is reset there.
+  // They hold the complement, so that their inverted outputs drive the pins.
   always_ff @(negedge clk_half) begin
-    ld_valid <= beat_valid;
-    ld_data <= beat_data;
-    ld_index <= beat_index;
-    ld_beat <= beat_number;
+    ld_valid_n <= !beat_valid;
+    ld_data_n <= ~beat_data;
+    ld_index_n <= ~beat_index;
   end
+
+  assign ld_valid = !ld_valid_n;
+  assign ld_data = ~ld_data_n;
+  assign ld_index = ~ld_index_n;
 
   // Collect and launch the notices
   rgr_notice #(
@@ -74,6 +75,7 @@ module rgr_link_tx
     .clk(clk),
     .clk_port(clk_port),
     .reset(reset),
+    .scan_en(scan_en),
     .held(held),
     .phase(phase),
     .grant_valid(grant_valid),
@@ -83,14 +85,11 @@ module rgr_link_tx
     .grant_gen(grant_gen),
     .evict_valid(evict_valid),
     .evict_port(evict_port),
-    .evict_index(evict_index),
     .evict_slot(evict_slot),
-    .evict_gen(evict_gen),
     .fill_valid(fill_valid),
     .fill_port(fill_port),
     .fill_index(fill_index),
     .verdict_valid(verdict_valid),
-    .verdict_index(verdict_index),
     .verdict_code(verdict_code),
     .nt_grant_valid(nt_grant_valid),
     .nt_grant_index(nt_grant_index),
@@ -99,11 +98,8 @@ module rgr_link_tx
     .nt_fill_valid(nt_fill_valid),
     .nt_fill_index(nt_fill_index),
     .nt_evict_valid(nt_evict_valid),
-    .nt_evict_index(nt_evict_index),
     .nt_evict_slot(nt_evict_slot),
-    .nt_evict_gen(nt_evict_gen),
     .nt_verdict_valid(nt_verdict_valid),
-    .nt_verdict_index(nt_verdict_index),
     .nt_verdict_code(nt_verdict_code)
   );
 

@@ -3,27 +3,29 @@ module rgr_notice_lanes
   import rgr_pkg::*;
 #(
   parameter int WIDTH = 8,
+  parameter int LANE_COUNT = LANES,
   parameter int PARK_DEPTH = 1,
   parameter int AGE_LIMIT = 0
 ) (
   input  logic                         clk,
   input  logic                         reset,
+  input  logic                         scan_en,
   input  logic                         held,
   input  logic [1:0]                   phase,
   input  logic                         in_valid,
   input  logic [WIDTH-1:0]             in_data,
-  output logic [LANES-1:0]             lane_valid,
-  output logic [LANES-1:0][WIDTH-1:0]  lane_data
+  output logic [LANE_COUNT-1:0]             lane_valid,
+  output logic [LANE_COUNT-1:0][WIDTH-1:0]  lane_data
 );
 
   logic                                freeze;
   logic                                refill;
   logic                                to_park;
-  logic [LANES:0]                      lane_count;
+  logic [LANE_COUNT:0]                      lane_count;
   logic [PARK_DEPTH:0]                 park_count;
-  logic [LANES-1:0]                    lane_write;
-  logic [LANES-1:0]                    lane_from_park;
-  logic [LANES-1:0]                    lane_valid_next;
+  logic [LANE_COUNT-1:0]                    lane_write;
+  logic [LANE_COUNT-1:0]                    lane_from_park;
+  logic [LANE_COUNT-1:0]                    lane_valid_next;
   logic [PARK_DEPTH-1:0]               park_valid;
   logic [PARK_DEPTH-1:0][WIDTH-1:0]    park_data;
   logic [PARK_DEPTH-1:0]               park_write;
@@ -38,9 +40,9 @@ module rgr_notice_lanes
 
   // Decode the lane and park counts, both filled from entry 0 upward
   always_comb begin
-    for (int count = 0; count <= LANES; count++) begin
-      lane_count[count] = (count == 0 || lane_valid[(count + LANES - 1) % LANES])
-                          && (count == LANES || !lane_valid[count % LANES]);
+    for (int count = 0; count <= LANE_COUNT; count++) begin
+      lane_count[count] = (count == 0 || lane_valid[(count + LANE_COUNT - 1) % LANE_COUNT])
+                          && (count == LANE_COUNT || !lane_valid[count % LANE_COUNT]);
     end
     for (int count = 0; count <= PARK_DEPTH; count++) begin
       park_count[count] = (count == 0 || park_valid[(count + PARK_DEPTH - 1) % PARK_DEPTH])
@@ -48,10 +50,10 @@ module rgr_notice_lanes
     end
   end
 
-  assign to_park = in_valid && !refill && (freeze || lane_valid[LANES-1]);
+  assign to_park = in_valid && !refill && (freeze || lane_valid[LANE_COUNT-1]);
 
   always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
       if (refill) begin
         lane_from_park[lane] = lane < PARK_DEPTH && park_valid[lane % PARK_DEPTH];
         lane_write[lane] = lane_from_park[lane]
@@ -65,7 +67,7 @@ module rgr_notice_lanes
     end
     for (int entry = 0; entry < PARK_DEPTH; entry++) begin
       if (refill) begin
-        park_write[entry] = entry == 0 && PARK_DEPTH == LANES && in_valid && park_count[PARK_DEPTH];
+        park_write[entry] = entry == 0 && PARK_DEPTH == LANE_COUNT && in_valid && park_count[PARK_DEPTH];
         park_valid_next[entry] = park_write[entry];
       end else begin
         park_write[entry] = to_park && park_count[entry];
@@ -86,17 +88,41 @@ module rgr_notice_lanes
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_write[lane]) begin
-        lane_data[lane] <= lane_from_park[lane] ? park_data[lane % PARK_DEPTH] : in_data;
-      end
+  // Load each lane and parked entry through its own clock gate
+  for (genvar lane = 0; lane < LANE_COUNT; lane++) begin : g_lane
+    logic             lane_clock;
+    logic [WIDTH-1:0] stored;
+
+    rgr_clock_gate u_gate (
+      .clk(clk),
+      .enable(lane_write[lane]),
+      .test_enable(scan_en),
+      .gated_clk(lane_clock)
+    );
+
+    always_ff @(posedge lane_clock) begin
+      stored <= lane_from_park[lane] ? park_data[lane % PARK_DEPTH] : in_data;
     end
-    for (int entry = 0; entry < PARK_DEPTH; entry++) begin
-      if (park_write[entry]) begin
-        park_data[entry] <= in_data;
-      end
+
+    assign lane_data[lane] = stored;
+  end
+
+  for (genvar entry = 0; entry < PARK_DEPTH; entry++) begin : g_park
+    logic             park_clock;
+    logic [WIDTH-1:0] stored;
+
+    rgr_clock_gate u_gate (
+      .clk(clk),
+      .enable(park_write[entry]),
+      .test_enable(scan_en),
+      .gated_clk(park_clock)
+    );
+
+    always_ff @(posedge park_clock) begin
+      stored <= in_data;
     end
+
+    assign park_data[entry] = stored;
   end
 
   // Check that no event is lost

@@ -185,23 +185,19 @@ module rgr_top
   logic [PORTS-1:0][1:0]                 lc_count;
 
   // notice lanes and link data to the partitions
-  logic [PORTS-1:0][LANES-1:0]            nt_grant_valid;
-  logic [PORTS-1:0][LANES*INDEX_BITS-1:0] nt_grant_index;
-  logic [PORTS-1:0][LANES*SLOT_BITS-1:0]  nt_grant_slot;
-  logic [PORTS-1:0][LANES*GEN_BITS-1:0]   nt_grant_gen;
-  logic [PORTS-1:0][LANES-1:0]            nt_fill_valid;
-  logic [PORTS-1:0][LANES*INDEX_BITS-1:0] nt_fill_index;
-  logic [PORTS-1:0][LANES-1:0]            nt_evict_valid;
-  logic [PORTS-1:0][LANES*INDEX_BITS-1:0] nt_evict_index;
-  logic [PORTS-1:0][LANES*SLOT_BITS-1:0]  nt_evict_slot;
-  logic [PORTS-1:0][LANES*GEN_BITS-1:0]   nt_evict_gen;
-  logic [PORTS-1:0][LANES-1:0]            nt_verdict_valid;
-  logic [PORTS-1:0][LANES*INDEX_BITS-1:0] nt_verdict_index;
-  logic [PORTS-1:0][LANES*2-1:0]          nt_verdict_code;
-  logic [PORTS-1:0]                       ld_valid;
-  logic [PORTS-1:0][LINK_BITS-1:0]        ld_data;
-  logic [PORTS-1:0][INDEX_BITS-1:0]       ld_index;
-  logic [PORTS-1:0][1:0]                  ld_beat;
+  logic [PORTS-1:0][FQ_CREDITS-1:0]            nt_grant_valid;
+  logic [PORTS-1:0][FQ_CREDITS*INDEX_BITS-1:0] nt_grant_index;
+  logic [PORTS-1:0][FQ_CREDITS*SLOT_BITS-1:0]  nt_grant_slot;
+  logic [PORTS-1:0][FQ_CREDITS*GEN_BITS-1:0]   nt_grant_gen;
+  logic [PORTS-1:0][LANES-1:0]                 nt_fill_valid;
+  logic [PORTS-1:0][LANES*INDEX_BITS-1:0]      nt_fill_index;
+  logic [PORTS-1:0][LANES-1:0]                 nt_evict_valid;
+  logic [PORTS-1:0][LANES*SLOT_BITS-1:0]       nt_evict_slot;
+  logic [PORTS-1:0][DQ_CREDITS-1:0]            nt_verdict_valid;
+  logic [PORTS-1:0][DQ_CREDITS*2-1:0]          nt_verdict_code;
+  logic [PORTS-1:0]                            ld_valid;
+  logic [PORTS-1:0][LINK_BITS-1:0]             ld_data;
+  logic [PORTS-1:0][INDEX_BITS-1:0]            ld_index;
 
   // held fabric requests
   logic [PORTS-1:0]                      request_valid;
@@ -225,9 +221,7 @@ module rgr_top
   logic [GEN_BITS-1:0]                   grant_gen;
   logic                                  evict_valid;
   logic [PORT_BITS-1:0]                  evict_port;
-  logic [INDEX_BITS-1:0]                 evict_index;
   logic [SLOT_BITS-1:0]                  evict_slot;
-  logic [GEN_BITS-1:0]                   evict_gen;
   logic                                  fill_valid;
   logic [PORT_BITS-1:0]                  fill_port;
   logic [INDEX_BITS-1:0]                 fill_index;
@@ -250,22 +244,21 @@ module rgr_top
   logic [PORTS-1:0]                      check_issue;
   logic [PORTS-1:0]                      check_done;
   logic [PORTS-1:0][GEN_BITS-1:0]        check_gen;
+  logic [PORTS-1:0]                      check_evicted;
   logic [PORTS-1:0]                      check_busy;
   logic [PORTS-1:0]                      read_req;
   logic [PORTS-1:0][SLOT_BITS-1:0]       read_slot;
   logic [PORTS-1:0]                      read_grant;
-  logic [PORTS-1:0][1:0]                 read_valid;
-  logic [LINE_BITS-1:0]                  read_data0;
-  logic [LINE_BITS-1:0]                  read_data1;
+  logic [PORTS-1:0]                      read_valid;
+  logic                                  read_busy;
+  logic [LINE_BITS-1:0]                  load_data;
 
   // verdicts and beats
   logic [PORTS-1:0]                      verdict_valid;
-  logic [PORTS-1:0][INDEX_BITS-1:0]      verdict_index;
   logic [PORTS-1:0][1:0]                 verdict_code;
   logic [PORTS-1:0]                      beat_valid;
   logic [PORTS-1:0][LINK_BITS-1:0]       beat_data;
   logic [PORTS-1:0][INDEX_BITS-1:0]      beat_index;
-  logic [PORTS-1:0][1:0]                 beat_number;
 
   // Divide the core clock
   rgr_clock_div u_clock_div (
@@ -348,7 +341,6 @@ module rgr_top
     .clk(clk),
     .rst_n(core_rst_n),
     .held(held),
-    .scan_en(scan_en),
     .port_reset(port_reset),
     .epoch(epoch),
     .epoch_ready(epoch_ready),
@@ -370,14 +362,13 @@ module rgr_top
     .grant_gen(grant_gen),
     .evict_valid(evict_valid),
     .evict_port(evict_port),
-    .evict_index(evict_index),
     .evict_slot(evict_slot),
-    .evict_gen(evict_gen),
     .check_req(check_req),
     .check_slot(check_slot),
+    .check_gen(check_gen),
     .check_issue(check_issue),
     .check_done(check_done),
-    .check_gen(check_gen),
+    .check_evicted(check_evicted),
     .check_busy(check_busy),
     .outstanding_zero(outstanding_zero)
   );
@@ -418,8 +409,8 @@ module rgr_top
     .read_slot(read_slot),
     .read_grant(read_grant),
     .read_valid(read_valid),
-    .read_data0(read_data0),
-    .read_data1(read_data1)
+    .read_busy(read_busy),
+    .load_data(load_data)
   );
 
   // Scan chains, the top's own stitched by the flow
@@ -466,28 +457,26 @@ module rgr_top
     .credit_return(credit_return[0]),
     .check_req(check_req[0]),
     .check_slot(check_slot[0]),
+    .check_gen(check_gen[0]),
     .check_issue(check_issue[0]),
     .check_done(check_done[0]),
-    .check_gen(check_gen[0]),
+    .check_evicted(check_evicted[0]),
     .check_busy(check_busy[0]),
     .grant_valid(grant_valid),
     .grant_slot(grant_slot),
     .write_valid(write_valid),
     .write_slot(write_slot),
-    .write_data(write_data),
     .read_req(read_req[0]),
     .read_slot(read_slot[0]),
     .read_grant(read_grant[0]),
     .read_valid(read_valid[0]),
-    .read_data0(read_data0),
-    .read_data1(read_data1),
+    .read_busy(read_busy),
+    .load_data(load_data),
     .verdict_valid(verdict_valid[0]),
-    .verdict_index(verdict_index[0]),
     .verdict_code(verdict_code[0]),
     .beat_valid(beat_valid[0]),
     .beat_data(beat_data[0]),
-    .beat_index(beat_index[0]),
-    .beat_number(beat_number[0])
+    .beat_index(beat_index[0])
   );
 
   rgr_link_tx #(
@@ -497,12 +486,12 @@ module rgr_top
     .clk_half(clk_half),
     .clk_port(clk_port),
     .reset(port_reset[0]),
+    .scan_en(scan_en),
     .held(held),
     .phase(phase),
     .beat_valid(beat_valid[0]),
     .beat_data(beat_data[0]),
     .beat_index(beat_index[0]),
-    .beat_number(beat_number[0]),
     .grant_valid(grant_valid),
     .grant_port(grant_port),
     .grant_index(grant_index),
@@ -510,19 +499,15 @@ module rgr_top
     .grant_gen(grant_gen),
     .evict_valid(evict_valid),
     .evict_port(evict_port),
-    .evict_index(evict_index),
     .evict_slot(evict_slot),
-    .evict_gen(evict_gen),
     .fill_valid(fill_valid),
     .fill_port(fill_port),
     .fill_index(fill_index),
     .verdict_valid(verdict_valid[0]),
-    .verdict_index(verdict_index[0]),
     .verdict_code(verdict_code[0]),
     .ld_valid(ld_valid[0]),
     .ld_data(ld_data[0]),
     .ld_index(ld_index[0]),
-    .ld_beat(ld_beat[0]),
     .nt_grant_valid(nt_grant_valid[0]),
     .nt_grant_index(nt_grant_index[0]),
     .nt_grant_slot(nt_grant_slot[0]),
@@ -530,11 +515,8 @@ module rgr_top
     .nt_fill_valid(nt_fill_valid[0]),
     .nt_fill_index(nt_fill_index[0]),
     .nt_evict_valid(nt_evict_valid[0]),
-    .nt_evict_index(nt_evict_index[0]),
     .nt_evict_slot(nt_evict_slot[0]),
-    .nt_evict_gen(nt_evict_gen[0]),
     .nt_verdict_valid(nt_verdict_valid[0]),
-    .nt_verdict_index(nt_verdict_index[0]),
     .nt_verdict_code(nt_verdict_code[0])
   );
 
@@ -573,16 +555,12 @@ module rgr_top
     .nt_fill_valid(nt_fill_valid[0]),
     .nt_fill_index(nt_fill_index[0]),
     .nt_evict_valid(nt_evict_valid[0]),
-    .nt_evict_index(nt_evict_index[0]),
     .nt_evict_slot(nt_evict_slot[0]),
-    .nt_evict_gen(nt_evict_gen[0]),
     .nt_verdict_valid(nt_verdict_valid[0]),
-    .nt_verdict_index(nt_verdict_index[0]),
     .nt_verdict_code(nt_verdict_code[0]),
     .ld_valid(ld_valid[0]),
     .ld_data(ld_data[0]),
     .ld_index(ld_index[0]),
-    .ld_beat(ld_beat[0]),
     .lc_count(lc_count[0]),
     .rg_valid(rg_valid[0]),
     .rg_we(rg_we),
@@ -633,28 +611,26 @@ module rgr_top
     .credit_return(credit_return[1]),
     .check_req(check_req[1]),
     .check_slot(check_slot[1]),
+    .check_gen(check_gen[1]),
     .check_issue(check_issue[1]),
     .check_done(check_done[1]),
-    .check_gen(check_gen[1]),
+    .check_evicted(check_evicted[1]),
     .check_busy(check_busy[1]),
     .grant_valid(grant_valid),
     .grant_slot(grant_slot),
     .write_valid(write_valid),
     .write_slot(write_slot),
-    .write_data(write_data),
     .read_req(read_req[1]),
     .read_slot(read_slot[1]),
     .read_grant(read_grant[1]),
     .read_valid(read_valid[1]),
-    .read_data0(read_data0),
-    .read_data1(read_data1),
+    .read_busy(read_busy),
+    .load_data(load_data),
     .verdict_valid(verdict_valid[1]),
-    .verdict_index(verdict_index[1]),
     .verdict_code(verdict_code[1]),
     .beat_valid(beat_valid[1]),
     .beat_data(beat_data[1]),
-    .beat_index(beat_index[1]),
-    .beat_number(beat_number[1])
+    .beat_index(beat_index[1])
   );
 
   rgr_link_tx #(
@@ -664,12 +640,12 @@ module rgr_top
     .clk_half(clk_half),
     .clk_port(clk_port),
     .reset(port_reset[1]),
+    .scan_en(scan_en),
     .held(held),
     .phase(phase),
     .beat_valid(beat_valid[1]),
     .beat_data(beat_data[1]),
     .beat_index(beat_index[1]),
-    .beat_number(beat_number[1]),
     .grant_valid(grant_valid),
     .grant_port(grant_port),
     .grant_index(grant_index),
@@ -677,19 +653,15 @@ module rgr_top
     .grant_gen(grant_gen),
     .evict_valid(evict_valid),
     .evict_port(evict_port),
-    .evict_index(evict_index),
     .evict_slot(evict_slot),
-    .evict_gen(evict_gen),
     .fill_valid(fill_valid),
     .fill_port(fill_port),
     .fill_index(fill_index),
     .verdict_valid(verdict_valid[1]),
-    .verdict_index(verdict_index[1]),
     .verdict_code(verdict_code[1]),
     .ld_valid(ld_valid[1]),
     .ld_data(ld_data[1]),
     .ld_index(ld_index[1]),
-    .ld_beat(ld_beat[1]),
     .nt_grant_valid(nt_grant_valid[1]),
     .nt_grant_index(nt_grant_index[1]),
     .nt_grant_slot(nt_grant_slot[1]),
@@ -697,11 +669,8 @@ module rgr_top
     .nt_fill_valid(nt_fill_valid[1]),
     .nt_fill_index(nt_fill_index[1]),
     .nt_evict_valid(nt_evict_valid[1]),
-    .nt_evict_index(nt_evict_index[1]),
     .nt_evict_slot(nt_evict_slot[1]),
-    .nt_evict_gen(nt_evict_gen[1]),
     .nt_verdict_valid(nt_verdict_valid[1]),
-    .nt_verdict_index(nt_verdict_index[1]),
     .nt_verdict_code(nt_verdict_code[1])
   );
 
@@ -740,16 +709,12 @@ module rgr_top
     .nt_fill_valid(nt_fill_valid[1]),
     .nt_fill_index(nt_fill_index[1]),
     .nt_evict_valid(nt_evict_valid[1]),
-    .nt_evict_index(nt_evict_index[1]),
     .nt_evict_slot(nt_evict_slot[1]),
-    .nt_evict_gen(nt_evict_gen[1]),
     .nt_verdict_valid(nt_verdict_valid[1]),
-    .nt_verdict_index(nt_verdict_index[1]),
     .nt_verdict_code(nt_verdict_code[1]),
     .ld_valid(ld_valid[1]),
     .ld_data(ld_data[1]),
     .ld_index(ld_index[1]),
-    .ld_beat(ld_beat[1]),
     .lc_count(lc_count[1]),
     .rg_valid(rg_valid[1]),
     .rg_we(rg_we),
@@ -800,28 +765,26 @@ module rgr_top
     .credit_return(credit_return[2]),
     .check_req(check_req[2]),
     .check_slot(check_slot[2]),
+    .check_gen(check_gen[2]),
     .check_issue(check_issue[2]),
     .check_done(check_done[2]),
-    .check_gen(check_gen[2]),
+    .check_evicted(check_evicted[2]),
     .check_busy(check_busy[2]),
     .grant_valid(grant_valid),
     .grant_slot(grant_slot),
     .write_valid(write_valid),
     .write_slot(write_slot),
-    .write_data(write_data),
     .read_req(read_req[2]),
     .read_slot(read_slot[2]),
     .read_grant(read_grant[2]),
     .read_valid(read_valid[2]),
-    .read_data0(read_data0),
-    .read_data1(read_data1),
+    .read_busy(read_busy),
+    .load_data(load_data),
     .verdict_valid(verdict_valid[2]),
-    .verdict_index(verdict_index[2]),
     .verdict_code(verdict_code[2]),
     .beat_valid(beat_valid[2]),
     .beat_data(beat_data[2]),
-    .beat_index(beat_index[2]),
-    .beat_number(beat_number[2])
+    .beat_index(beat_index[2])
   );
 
   rgr_link_tx #(
@@ -831,12 +794,12 @@ module rgr_top
     .clk_half(clk_half),
     .clk_port(clk_port),
     .reset(port_reset[2]),
+    .scan_en(scan_en),
     .held(held),
     .phase(phase),
     .beat_valid(beat_valid[2]),
     .beat_data(beat_data[2]),
     .beat_index(beat_index[2]),
-    .beat_number(beat_number[2]),
     .grant_valid(grant_valid),
     .grant_port(grant_port),
     .grant_index(grant_index),
@@ -844,19 +807,15 @@ module rgr_top
     .grant_gen(grant_gen),
     .evict_valid(evict_valid),
     .evict_port(evict_port),
-    .evict_index(evict_index),
     .evict_slot(evict_slot),
-    .evict_gen(evict_gen),
     .fill_valid(fill_valid),
     .fill_port(fill_port),
     .fill_index(fill_index),
     .verdict_valid(verdict_valid[2]),
-    .verdict_index(verdict_index[2]),
     .verdict_code(verdict_code[2]),
     .ld_valid(ld_valid[2]),
     .ld_data(ld_data[2]),
     .ld_index(ld_index[2]),
-    .ld_beat(ld_beat[2]),
     .nt_grant_valid(nt_grant_valid[2]),
     .nt_grant_index(nt_grant_index[2]),
     .nt_grant_slot(nt_grant_slot[2]),
@@ -864,11 +823,8 @@ module rgr_top
     .nt_fill_valid(nt_fill_valid[2]),
     .nt_fill_index(nt_fill_index[2]),
     .nt_evict_valid(nt_evict_valid[2]),
-    .nt_evict_index(nt_evict_index[2]),
     .nt_evict_slot(nt_evict_slot[2]),
-    .nt_evict_gen(nt_evict_gen[2]),
     .nt_verdict_valid(nt_verdict_valid[2]),
-    .nt_verdict_index(nt_verdict_index[2]),
     .nt_verdict_code(nt_verdict_code[2])
   );
 
@@ -907,16 +863,12 @@ module rgr_top
     .nt_fill_valid(nt_fill_valid[2]),
     .nt_fill_index(nt_fill_index[2]),
     .nt_evict_valid(nt_evict_valid[2]),
-    .nt_evict_index(nt_evict_index[2]),
     .nt_evict_slot(nt_evict_slot[2]),
-    .nt_evict_gen(nt_evict_gen[2]),
     .nt_verdict_valid(nt_verdict_valid[2]),
-    .nt_verdict_index(nt_verdict_index[2]),
     .nt_verdict_code(nt_verdict_code[2]),
     .ld_valid(ld_valid[2]),
     .ld_data(ld_data[2]),
     .ld_index(ld_index[2]),
-    .ld_beat(ld_beat[2]),
     .lc_count(lc_count[2]),
     .rg_valid(rg_valid[2]),
     .rg_we(rg_we),
@@ -967,28 +919,26 @@ module rgr_top
     .credit_return(credit_return[3]),
     .check_req(check_req[3]),
     .check_slot(check_slot[3]),
+    .check_gen(check_gen[3]),
     .check_issue(check_issue[3]),
     .check_done(check_done[3]),
-    .check_gen(check_gen[3]),
+    .check_evicted(check_evicted[3]),
     .check_busy(check_busy[3]),
     .grant_valid(grant_valid),
     .grant_slot(grant_slot),
     .write_valid(write_valid),
     .write_slot(write_slot),
-    .write_data(write_data),
     .read_req(read_req[3]),
     .read_slot(read_slot[3]),
     .read_grant(read_grant[3]),
     .read_valid(read_valid[3]),
-    .read_data0(read_data0),
-    .read_data1(read_data1),
+    .read_busy(read_busy),
+    .load_data(load_data),
     .verdict_valid(verdict_valid[3]),
-    .verdict_index(verdict_index[3]),
     .verdict_code(verdict_code[3]),
     .beat_valid(beat_valid[3]),
     .beat_data(beat_data[3]),
-    .beat_index(beat_index[3]),
-    .beat_number(beat_number[3])
+    .beat_index(beat_index[3])
   );
 
   rgr_link_tx #(
@@ -998,12 +948,12 @@ module rgr_top
     .clk_half(clk_half),
     .clk_port(clk_port),
     .reset(port_reset[3]),
+    .scan_en(scan_en),
     .held(held),
     .phase(phase),
     .beat_valid(beat_valid[3]),
     .beat_data(beat_data[3]),
     .beat_index(beat_index[3]),
-    .beat_number(beat_number[3]),
     .grant_valid(grant_valid),
     .grant_port(grant_port),
     .grant_index(grant_index),
@@ -1011,19 +961,15 @@ module rgr_top
     .grant_gen(grant_gen),
     .evict_valid(evict_valid),
     .evict_port(evict_port),
-    .evict_index(evict_index),
     .evict_slot(evict_slot),
-    .evict_gen(evict_gen),
     .fill_valid(fill_valid),
     .fill_port(fill_port),
     .fill_index(fill_index),
     .verdict_valid(verdict_valid[3]),
-    .verdict_index(verdict_index[3]),
     .verdict_code(verdict_code[3]),
     .ld_valid(ld_valid[3]),
     .ld_data(ld_data[3]),
     .ld_index(ld_index[3]),
-    .ld_beat(ld_beat[3]),
     .nt_grant_valid(nt_grant_valid[3]),
     .nt_grant_index(nt_grant_index[3]),
     .nt_grant_slot(nt_grant_slot[3]),
@@ -1031,11 +977,8 @@ module rgr_top
     .nt_fill_valid(nt_fill_valid[3]),
     .nt_fill_index(nt_fill_index[3]),
     .nt_evict_valid(nt_evict_valid[3]),
-    .nt_evict_index(nt_evict_index[3]),
     .nt_evict_slot(nt_evict_slot[3]),
-    .nt_evict_gen(nt_evict_gen[3]),
     .nt_verdict_valid(nt_verdict_valid[3]),
-    .nt_verdict_index(nt_verdict_index[3]),
     .nt_verdict_code(nt_verdict_code[3])
   );
 
@@ -1074,16 +1017,12 @@ module rgr_top
     .nt_fill_valid(nt_fill_valid[3]),
     .nt_fill_index(nt_fill_index[3]),
     .nt_evict_valid(nt_evict_valid[3]),
-    .nt_evict_index(nt_evict_index[3]),
     .nt_evict_slot(nt_evict_slot[3]),
-    .nt_evict_gen(nt_evict_gen[3]),
     .nt_verdict_valid(nt_verdict_valid[3]),
-    .nt_verdict_index(nt_verdict_index[3]),
     .nt_verdict_code(nt_verdict_code[3]),
     .ld_valid(ld_valid[3]),
     .ld_data(ld_data[3]),
     .ld_index(ld_index[3]),
-    .ld_beat(ld_beat[3]),
     .lc_count(lc_count[3]),
     .rg_valid(rg_valid[3]),
     .rg_we(rg_we),
@@ -1134,28 +1073,26 @@ module rgr_top
     .credit_return(credit_return[4]),
     .check_req(check_req[4]),
     .check_slot(check_slot[4]),
+    .check_gen(check_gen[4]),
     .check_issue(check_issue[4]),
     .check_done(check_done[4]),
-    .check_gen(check_gen[4]),
+    .check_evicted(check_evicted[4]),
     .check_busy(check_busy[4]),
     .grant_valid(grant_valid),
     .grant_slot(grant_slot),
     .write_valid(write_valid),
     .write_slot(write_slot),
-    .write_data(write_data),
     .read_req(read_req[4]),
     .read_slot(read_slot[4]),
     .read_grant(read_grant[4]),
     .read_valid(read_valid[4]),
-    .read_data0(read_data0),
-    .read_data1(read_data1),
+    .read_busy(read_busy),
+    .load_data(load_data),
     .verdict_valid(verdict_valid[4]),
-    .verdict_index(verdict_index[4]),
     .verdict_code(verdict_code[4]),
     .beat_valid(beat_valid[4]),
     .beat_data(beat_data[4]),
-    .beat_index(beat_index[4]),
-    .beat_number(beat_number[4])
+    .beat_index(beat_index[4])
   );
 
   rgr_link_tx #(
@@ -1165,12 +1102,12 @@ module rgr_top
     .clk_half(clk_half),
     .clk_port(clk_port),
     .reset(port_reset[4]),
+    .scan_en(scan_en),
     .held(held),
     .phase(phase),
     .beat_valid(beat_valid[4]),
     .beat_data(beat_data[4]),
     .beat_index(beat_index[4]),
-    .beat_number(beat_number[4]),
     .grant_valid(grant_valid),
     .grant_port(grant_port),
     .grant_index(grant_index),
@@ -1178,19 +1115,15 @@ module rgr_top
     .grant_gen(grant_gen),
     .evict_valid(evict_valid),
     .evict_port(evict_port),
-    .evict_index(evict_index),
     .evict_slot(evict_slot),
-    .evict_gen(evict_gen),
     .fill_valid(fill_valid),
     .fill_port(fill_port),
     .fill_index(fill_index),
     .verdict_valid(verdict_valid[4]),
-    .verdict_index(verdict_index[4]),
     .verdict_code(verdict_code[4]),
     .ld_valid(ld_valid[4]),
     .ld_data(ld_data[4]),
     .ld_index(ld_index[4]),
-    .ld_beat(ld_beat[4]),
     .nt_grant_valid(nt_grant_valid[4]),
     .nt_grant_index(nt_grant_index[4]),
     .nt_grant_slot(nt_grant_slot[4]),
@@ -1198,11 +1131,8 @@ module rgr_top
     .nt_fill_valid(nt_fill_valid[4]),
     .nt_fill_index(nt_fill_index[4]),
     .nt_evict_valid(nt_evict_valid[4]),
-    .nt_evict_index(nt_evict_index[4]),
     .nt_evict_slot(nt_evict_slot[4]),
-    .nt_evict_gen(nt_evict_gen[4]),
     .nt_verdict_valid(nt_verdict_valid[4]),
-    .nt_verdict_index(nt_verdict_index[4]),
     .nt_verdict_code(nt_verdict_code[4])
   );
 
@@ -1241,16 +1171,12 @@ module rgr_top
     .nt_fill_valid(nt_fill_valid[4]),
     .nt_fill_index(nt_fill_index[4]),
     .nt_evict_valid(nt_evict_valid[4]),
-    .nt_evict_index(nt_evict_index[4]),
     .nt_evict_slot(nt_evict_slot[4]),
-    .nt_evict_gen(nt_evict_gen[4]),
     .nt_verdict_valid(nt_verdict_valid[4]),
-    .nt_verdict_index(nt_verdict_index[4]),
     .nt_verdict_code(nt_verdict_code[4]),
     .ld_valid(ld_valid[4]),
     .ld_data(ld_data[4]),
     .ld_index(ld_index[4]),
-    .ld_beat(ld_beat[4]),
     .lc_count(lc_count[4]),
     .rg_valid(rg_valid[4]),
     .rg_we(rg_we),
@@ -1301,28 +1227,26 @@ module rgr_top
     .credit_return(credit_return[5]),
     .check_req(check_req[5]),
     .check_slot(check_slot[5]),
+    .check_gen(check_gen[5]),
     .check_issue(check_issue[5]),
     .check_done(check_done[5]),
-    .check_gen(check_gen[5]),
+    .check_evicted(check_evicted[5]),
     .check_busy(check_busy[5]),
     .grant_valid(grant_valid),
     .grant_slot(grant_slot),
     .write_valid(write_valid),
     .write_slot(write_slot),
-    .write_data(write_data),
     .read_req(read_req[5]),
     .read_slot(read_slot[5]),
     .read_grant(read_grant[5]),
     .read_valid(read_valid[5]),
-    .read_data0(read_data0),
-    .read_data1(read_data1),
+    .read_busy(read_busy),
+    .load_data(load_data),
     .verdict_valid(verdict_valid[5]),
-    .verdict_index(verdict_index[5]),
     .verdict_code(verdict_code[5]),
     .beat_valid(beat_valid[5]),
     .beat_data(beat_data[5]),
-    .beat_index(beat_index[5]),
-    .beat_number(beat_number[5])
+    .beat_index(beat_index[5])
   );
 
   rgr_link_tx #(
@@ -1332,12 +1256,12 @@ module rgr_top
     .clk_half(clk_half),
     .clk_port(clk_port),
     .reset(port_reset[5]),
+    .scan_en(scan_en),
     .held(held),
     .phase(phase),
     .beat_valid(beat_valid[5]),
     .beat_data(beat_data[5]),
     .beat_index(beat_index[5]),
-    .beat_number(beat_number[5]),
     .grant_valid(grant_valid),
     .grant_port(grant_port),
     .grant_index(grant_index),
@@ -1345,19 +1269,15 @@ module rgr_top
     .grant_gen(grant_gen),
     .evict_valid(evict_valid),
     .evict_port(evict_port),
-    .evict_index(evict_index),
     .evict_slot(evict_slot),
-    .evict_gen(evict_gen),
     .fill_valid(fill_valid),
     .fill_port(fill_port),
     .fill_index(fill_index),
     .verdict_valid(verdict_valid[5]),
-    .verdict_index(verdict_index[5]),
     .verdict_code(verdict_code[5]),
     .ld_valid(ld_valid[5]),
     .ld_data(ld_data[5]),
     .ld_index(ld_index[5]),
-    .ld_beat(ld_beat[5]),
     .nt_grant_valid(nt_grant_valid[5]),
     .nt_grant_index(nt_grant_index[5]),
     .nt_grant_slot(nt_grant_slot[5]),
@@ -1365,11 +1285,8 @@ module rgr_top
     .nt_fill_valid(nt_fill_valid[5]),
     .nt_fill_index(nt_fill_index[5]),
     .nt_evict_valid(nt_evict_valid[5]),
-    .nt_evict_index(nt_evict_index[5]),
     .nt_evict_slot(nt_evict_slot[5]),
-    .nt_evict_gen(nt_evict_gen[5]),
     .nt_verdict_valid(nt_verdict_valid[5]),
-    .nt_verdict_index(nt_verdict_index[5]),
     .nt_verdict_code(nt_verdict_code[5])
   );
 
@@ -1408,16 +1325,12 @@ module rgr_top
     .nt_fill_valid(nt_fill_valid[5]),
     .nt_fill_index(nt_fill_index[5]),
     .nt_evict_valid(nt_evict_valid[5]),
-    .nt_evict_index(nt_evict_index[5]),
     .nt_evict_slot(nt_evict_slot[5]),
-    .nt_evict_gen(nt_evict_gen[5]),
     .nt_verdict_valid(nt_verdict_valid[5]),
-    .nt_verdict_index(nt_verdict_index[5]),
     .nt_verdict_code(nt_verdict_code[5]),
     .ld_valid(ld_valid[5]),
     .ld_data(ld_data[5]),
     .ld_index(ld_index[5]),
-    .ld_beat(ld_beat[5]),
     .lc_count(lc_count[5]),
     .rg_valid(rg_valid[5]),
     .rg_we(rg_we),
@@ -1468,28 +1381,26 @@ module rgr_top
     .credit_return(credit_return[6]),
     .check_req(check_req[6]),
     .check_slot(check_slot[6]),
+    .check_gen(check_gen[6]),
     .check_issue(check_issue[6]),
     .check_done(check_done[6]),
-    .check_gen(check_gen[6]),
+    .check_evicted(check_evicted[6]),
     .check_busy(check_busy[6]),
     .grant_valid(grant_valid),
     .grant_slot(grant_slot),
     .write_valid(write_valid),
     .write_slot(write_slot),
-    .write_data(write_data),
     .read_req(read_req[6]),
     .read_slot(read_slot[6]),
     .read_grant(read_grant[6]),
     .read_valid(read_valid[6]),
-    .read_data0(read_data0),
-    .read_data1(read_data1),
+    .read_busy(read_busy),
+    .load_data(load_data),
     .verdict_valid(verdict_valid[6]),
-    .verdict_index(verdict_index[6]),
     .verdict_code(verdict_code[6]),
     .beat_valid(beat_valid[6]),
     .beat_data(beat_data[6]),
-    .beat_index(beat_index[6]),
-    .beat_number(beat_number[6])
+    .beat_index(beat_index[6])
   );
 
   rgr_link_tx #(
@@ -1499,12 +1410,12 @@ module rgr_top
     .clk_half(clk_half),
     .clk_port(clk_port),
     .reset(port_reset[6]),
+    .scan_en(scan_en),
     .held(held),
     .phase(phase),
     .beat_valid(beat_valid[6]),
     .beat_data(beat_data[6]),
     .beat_index(beat_index[6]),
-    .beat_number(beat_number[6]),
     .grant_valid(grant_valid),
     .grant_port(grant_port),
     .grant_index(grant_index),
@@ -1512,19 +1423,15 @@ module rgr_top
     .grant_gen(grant_gen),
     .evict_valid(evict_valid),
     .evict_port(evict_port),
-    .evict_index(evict_index),
     .evict_slot(evict_slot),
-    .evict_gen(evict_gen),
     .fill_valid(fill_valid),
     .fill_port(fill_port),
     .fill_index(fill_index),
     .verdict_valid(verdict_valid[6]),
-    .verdict_index(verdict_index[6]),
     .verdict_code(verdict_code[6]),
     .ld_valid(ld_valid[6]),
     .ld_data(ld_data[6]),
     .ld_index(ld_index[6]),
-    .ld_beat(ld_beat[6]),
     .nt_grant_valid(nt_grant_valid[6]),
     .nt_grant_index(nt_grant_index[6]),
     .nt_grant_slot(nt_grant_slot[6]),
@@ -1532,11 +1439,8 @@ module rgr_top
     .nt_fill_valid(nt_fill_valid[6]),
     .nt_fill_index(nt_fill_index[6]),
     .nt_evict_valid(nt_evict_valid[6]),
-    .nt_evict_index(nt_evict_index[6]),
     .nt_evict_slot(nt_evict_slot[6]),
-    .nt_evict_gen(nt_evict_gen[6]),
     .nt_verdict_valid(nt_verdict_valid[6]),
-    .nt_verdict_index(nt_verdict_index[6]),
     .nt_verdict_code(nt_verdict_code[6])
   );
 
@@ -1575,16 +1479,12 @@ module rgr_top
     .nt_fill_valid(nt_fill_valid[6]),
     .nt_fill_index(nt_fill_index[6]),
     .nt_evict_valid(nt_evict_valid[6]),
-    .nt_evict_index(nt_evict_index[6]),
     .nt_evict_slot(nt_evict_slot[6]),
-    .nt_evict_gen(nt_evict_gen[6]),
     .nt_verdict_valid(nt_verdict_valid[6]),
-    .nt_verdict_index(nt_verdict_index[6]),
     .nt_verdict_code(nt_verdict_code[6]),
     .ld_valid(ld_valid[6]),
     .ld_data(ld_data[6]),
     .ld_index(ld_index[6]),
-    .ld_beat(ld_beat[6]),
     .lc_count(lc_count[6]),
     .rg_valid(rg_valid[6]),
     .rg_we(rg_we),
@@ -1635,28 +1535,26 @@ module rgr_top
     .credit_return(credit_return[7]),
     .check_req(check_req[7]),
     .check_slot(check_slot[7]),
+    .check_gen(check_gen[7]),
     .check_issue(check_issue[7]),
     .check_done(check_done[7]),
-    .check_gen(check_gen[7]),
+    .check_evicted(check_evicted[7]),
     .check_busy(check_busy[7]),
     .grant_valid(grant_valid),
     .grant_slot(grant_slot),
     .write_valid(write_valid),
     .write_slot(write_slot),
-    .write_data(write_data),
     .read_req(read_req[7]),
     .read_slot(read_slot[7]),
     .read_grant(read_grant[7]),
     .read_valid(read_valid[7]),
-    .read_data0(read_data0),
-    .read_data1(read_data1),
+    .read_busy(read_busy),
+    .load_data(load_data),
     .verdict_valid(verdict_valid[7]),
-    .verdict_index(verdict_index[7]),
     .verdict_code(verdict_code[7]),
     .beat_valid(beat_valid[7]),
     .beat_data(beat_data[7]),
-    .beat_index(beat_index[7]),
-    .beat_number(beat_number[7])
+    .beat_index(beat_index[7])
   );
 
   rgr_link_tx #(
@@ -1666,12 +1564,12 @@ module rgr_top
     .clk_half(clk_half),
     .clk_port(clk_port),
     .reset(port_reset[7]),
+    .scan_en(scan_en),
     .held(held),
     .phase(phase),
     .beat_valid(beat_valid[7]),
     .beat_data(beat_data[7]),
     .beat_index(beat_index[7]),
-    .beat_number(beat_number[7]),
     .grant_valid(grant_valid),
     .grant_port(grant_port),
     .grant_index(grant_index),
@@ -1679,19 +1577,15 @@ module rgr_top
     .grant_gen(grant_gen),
     .evict_valid(evict_valid),
     .evict_port(evict_port),
-    .evict_index(evict_index),
     .evict_slot(evict_slot),
-    .evict_gen(evict_gen),
     .fill_valid(fill_valid),
     .fill_port(fill_port),
     .fill_index(fill_index),
     .verdict_valid(verdict_valid[7]),
-    .verdict_index(verdict_index[7]),
     .verdict_code(verdict_code[7]),
     .ld_valid(ld_valid[7]),
     .ld_data(ld_data[7]),
     .ld_index(ld_index[7]),
-    .ld_beat(ld_beat[7]),
     .nt_grant_valid(nt_grant_valid[7]),
     .nt_grant_index(nt_grant_index[7]),
     .nt_grant_slot(nt_grant_slot[7]),
@@ -1699,11 +1593,8 @@ module rgr_top
     .nt_fill_valid(nt_fill_valid[7]),
     .nt_fill_index(nt_fill_index[7]),
     .nt_evict_valid(nt_evict_valid[7]),
-    .nt_evict_index(nt_evict_index[7]),
     .nt_evict_slot(nt_evict_slot[7]),
-    .nt_evict_gen(nt_evict_gen[7]),
     .nt_verdict_valid(nt_verdict_valid[7]),
-    .nt_verdict_index(nt_verdict_index[7]),
     .nt_verdict_code(nt_verdict_code[7])
   );
 
@@ -1742,16 +1633,12 @@ module rgr_top
     .nt_fill_valid(nt_fill_valid[7]),
     .nt_fill_index(nt_fill_index[7]),
     .nt_evict_valid(nt_evict_valid[7]),
-    .nt_evict_index(nt_evict_index[7]),
     .nt_evict_slot(nt_evict_slot[7]),
-    .nt_evict_gen(nt_evict_gen[7]),
     .nt_verdict_valid(nt_verdict_valid[7]),
-    .nt_verdict_index(nt_verdict_index[7]),
     .nt_verdict_code(nt_verdict_code[7]),
     .ld_valid(ld_valid[7]),
     .ld_data(ld_data[7]),
     .ld_index(ld_index[7]),
-    .ld_beat(ld_beat[7]),
     .lc_count(lc_count[7]),
     .rg_valid(rg_valid[7]),
     .rg_we(rg_we),

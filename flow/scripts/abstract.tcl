@@ -1,0 +1,25 @@
+# Partition abstract and timing views
+
+source $::env(FLOW_DIR)/scripts/common.tcl
+set corner $::env(FLOW_CORNER)
+read_db $level_dir/$::env(FLOW_STAGE).odb
+read_corner_libs $corner
+read_stage_sdc func
+set_kit_rc
+estimate_parasitics -placement
+
+# Keep the scan arcs, so that one view serves both modes at the top
+unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports scan_en]
+unset_disable_timing -from CLK -to SI [get_lib_cells {*/SDFH* */SDFL*}]
+
+# Leave derating to the top, which applies it to this view's arcs
+unset_timing_derate
+
+set views $level_dir/views
+file mkdir $views
+write_timing_model -library_name ${top_module}_$corner -cell_name $top_module $views/$top_module.$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/$top_module.lef
+}
+puts "Wrote views for $corner"

@@ -1,0 +1,1427 @@
+// Merganser-RGR top-level testbench
+module rgr_tb;
+  import rgr_pkg::*;
+  import rgr_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // run options
+  string test_name = "workload";
+  real period_ns = 0.94118;
+  int seed_option = 1;
+  logic [63:0] seed = 64'h1;
+  int cycle_limit = 60000;
+
+  // pins
+  logic clk_core = 0;
+  logic clk_mgmt = 0;
+  logic scan_clk = 0;
+  logic div_sync = 0;
+  logic rst_n = 1;
+  logic rst_mgmt_n = 1;
+  logic scan_mode = 0;
+  logic scan_en = 0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+  logic mgmt_req = 0;
+  logic mgmt_we = 0;
+  logic [15:0] mgmt_addr = '0;
+  logic [31:0] mgmt_wdata = '0;
+  logic mgmt_ack;
+  logic [31:0] mgmt_rdata;
+  logic fab_req_valid;
+  logic fab_req_ready;
+  logic [40:0] fab_req_addr;
+  logic [21:0] fab_req_tag;
+  logic fab_rsp_valid;
+  logic [21:0] fab_rsp_tag;
+  logic [1023:0] fab_rsp_data;
+  logic [7:0] get_valid;
+  logic [7:0] get_ready;
+  logic [127:0] get_hdr [8];
+  logic [7:0] rsp_valid;
+  logic [7:0] rsp_ready;
+  logic [511:0] rsp_data [8];
+  logic [23:0] rsp_psn [8];
+  logic [7:0] rsp_last;
+  logic [7:0] ack_valid;
+  logic [7:0] ack_ready;
+  logic [7:0] ack_nak;
+  logic [23:0] ack_psn [8];
+
+  // register map
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_SOFT_RESET = 16'h0001;
+  localparam logic [15:0] REG_RESET_STATUS = 16'h0002;
+  localparam logic [15:0] REG_GRANTS = 16'h0003;
+  localparam logic [15:0] REG_EVICTIONS = 16'h0004;
+  localparam logic [15:0] REG_STALE_DROPS = 16'h0005;
+  localparam logic [15:0] REG_STATUS = 16'h0006;
+  localparam logic [15:0] REG_SCRATCH = 16'h0007;
+  localparam int CONFIG = 0;
+  localparam int EXPECTED = 1;
+  localparam int GETS = 2;
+  localparam int DUPLICATES = 3;
+  localparam int DUP_DROPS = 4;
+  localparam int REPLAYS = 5;
+  localparam int REFETCHES = 6;
+  localparam int NAKS = 7;
+  localparam int DROPS = 8;
+  localparam int FETCH_AHEAD = 9;
+  localparam logic [31:0] ID_VALUE = 32'h5247_5201;
+  localparam logic [31:0] CONFIG_RESET = 32'h0000_4008;
+  localparam logic [31:0] FETCH_AHEAD_RESET = 32'h0000_6438;
+
+  // bench state shared with the agents
+  logic judge = 0;
+  int core_cycle = 0;
+  int port_cycle = 0;
+  logic rst_low_q = 0;
+  int rst_high_edges = 0;
+  int reset_serial = 0;
+  int finish_serial = 0;
+  int idle_serial = 0;
+  int soft_serial [8];
+  logic [7:0] soft_window = '0;
+  logic [7:0] soft_release_sent = '0;
+  int cfg_count [8];
+  int cfg_timer [8];
+  int cfg_serial [8];
+  port_knobs_t knobs [8];
+  port_status_t port_status [8];
+  fabric_knobs_t fabric_knobs;
+  fabric_status_t fabric_status;
+  logic [7:0][31:0] phase_vector;
+  logic [7:0][31:0] taken_vector;
+  logic [7:0][31:0] old_outstanding;
+  logic [7:0][31:0] port_requests;
+  int depth;
+  int errors = 0;
+  bit scan_clock_on = 0;
+  int release_pc = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20)
+      $display("BENCH FAIL [%0t] bench pc %0d: %s", $realtime, port_cycle, message);
+  endfunction
+
+  function automatic void info(string message);
+    $display("[%0t] pc %0d: %s", $realtime, port_cycle, message);
+  endfunction
+
+  // Clocks: clk_core from +period_ns, clk_mgmt and scan_clk at 10 ns
+  initial begin
+    real half;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.94118;
+    half = period_ns / 2.0;
+    forever #(half) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #3.1;
+    forever #5.0 clk_mgmt = ~clk_mgmt;
+  end
+
+  // scan_clk toggles only in the runs that set scan_clock_on, to save simulation time
+  initial begin
+    #1.7;
+    forever begin
+      #5.0;
+      if (scan_clock_on)
+        scan_clk = ~scan_clk;
+    end
+  end
+
+  // Reference divider, from the div_sync rule
+  logic [1:0] div_count = 2'd0;
+  logic [1:0] div_reference = 2'd0;
+  logic reference_valid = 0;
+  logic sync_sampled = 0;
+  logic [1:0] reference_next;
+  logic reference_next_valid;
+  logic tick;
+  int last_tick_cycle = -1;
+
+  always_comb begin
+    reference_next = sync_sampled ? 2'd3 : div_reference - 2'd1;
+    reference_next_valid = sync_sampled || reference_valid;
+    tick = reference_next_valid && div_count == 2'd0 && reference_next == 2'd3;
+  end
+
+  always @(posedge clk_core) begin
+    sync_sampled <= div_sync;
+    if (reference_next_valid) begin
+      div_reference <= reference_next;
+      reference_valid <= 1;
+    end
+    if (div_count != 2'd0 || tick)
+      div_count <= div_count - 2'd1;
+    core_cycle <= core_cycle + 1;
+    if (tick) begin
+      port_cycle <= port_cycle + 1;
+      if (judge && last_tick_cycle >= 0 && core_cycle - last_tick_cycle != 4)
+        info($sformatf("port cycle of %0d core cycles", core_cycle - last_tick_cycle));
+      last_tick_cycle <= core_cycle;
+    end
+    rst_low_q <= !rst_n;
+    rst_high_edges <= rst_n ? rst_high_edges + 1 : 0;
+    if (core_cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run passed %0d core cycles", cycle_limit));
+      report_and_finish();
+    end
+  end
+
+  always @(negedge rst_n)
+    reset_serial <= reset_serial + 1;
+
+  // Design under test
+  rgr_top dut (
+    .clk_core,
+    .clk_mgmt,
+    .scan_clk,
+    .div_sync,
+    .rst_n,
+    .rst_mgmt_n,
+    .scan_mode,
+    .scan_en,
+    .scan_in,
+    .scan_out,
+    .mgmt_req,
+    .mgmt_we,
+    .mgmt_addr,
+    .mgmt_wdata,
+    .mgmt_ack,
+    .mgmt_rdata,
+    .fab_req_valid,
+    .fab_req_ready,
+    .fab_req_addr,
+    .fab_req_tag,
+    .fab_rsp_valid,
+    .fab_rsp_tag,
+    .fab_rsp_data,
+    // port 0
+    .p0_get_valid(get_valid[0]),
+    .p0_get_ready(get_ready[0]),
+    .p0_get_hdr(get_hdr[0]),
+    .p0_rsp_valid(rsp_valid[0]),
+    .p0_rsp_ready(rsp_ready[0]),
+    .p0_rsp_data(rsp_data[0]),
+    .p0_rsp_psn(rsp_psn[0]),
+    .p0_rsp_last(rsp_last[0]),
+    .p0_ack_valid(ack_valid[0]),
+    .p0_ack_ready(ack_ready[0]),
+    .p0_ack_nak(ack_nak[0]),
+    .p0_ack_psn(ack_psn[0]),
+    // port 1
+    .p1_get_valid(get_valid[1]),
+    .p1_get_ready(get_ready[1]),
+    .p1_get_hdr(get_hdr[1]),
+    .p1_rsp_valid(rsp_valid[1]),
+    .p1_rsp_ready(rsp_ready[1]),
+    .p1_rsp_data(rsp_data[1]),
+    .p1_rsp_psn(rsp_psn[1]),
+    .p1_rsp_last(rsp_last[1]),
+    .p1_ack_valid(ack_valid[1]),
+    .p1_ack_ready(ack_ready[1]),
+    .p1_ack_nak(ack_nak[1]),
+    .p1_ack_psn(ack_psn[1]),
+    // port 2
+    .p2_get_valid(get_valid[2]),
+    .p2_get_ready(get_ready[2]),
+    .p2_get_hdr(get_hdr[2]),
+    .p2_rsp_valid(rsp_valid[2]),
+    .p2_rsp_ready(rsp_ready[2]),
+    .p2_rsp_data(rsp_data[2]),
+    .p2_rsp_psn(rsp_psn[2]),
+    .p2_rsp_last(rsp_last[2]),
+    .p2_ack_valid(ack_valid[2]),
+    .p2_ack_ready(ack_ready[2]),
+    .p2_ack_nak(ack_nak[2]),
+    .p2_ack_psn(ack_psn[2]),
+    // port 3
+    .p3_get_valid(get_valid[3]),
+    .p3_get_ready(get_ready[3]),
+    .p3_get_hdr(get_hdr[3]),
+    .p3_rsp_valid(rsp_valid[3]),
+    .p3_rsp_ready(rsp_ready[3]),
+    .p3_rsp_data(rsp_data[3]),
+    .p3_rsp_psn(rsp_psn[3]),
+    .p3_rsp_last(rsp_last[3]),
+    .p3_ack_valid(ack_valid[3]),
+    .p3_ack_ready(ack_ready[3]),
+    .p3_ack_nak(ack_nak[3]),
+    .p3_ack_psn(ack_psn[3]),
+    // port 4
+    .p4_get_valid(get_valid[4]),
+    .p4_get_ready(get_ready[4]),
+    .p4_get_hdr(get_hdr[4]),
+    .p4_rsp_valid(rsp_valid[4]),
+    .p4_rsp_ready(rsp_ready[4]),
+    .p4_rsp_data(rsp_data[4]),
+    .p4_rsp_psn(rsp_psn[4]),
+    .p4_rsp_last(rsp_last[4]),
+    .p4_ack_valid(ack_valid[4]),
+    .p4_ack_ready(ack_ready[4]),
+    .p4_ack_nak(ack_nak[4]),
+    .p4_ack_psn(ack_psn[4]),
+    // port 5
+    .p5_get_valid(get_valid[5]),
+    .p5_get_ready(get_ready[5]),
+    .p5_get_hdr(get_hdr[5]),
+    .p5_rsp_valid(rsp_valid[5]),
+    .p5_rsp_ready(rsp_ready[5]),
+    .p5_rsp_data(rsp_data[5]),
+    .p5_rsp_psn(rsp_psn[5]),
+    .p5_rsp_last(rsp_last[5]),
+    .p5_ack_valid(ack_valid[5]),
+    .p5_ack_ready(ack_ready[5]),
+    .p5_ack_nak(ack_nak[5]),
+    .p5_ack_psn(ack_psn[5]),
+    // port 6
+    .p6_get_valid(get_valid[6]),
+    .p6_get_ready(get_ready[6]),
+    .p6_get_hdr(get_hdr[6]),
+    .p6_rsp_valid(rsp_valid[6]),
+    .p6_rsp_ready(rsp_ready[6]),
+    .p6_rsp_data(rsp_data[6]),
+    .p6_rsp_psn(rsp_psn[6]),
+    .p6_rsp_last(rsp_last[6]),
+    .p6_ack_valid(ack_valid[6]),
+    .p6_ack_ready(ack_ready[6]),
+    .p6_ack_nak(ack_nak[6]),
+    .p6_ack_psn(ack_psn[6]),
+    // port 7
+    .p7_get_valid(get_valid[7]),
+    .p7_get_ready(get_ready[7]),
+    .p7_get_hdr(get_hdr[7]),
+    .p7_rsp_valid(rsp_valid[7]),
+    .p7_rsp_ready(rsp_ready[7]),
+    .p7_rsp_data(rsp_data[7]),
+    .p7_rsp_psn(rsp_psn[7]),
+    .p7_rsp_last(rsp_last[7]),
+    .p7_ack_valid(ack_valid[7]),
+    .p7_ack_ready(ack_ready[7]),
+    .p7_ack_nak(ack_nak[7]),
+    .p7_ack_psn(ack_psn[7])
+  );
+
+  // Port agents and fabric
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      phase_vector[p] = 32'(port_status[p].phase);
+      taken_vector[p] = 32'(port_status[p].expected);
+    end
+    depth = PORT_WINDOW_DEPTH;
+  end
+
+  rgr_tb_port #(.PORT(0)) u_port0 (
+    .clk_core, .tick, .port_cycle, .judge, .rst_n, .rst_low_q, .rst_high_edges, .reset_serial, .seed,
+    .soft_serial(soft_serial[0]), .soft_window(soft_window[0]), .soft_release_sent(soft_release_sent[0]),
+    .old_outstanding(int'(old_outstanding[0])), .depth, .cfg_count(cfg_count[0]), .cfg_timer(cfg_timer[0]),
+    .cfg_serial(cfg_serial[0]), .finish_serial, .idle_serial, .knobs(knobs[0]),
+    .get_valid(get_valid[0]), .get_ready(get_ready[0]), .get_hdr(get_hdr[0]), .rsp_valid(rsp_valid[0]),
+    .rsp_ready(rsp_ready[0]), .rsp_data(rsp_data[0]), .rsp_psn(rsp_psn[0]), .rsp_last(rsp_last[0]),
+    .ack_valid(ack_valid[0]), .ack_ready(ack_ready[0]), .ack_nak(ack_nak[0]), .ack_psn(ack_psn[0]),
+    .status(port_status[0])
+  );
+
+  rgr_tb_port #(.PORT(1)) u_port1 (
+    .clk_core, .tick, .port_cycle, .judge, .rst_n, .rst_low_q, .rst_high_edges, .reset_serial, .seed,
+    .soft_serial(soft_serial[1]), .soft_window(soft_window[1]), .soft_release_sent(soft_release_sent[1]),
+    .old_outstanding(int'(old_outstanding[1])), .depth, .cfg_count(cfg_count[1]), .cfg_timer(cfg_timer[1]),
+    .cfg_serial(cfg_serial[1]), .finish_serial, .idle_serial, .knobs(knobs[1]),
+    .get_valid(get_valid[1]), .get_ready(get_ready[1]), .get_hdr(get_hdr[1]), .rsp_valid(rsp_valid[1]),
+    .rsp_ready(rsp_ready[1]), .rsp_data(rsp_data[1]), .rsp_psn(rsp_psn[1]), .rsp_last(rsp_last[1]),
+    .ack_valid(ack_valid[1]), .ack_ready(ack_ready[1]), .ack_nak(ack_nak[1]), .ack_psn(ack_psn[1]),
+    .status(port_status[1])
+  );
+
+  rgr_tb_port #(.PORT(2)) u_port2 (
+    .clk_core, .tick, .port_cycle, .judge, .rst_n, .rst_low_q, .rst_high_edges, .reset_serial, .seed,
+    .soft_serial(soft_serial[2]), .soft_window(soft_window[2]), .soft_release_sent(soft_release_sent[2]),
+    .old_outstanding(int'(old_outstanding[2])), .depth, .cfg_count(cfg_count[2]), .cfg_timer(cfg_timer[2]),
+    .cfg_serial(cfg_serial[2]), .finish_serial, .idle_serial, .knobs(knobs[2]),
+    .get_valid(get_valid[2]), .get_ready(get_ready[2]), .get_hdr(get_hdr[2]), .rsp_valid(rsp_valid[2]),
+    .rsp_ready(rsp_ready[2]), .rsp_data(rsp_data[2]), .rsp_psn(rsp_psn[2]), .rsp_last(rsp_last[2]),
+    .ack_valid(ack_valid[2]), .ack_ready(ack_ready[2]), .ack_nak(ack_nak[2]), .ack_psn(ack_psn[2]),
+    .status(port_status[2])
+  );
+
+  rgr_tb_port #(.PORT(3)) u_port3 (
+    .clk_core, .tick, .port_cycle, .judge, .rst_n, .rst_low_q, .rst_high_edges, .reset_serial, .seed,
+    .soft_serial(soft_serial[3]), .soft_window(soft_window[3]), .soft_release_sent(soft_release_sent[3]),
+    .old_outstanding(int'(old_outstanding[3])), .depth, .cfg_count(cfg_count[3]), .cfg_timer(cfg_timer[3]),
+    .cfg_serial(cfg_serial[3]), .finish_serial, .idle_serial, .knobs(knobs[3]),
+    .get_valid(get_valid[3]), .get_ready(get_ready[3]), .get_hdr(get_hdr[3]), .rsp_valid(rsp_valid[3]),
+    .rsp_ready(rsp_ready[3]), .rsp_data(rsp_data[3]), .rsp_psn(rsp_psn[3]), .rsp_last(rsp_last[3]),
+    .ack_valid(ack_valid[3]), .ack_ready(ack_ready[3]), .ack_nak(ack_nak[3]), .ack_psn(ack_psn[3]),
+    .status(port_status[3])
+  );
+
+  rgr_tb_port #(.PORT(4)) u_port4 (
+    .clk_core, .tick, .port_cycle, .judge, .rst_n, .rst_low_q, .rst_high_edges, .reset_serial, .seed,
+    .soft_serial(soft_serial[4]), .soft_window(soft_window[4]), .soft_release_sent(soft_release_sent[4]),
+    .old_outstanding(int'(old_outstanding[4])), .depth, .cfg_count(cfg_count[4]), .cfg_timer(cfg_timer[4]),
+    .cfg_serial(cfg_serial[4]), .finish_serial, .idle_serial, .knobs(knobs[4]),
+    .get_valid(get_valid[4]), .get_ready(get_ready[4]), .get_hdr(get_hdr[4]), .rsp_valid(rsp_valid[4]),
+    .rsp_ready(rsp_ready[4]), .rsp_data(rsp_data[4]), .rsp_psn(rsp_psn[4]), .rsp_last(rsp_last[4]),
+    .ack_valid(ack_valid[4]), .ack_ready(ack_ready[4]), .ack_nak(ack_nak[4]), .ack_psn(ack_psn[4]),
+    .status(port_status[4])
+  );
+
+  rgr_tb_port #(.PORT(5)) u_port5 (
+    .clk_core, .tick, .port_cycle, .judge, .rst_n, .rst_low_q, .rst_high_edges, .reset_serial, .seed,
+    .soft_serial(soft_serial[5]), .soft_window(soft_window[5]), .soft_release_sent(soft_release_sent[5]),
+    .old_outstanding(int'(old_outstanding[5])), .depth, .cfg_count(cfg_count[5]), .cfg_timer(cfg_timer[5]),
+    .cfg_serial(cfg_serial[5]), .finish_serial, .idle_serial, .knobs(knobs[5]),
+    .get_valid(get_valid[5]), .get_ready(get_ready[5]), .get_hdr(get_hdr[5]), .rsp_valid(rsp_valid[5]),
+    .rsp_ready(rsp_ready[5]), .rsp_data(rsp_data[5]), .rsp_psn(rsp_psn[5]), .rsp_last(rsp_last[5]),
+    .ack_valid(ack_valid[5]), .ack_ready(ack_ready[5]), .ack_nak(ack_nak[5]), .ack_psn(ack_psn[5]),
+    .status(port_status[5])
+  );
+
+  rgr_tb_port #(.PORT(6)) u_port6 (
+    .clk_core, .tick, .port_cycle, .judge, .rst_n, .rst_low_q, .rst_high_edges, .reset_serial, .seed,
+    .soft_serial(soft_serial[6]), .soft_window(soft_window[6]), .soft_release_sent(soft_release_sent[6]),
+    .old_outstanding(int'(old_outstanding[6])), .depth, .cfg_count(cfg_count[6]), .cfg_timer(cfg_timer[6]),
+    .cfg_serial(cfg_serial[6]), .finish_serial, .idle_serial, .knobs(knobs[6]),
+    .get_valid(get_valid[6]), .get_ready(get_ready[6]), .get_hdr(get_hdr[6]), .rsp_valid(rsp_valid[6]),
+    .rsp_ready(rsp_ready[6]), .rsp_data(rsp_data[6]), .rsp_psn(rsp_psn[6]), .rsp_last(rsp_last[6]),
+    .ack_valid(ack_valid[6]), .ack_ready(ack_ready[6]), .ack_nak(ack_nak[6]), .ack_psn(ack_psn[6]),
+    .status(port_status[6])
+  );
+
+  rgr_tb_port #(.PORT(7)) u_port7 (
+    .clk_core, .tick, .port_cycle, .judge, .rst_n, .rst_low_q, .rst_high_edges, .reset_serial, .seed,
+    .soft_serial(soft_serial[7]), .soft_window(soft_window[7]), .soft_release_sent(soft_release_sent[7]),
+    .old_outstanding(int'(old_outstanding[7])), .depth, .cfg_count(cfg_count[7]), .cfg_timer(cfg_timer[7]),
+    .cfg_serial(cfg_serial[7]), .finish_serial, .idle_serial, .knobs(knobs[7]),
+    .get_valid(get_valid[7]), .get_ready(get_ready[7]), .get_hdr(get_hdr[7]), .rsp_valid(rsp_valid[7]),
+    .rsp_ready(rsp_ready[7]), .rsp_data(rsp_data[7]), .rsp_psn(rsp_psn[7]), .rsp_last(rsp_last[7]),
+    .ack_valid(ack_valid[7]), .ack_ready(ack_ready[7]), .ack_nak(ack_nak[7]), .ack_psn(ack_psn[7]),
+    .status(port_status[7])
+  );
+  rgr_tb_fabric u_fabric (
+    .clk_core, .core_cycle, .judge, .rst_n, .rst_low_q, .seed, .knobs(fabric_knobs), .phase(phase_vector),
+    .taken(taken_vector), .soft_window, .fab_req_valid, .fab_req_ready, .fab_req_addr, .fab_req_tag, .fab_rsp_valid,
+    .fab_rsp_tag, .fab_rsp_data, .status(fabric_status), .old_outstanding, .port_requests
+  );
+
+  // Register handshake rules, sampled at clk_mgmt
+  logic mgmt_ack_q = 0;
+  logic mgmt_req_q = 0;
+  logic mgmt_reset_q = 0;
+  always @(posedge clk_mgmt) begin
+    if (judge && rst_mgmt_n && !mgmt_reset_q) begin
+      if (mgmt_ack && !mgmt_ack_q && !mgmt_req_q)
+        fail("mgmt_ack rose without mgmt_req");
+      if (!mgmt_ack && mgmt_ack_q && mgmt_req_q)
+        fail("mgmt_ack fell while mgmt_req was held");
+    end
+    if (judge && !rst_mgmt_n && mgmt_reset_q && mgmt_ack)
+      fail("mgmt_ack while rst_mgmt_n is asserted");
+    mgmt_ack_q <= mgmt_ack;
+    mgmt_req_q <= mgmt_req;
+    mgmt_reset_q <= !rst_mgmt_n;
+  end
+
+  // Progress
+  always @(posedge clk_core) begin
+    if (tick && judge && port_cycle % 250 == 0) begin
+      int lines;
+      int total_errors;
+      lines = 0;
+      total_errors = errors + fabric_status.errors;
+      for (int p = 0; p < 8; p++) begin
+        lines += port_status[p].lines;
+        total_errors += port_status[p].errors;
+      end
+      info($sformatf("progress: %0d lines sent, %0d fabric requests, %0d errors", lines, fabric_status.requests,
+                     total_errors));
+    end
+  end
+
+  function automatic logic [15:0] port_register(int port, int offset);
+    return 16'(((port + 1) << 12) | offset);
+  endfunction
+
+  task automatic wait_ticks(int count);
+    int target;
+    target = port_cycle + count;
+    while (port_cycle < target)
+      @(negedge clk_core);
+  endtask
+
+  task automatic wait_core(int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  // Four-phase register access
+  task automatic register_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                 output logic [31:0] value);
+    int waited;
+    @(negedge clk_mgmt);
+    mgmt_req = 1;
+    mgmt_we = write;
+    mgmt_addr = address;
+    mgmt_wdata = data;
+    waited = 0;
+    do begin
+      @(negedge clk_mgmt);
+      waited++;
+    end while (!mgmt_ack && waited < 400);
+    value = mgmt_rdata;
+    if (!mgmt_ack)
+      fail($sformatf("no mgmt_ack within 400 clk_mgmt cycles for %s of %04h", write ? "write" : "read", address));
+    else begin
+      if (!rst_n)
+        fail($sformatf("mgmt_ack for %04h while rst_n is asserted", address));
+      if (write && value != 0)
+        fail($sformatf("mgmt_rdata %08h on a write", value));
+    end
+    mgmt_req = 0;
+    waited = 0;
+    do begin
+      @(negedge clk_mgmt);
+      waited++;
+    end while (mgmt_ack && waited < 400);
+    if (mgmt_ack)
+      fail($sformatf("mgmt_ack held after mgmt_req fell, address %04h", address));
+  endtask
+
+  task automatic register_read(input logic [15:0] address, output logic [31:0] value);
+    register_access(0, address, 32'h0, value);
+  endtask
+
+  task automatic register_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    register_access(1, address, data, unused);
+  endtask
+
+  task automatic expect_register(input logic [15:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    register_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s at %04h reads %08h, expected %08h", name, address, value, expected));
+  endtask
+
+  task automatic write_config(int port, int count, int timer);
+    cfg_serial[port]++;
+    register_write(port_register(port, CONFIG), {8'd0, timer[15:0], count[7:0]});
+    cfg_count[port] = count;
+    cfg_timer[port] = timer;
+    cfg_serial[port]++;
+  endtask
+
+  function automatic void default_config(int port);
+    cfg_count[port] = 8;
+    cfg_timer[port] = 64;
+    cfg_serial[port]++;
+  endfunction
+
+  // FETCH_AHEAD holds F = min(56, ceil(L / 2) + 6)
+  task automatic check_fetch_ahead(int port);
+    logic [31:0] value;
+    int ahead;
+    int latency;
+    int want;
+    register_read(port_register(port, FETCH_AHEAD), value);
+    ahead = int'(value[7:0]);
+    latency = int'(value[23:8]);
+    want = (latency + 1) / 2 + 6;
+    if (want > 56)
+      want = 56;
+    if (ahead != want || value[31:24] != 0)
+      fail($sformatf("port %0d FETCH_AHEAD %08h: F %0d, expected %0d for L %0d", port, value, ahead, want, latency));
+    else
+      info($sformatf("port %0d FETCH_AHEAD: L %0d port cycles, F %0d lines", port, latency, ahead));
+  endtask
+
+  // Counters once the port is idle; each bit of the mask reads one or two registers
+  localparam int READ_GETS = 1;
+  localparam int READ_EXPECTED = 2;
+  localparam int READ_DUPLICATES = 4;
+  localparam int READ_DUP_DROPS = 8;
+  localparam int READ_NAKS = 16;
+  localparam int READ_DROPS = 32;
+  localparam int READ_REPLAYS = 64;
+
+  task automatic check_port_counters(int port, int mask);
+    logic [31:0] replays;
+    logic [31:0] refetches;
+    port_status_t state;
+    state = port_status[port];
+    if ((mask & READ_GETS) != 0)
+      expect_register(port_register(port, GETS), 32'(state.gets), $sformatf("port %0d GETS", port));
+    if ((mask & READ_EXPECTED) != 0)
+      expect_register(port_register(port, EXPECTED), 32'(state.expected), $sformatf("port %0d EXPECTED", port));
+    if ((mask & READ_DUPLICATES) != 0)
+      expect_register(port_register(port, DUPLICATES), 32'(state.dups), $sformatf("port %0d DUPLICATES", port));
+    // duplicate outcomes are known only once the port has answered everything
+    if (state.next_rsp != state.expected || state.records != 0) begin
+      info($sformatf("port %0d still owes responses, its duplicate counters are not compared", port));
+      mask = mask & ~(READ_DUP_DROPS | READ_REPLAYS);
+    end
+    if ((mask & READ_DUP_DROPS) != 0)
+      expect_register(port_register(port, DUP_DROPS), 32'(state.dup_drops), $sformatf("port %0d DUP_DROPS", port));
+    if ((mask & READ_NAKS) != 0)
+      expect_register(port_register(port, NAKS), 32'(state.naks), $sformatf("port %0d NAKS", port));
+    if ((mask & READ_DROPS) != 0)
+      expect_register(port_register(port, DROPS), 32'(state.drops), $sformatf("port %0d DROPS", port));
+    if ((mask & READ_REPLAYS) != 0) begin
+      register_read(port_register(port, REPLAYS), replays);
+      register_read(port_register(port, REFETCHES), refetches);
+      if (int'(refetches) != int'(port_requests[port]) - state.gets)
+        fail($sformatf("port %0d REFETCHES %0d, but %0d fabric requests for %0d new gets", port, refetches,
+                       port_requests[port], state.gets));
+      if (int'(replays) > state.replays || int'(replays) + int'(refetches) < state.replays)
+        fail($sformatf("port %0d REPLAYS %0d and REFETCHES %0d do not cover %0d replayed duplicates", port, replays,
+                       refetches, state.replays));
+      info($sformatf("port %0d: REPLAYS %0d REFETCHES %0d for %0d replayed duplicates", port, replays, refetches,
+                     state.replays));
+    end
+    info($sformatf("port %0d counters: gets %0d duplicates %0d (replayed %0d, dropped %0d) drops %0d NAKs %0d",
+                   port, state.gets, state.dups, state.replays, state.dup_drops, state.drops, state.naks));
+  endtask
+
+  task automatic check_grants(bit with_evictions);
+    logic [31:0] grants;
+    logic [31:0] evictions;
+    register_read(REG_GRANTS, grants);
+    if (int'(grants) != fabric_status.requests)
+      fail($sformatf("GRANTS %0d, fabric saw %0d requests since rst_n", grants, fabric_status.requests));
+    register_read(REG_EVICTIONS, evictions);
+    if (with_evictions) begin
+      if (int'(evictions) != fabric_status.evictions)
+        fail($sformatf("EVICTIONS %0d after %0d grants, but %0d grants went to slots written since rst_n", evictions,
+                       grants, fabric_status.evictions));
+    end else if (evictions > grants)
+      fail($sformatf("EVICTIONS %0d exceeds GRANTS %0d", evictions, grants));
+    info($sformatf("GRANTS %0d EVICTIONS %0d", grants, evictions));
+  endtask
+
+  function automatic port_knobs_t idle_knobs();
+    port_knobs_t value;
+    value = '0;
+    value.budget = -1;
+    value.salt_dups = 1;
+    return value;
+  endfunction
+
+  function automatic port_knobs_t full_knobs();
+    port_knobs_t value;
+    value = idle_knobs();
+    value.offer = 1;
+    return value;
+  endfunction
+
+  function automatic fabric_knobs_t fabric_setting(int in_order, int lat_min, int lat_max, int ready_low_pct);
+    fabric_knobs_t value;
+    value = '0;
+    value.in_order = in_order;
+    value.lat_min = lat_min;
+    value.lat_max = lat_max;
+    value.ready_low_pct = ready_low_pct;
+    return value;
+  endfunction
+
+  function automatic int total_beats();
+    int sum;
+    sum = 0;
+    for (int p = 0; p < 8; p++)
+      sum += port_status[p].beats;
+    return sum;
+  endfunction
+
+  // Response bytes per port cycle per port over a window of port cycles
+  real window_start_ns = 0.0;
+  real window_end_ns = 0.0;
+
+  task automatic measure_rate(int window, output real rate);
+    int start_beats;
+    int start_cycle;
+    wait_ticks(1);
+    start_beats = total_beats();
+    start_cycle = port_cycle;
+    window_start_ns = $realtime;
+    wait_ticks(window);
+    window_end_ns = $realtime;
+    rate = real'(total_beats() - start_beats) * 64.0 / real'(port_cycle - start_cycle) / 8.0;
+  endtask
+
+  // Power-up: one div_sync pulse, then both resets released away from clock edges
+  task automatic bring_up();
+    for (int p = 0; p < 8; p++) begin
+      soft_serial[p] = 0;
+      cfg_serial[p] = 0;
+      default_config(p);
+    end
+    #1.0;
+    rst_n = 0;
+    rst_mgmt_n = 0;
+    wait_core(4);
+    div_sync = 1;
+    wait_core(1);
+    div_sync = 0;
+    wait_core(12);
+    judge = 1;
+    wait_core(8);
+    #(period_ns * 0.2);
+    rst_mgmt_n = 1;
+    wait_core(1);
+    #(period_ns * 0.2);
+    rst_n = 1;
+    release_pc = port_cycle;
+    info("rst_n released");
+  endtask
+
+  // Wait until a port cycle counted from the rst_n release
+  task automatic wait_after_release(int count);
+    while (port_cycle < release_pc + count)
+      @(negedge clk_core);
+  endtask
+
+  // Assert rst_n between edges, hold it, release it away from the stale-return window
+  task automatic pulse_rst_n(int hold_cycles);
+    @(posedge clk_core);
+    #(period_ns * 0.37);
+    rst_n = 0;
+    for (int p = 0; p < 8; p++)
+      default_config(p);
+    info("rst_n asserted in traffic");
+    wait_core(hold_cycles - 4);
+    fabric_knobs.stale_guard = 1;
+    wait_core(4);
+    #(period_ns * 0.2);
+    rst_n = 1;
+    info("rst_n released");
+    wait_core(10);
+    fabric_knobs.stale_guard = 0;
+  endtask
+
+  function automatic logic [1:0] count_after_edge();
+    if (div_count != 2'd0)
+      return div_count - 2'd1;
+    return tick ? 2'd3 : 2'd0;
+  endfunction
+
+  // Pulse div_sync so that the sampling edge leaves the reference counter at want
+  task automatic pulse_div_sync(logic [1:0] want);
+    do
+      @(negedge clk_core);
+    while (count_after_edge() != want);
+    div_sync = 1;
+    @(negedge clk_core);
+    div_sync = 0;
+    info($sformatf("div_sync sampled with the divider at %0d", want));
+  endtask
+
+  function automatic bit ports_idle();
+    for (int p = 0; p < 8; p++) begin
+      if (port_status[p].held == 0 && (port_status[p].header_busy != 0 ||
+          port_status[p].next_rsp != port_status[p].expected || port_status[p].records != 0 ||
+          port_status[p].nak_pending != 0))
+        return 0;
+    end
+    return fabric_status.outstanding == 0;
+  endfunction
+
+  function automatic bit acks_settled();
+    for (int p = 0; p < 8; p++)
+      if (port_status[p].held == 0 && cfg_timer[p] > 0 && port_status[p].last_ack != port_status[p].expected - 1)
+        return 0;
+    return 1;
+  endfunction
+
+  // Stop offering gets and wait until every owed response and ACK has left
+  task automatic wait_quiet(int limit);
+    int waited;
+    int settle;
+    for (int p = 0; p < 8; p++) begin
+      knobs[p].offer = 0;
+      knobs[p].rsp_hold = 0;
+      knobs[p].ack_hold = 0;
+    end
+    waited = 0;
+    while (!ports_idle() && waited < limit) begin
+      wait_ticks(1);
+      waited++;
+    end
+    if (!ports_idle()) begin
+      fail($sformatf("traffic not idle %0d port cycles after the last offer", limit));
+      for (int p = 0; p < 8; p++)
+        info($sformatf("port %0d: E %0d next response %0d, header pending %0d, %0d duplicates owed, %0d NAKs owed",
+                       p, port_status[p].expected, port_status[p].next_rsp, port_status[p].header_busy,
+                       port_status[p].records, port_status[p].nak_pending));
+      info($sformatf("fabric: %0d requests outstanding", fabric_status.outstanding));
+      u_fabric.dump();
+    end
+    settle = 16;
+    for (int p = 0; p < 8; p++)
+      if (cfg_timer[p] + 48 > settle)
+        settle = cfg_timer[p] + 48;
+    wait_ticks(8);
+    for (int i = 8; i < settle && !acks_settled(); i++)
+      wait_ticks(1);
+    idle_serial++;
+    wait_core(2);
+    info($sformatf("idle after %0d port cycles", waited));
+  endtask
+
+  task automatic report_and_finish();
+    int total;
+    finish_serial++;
+    wait_core(2);
+    total = errors + fabric_status.errors;
+    for (int p = 0; p < 8; p++) begin
+      total += port_status[p].errors;
+      info($sformatf("port %0d: %0d lines, %0d new gets, %0d duplicates (%0d replayed, %0d dropped), %0d drops, %0d NAKs, last ACK %0d",
+                     p, port_status[p].lines, port_status[p].gets, port_status[p].dups, port_status[p].replays,
+                     port_status[p].dup_drops, port_status[p].drops, port_status[p].naks, port_status[p].last_ack));
+    end
+    info($sformatf("fabric: %0d requests since rst_n, latency seen %0d to %0d core cycles, %0d stale returns after release",
+                   fabric_status.requests, fabric_status.lat_seen_min, fabric_status.lat_seen_max,
+                   fabric_status.stale_after));
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", total);
+    $finish;
+  endtask
+
+  // Soft reset steps: set, clear, wait for RESET_STATUS, wait for the port
+  task automatic soft_reset_enter(logic [7:0] mask);
+    soft_window = soft_window | mask;
+    register_write(REG_SOFT_RESET, {24'd0, mask});
+    for (int p = 0; p < 8; p++) begin
+      if (mask[p]) begin
+        soft_serial[p]++;
+        default_config(p);
+      end
+    end
+    info($sformatf("SOFT_RESET %02h written", mask));
+  endtask
+
+  task automatic soft_reset_leave(logic [7:0] mask);
+    soft_release_sent = soft_release_sent | mask;
+    register_write(REG_SOFT_RESET, 32'h0);
+    info("SOFT_RESET cleared");
+  endtask
+
+  task automatic soft_reset_wait(logic [7:0] mask);
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      register_read(REG_RESET_STATUS, value);
+      polls++;
+    end while ((value[7:0] & mask) != 0 && polls < 100);
+    if ((value[7:0] & mask) != 0)
+      fail($sformatf("RESET_STATUS still %02h after %0d reads", value[7:0], polls));
+    else
+      info($sformatf("RESET_STATUS clear after %0d reads", polls));
+  endtask
+
+  task automatic soft_reset_done(logic [7:0] mask);
+    int waited;
+    bit held;
+    waited = 0;
+    do begin
+      held = 0;
+      for (int p = 0; p < 8; p++)
+        if (mask[p] && port_status[p].held != 0 && knobs[p].offer != 0)
+          held = 1;
+      if (held)
+        wait_ticks(1);
+      waited++;
+    end while (held && waited < 200);
+    if (held)
+      fail($sformatf("ports %02h not accepting gets 200 port cycles after RESET_STATUS cleared", mask));
+    soft_window = soft_window & ~mask;
+    soft_release_sent = soft_release_sent & ~mask;
+  endtask
+
+  task automatic wait_for_gets(int port, int count, int limit);
+    int waited;
+    waited = 0;
+    while (port_status[port].gets < count && waited < limit) begin
+      wait_ticks(1);
+      waited++;
+    end
+    if (port_status[port].gets < count)
+      fail($sformatf("port %0d took %0d new gets, expected %0d", port, port_status[port].gets, count));
+  endtask
+
+  // Sustained workload: every port at full load, fabric in order per port
+  task automatic test_workload();
+    real rate;
+    logic [31:0] value;
+    int requests_before;
+    cycle_limit = 12000;
+
+    // Latencies are drawn up to 350 so that, after waiting for the one return
+    // per cycle and for the port's earlier lines, they stay within 20 to 380.
+    fabric_knobs = fabric_setting(1, 20, 350, 0);
+    for (int p = 0; p < 8; p++)
+      knobs[p] = full_knobs();
+    bring_up();
+
+    // top registers while the pipeline fills
+    expect_register(REG_ID, ID_VALUE, "ID");
+    register_write(REG_SCRATCH, 32'hDEAD_BEEF);
+    expect_register(REG_SCRATCH, 32'hDEAD_BEEF, "SCRATCH");
+    wait_after_release(200);
+    info("pipeline filled, measuring");
+
+    // measure, and read REFETCHES on every port under the load
+    requests_before = fabric_status.requests;
+    fork
+      measure_rate(480, rate);
+      for (int p = 0; p < 8; p++) begin
+        register_read(port_register(p, REFETCHES), value);
+        if (value != 0)
+          fail($sformatf("port %0d REFETCHES %0d under the sustained workload", p, value));
+      end
+    join
+    $display("FIGURE rsp_bytes_per_port_cycle %0.4f", rate);
+    $display("FIGURE workload_window_start_ns %0.1f", window_start_ns);
+    $display("FIGURE workload_window_end_ns %0.1f", window_end_ns);
+    info($sformatf("fabric requests in and around the window: %0.3f per core cycle",
+                   real'(fabric_status.requests - requests_before) * period_ns / ($realtime - window_start_ns)));
+    info($sformatf("fabric latency seen %0d to %0d core cycles", fabric_status.lat_seen_min,
+                   fabric_status.lat_seen_max));
+    check_fetch_ahead(0);
+    wait_quiet(400);
+    expect_register(port_register(7, REFETCHES), 32'h0, "port 7 REFETCHES at the end");
+  endtask
+
+  // Fully out-of-order returns with duplicates
+  task automatic test_reorder();
+    real rate;
+    cycle_limit = 12000;
+    fabric_knobs = fabric_setting(0, 1, 300, 10);
+    fabric_knobs.junk_idle = 1;
+    for (int p = 0; p < 8; p++) begin
+      knobs[p] = full_knobs();
+      knobs[p].dup_recent_pm = 20;
+      knobs[p].dup_old_pm = 15;
+      knobs[p].rsp_low_pct = 5;
+    end
+    bring_up();
+
+    // CONFIG through addresses whose bits 11:4 are ignored
+    for (int p = 1; p < 3; p++) begin
+      cfg_serial[p]++;
+      register_write(port_register(p, CONFIG) | 16'h0A50, {8'd0, 16'(40 + p), 8'(3 + p)});
+      cfg_count[p] = 3 + p;
+      cfg_timer[p] = 40 + p;
+      cfg_serial[p]++;
+      expect_register(port_register(p, CONFIG) | 16'h0FF0, {8'd0, 16'(40 + p), 8'(3 + p)},
+                      $sformatf("port %0d CONFIG", p));
+    end
+    wait_after_release(150);
+    measure_rate(250, rate);
+    info($sformatf("rate with out-of-order returns: %0.4f bytes per port cycle per port", rate));
+    wait_quiet(400);
+    check_grants(1);
+    expect_register(REG_STALE_DROPS, 32'h0, "STALE_DROPS");
+    check_port_counters(0, READ_GETS | READ_DUP_DROPS | READ_REPLAYS);
+  endtask
+
+  // Duplicates: replays from the buffer, refetches after eviction, window reuse
+  task automatic test_replay();
+    int waited;
+    cycle_limit = 16000;
+    fabric_knobs = fabric_setting(1, 20, 100, 0);
+
+    // one port alone moves the ring slowly, so even its oldest PSN is still held
+    knobs[0] = full_knobs();
+    knobs[0].dup_recent_pm = 30;
+    knobs[0].dup_pair_pm = 10;
+    knobs[0].new_dup_pm = 20;
+    bring_up();
+
+    // CONFIG and FETCH_AHEAD of the idle ports meanwhile
+    for (int p = 3; p < 8; p++) begin
+      write_config(p, 16 - p, 50 + p);
+      expect_register(port_register(p, CONFIG), {8'd0, 16'(50 + p), 8'(16 - p)}, $sformatf("port %0d CONFIG", p));
+    end
+    check_fetch_ahead(0);
+    waited = 0;
+    while ((depth == 0 || port_status[0].expected < depth) && waited < 600) begin
+      wait_ticks(10);
+      waited += 10;
+    end
+
+    // duplicates of the oldest PSN in the window, each followed by a new get
+    knobs[0].dup_oldest_pm = 250;
+    while (port_status[0].expected < depth + 40 && waited < 800) begin
+      wait_ticks(10);
+      waited += 10;
+    end
+    if (depth == 0 || port_status[0].expected < depth + 40)
+      fail($sformatf("port 0 reached only E %0d alone", port_status[0].expected));
+    info($sformatf("port 0 alone: E %0d, %0d duplicates, %0d replayed", port_status[0].expected,
+                   port_status[0].dups, port_status[0].replays));
+
+    // every port: the ring laps, so old duplicates meet evicted slots
+    for (int p = 0; p < 8; p++) begin
+      knobs[p] = full_knobs();
+      knobs[p].dup_old_pm = 30;
+      knobs[p].dup_recent_pm = 20;
+      knobs[p].dup_oldest_pm = 10;
+      knobs[p].new_dup_pm = 10;
+      knobs[p].dup_pair_pm = 5;
+      if (p == 1 || p == 3)
+        knobs[p].rsp_low_pct = 10;
+    end
+    wait_ticks(250);
+    wait_quiet(400);
+    check_port_counters(0, READ_DUPLICATES | READ_DUP_DROPS | READ_REPLAYS);
+    check_port_counters(3, READ_DUP_DROPS | READ_REPLAYS);
+  endtask
+
+  // Response backpressure longer than a ring lap on one port while the others run
+  task automatic test_backpressure();
+    logic [31:0] value;
+    int stall [2];
+    cycle_limit = 20000;
+    stall = '{150, 175};
+    fabric_knobs = fabric_setting(1, 40, 100, 0);
+    for (int p = 0; p < 8; p++)
+      knobs[p] = full_knobs();
+    knobs[2].dup_recent_pm = 20;
+    knobs[2].dup_old_pm = 10;
+    knobs[2].dup_pair_pm = 10;
+    bring_up();
+
+    // unmapped addresses while the pipeline fills
+    register_write(16'h0010, 32'hFFFF_FFFF);
+    expect_register(16'h0010, 32'h0, "unmapped address 0010");
+    wait_after_release(150);
+
+    // port 2 held twice around one ring lap, port 5 across both
+    knobs[5].rsp_hold = 1;
+    for (int i = 0; i < 2; i++) begin
+      info($sformatf("port 2 rsp_ready low for %0d port cycles", stall[i]));
+      knobs[2].rsp_hold = 1;
+      wait_ticks(stall[i]);
+      knobs[2].rsp_hold = 0;
+      wait_ticks(40);
+    end
+    knobs[5].rsp_hold = 0;
+    info("port 5 rsp_ready high again");
+
+    // full-rate ports never fetch twice
+    for (int p = 0; p < 8; p += 3) begin
+      register_read(port_register(p == 6 ? 7 : p, REFETCHES), value);
+      if (value != 0)
+        fail($sformatf("port %0d REFETCHES %0d at full rate", p == 6 ? 7 : p, value));
+    end
+
+    // Every evicted line is fetched again in turn, one fabric round trip each.
+    wait_quiet(1500);
+    register_read(port_register(5, REFETCHES), value);
+    if (value == 0)
+      fail("port 5 REFETCHES 0 after rsp_ready was low for more than a ring lap");
+    info($sformatf("port 5 REFETCHES %0d", value));
+    check_port_counters(2, READ_DUP_DROPS | READ_REPLAYS);
+  endtask
+
+  // Gaps, NAKs, the ACK count and timer, with random rsp_ready on every port
+  task automatic test_gaps();
+    cycle_limit = 14000;
+    fabric_knobs = fabric_setting(1, 20, 150, 10);
+    for (int p = 0; p < 8; p++) begin
+      knobs[p] = idle_knobs();
+      knobs[p].rsp_low_pct = 30;
+      knobs[p].midline_pct = 25;
+      if (p >= 3) begin
+        knobs[p].offer = 1;
+        knobs[p].gap_pm = 30;
+        knobs[p].outside_pm = 20;
+        knobs[p].malformed_pm = 20;
+        knobs[p].dup_recent_pm = 20;
+        knobs[p].ack_low_pct = 20;
+      end
+    end
+    bring_up();
+
+    // FETCH_AHEAD of a port that has not fetched yet
+    expect_register(port_register(1, FETCH_AHEAD), FETCH_AHEAD_RESET, "FETCH_AHEAD before the first fetch");
+
+    // port 0 counts only, port 1 times only, port 2 keeps ack_ready low
+    write_config(0, 4, 0);
+    write_config(1, 0, 24);
+    knobs[0].offer = 1;
+    knobs[0].spacing = 12;
+    knobs[0].budget = 14;
+    knobs[1].offer = 1;
+    knobs[1].spacing = 2;
+    knobs[1].budget = 3;
+    knobs[2].offer = 1;
+    knobs[2].budget = 20;
+    knobs[2].ack_hold = 1;
+
+    // read-only port registers ignore writes, checked once the port is idle
+    fork
+      begin
+        register_write(port_register(3, EXPECTED), 32'h0);
+        register_write(port_register(3, DUPLICATES), 32'h0);
+        register_write(port_register(3, DUP_DROPS), 32'h0);
+        register_write(port_register(3, REPLAYS), 32'h0);
+        register_write(port_register(3, NAKS), 32'h0);
+        register_write(port_register(3, DROPS), 32'h0);
+        register_write(port_register(3, FETCH_AHEAD), 32'h0);
+      end
+      directed_acks();
+    join
+    wait_quiet(400);
+    check_port_counters(2, READ_NAKS);
+    check_port_counters(3, READ_EXPECTED | READ_NAKS | READ_DROPS | READ_DUP_DROPS);
+  endtask
+
+  // Directed ACK and NAK cases on ports 0 to 2
+  task automatic directed_acks();
+    int start;
+    int index;
+    int waited;
+
+    // a NAK goes ahead of a queued ACK
+    wait_for_gets(2, 20, 200);
+    knobs[2].gap_pm = 1000;
+    knobs[2].budget = 21;
+    waited = 0;
+    while (port_status[2].drops == 0 && waited < 200) begin
+      wait_ticks(1);
+      waited++;
+    end
+    if (port_status[2].drops != 1)
+      fail($sformatf("port 2 took %0d gaps within 200 port cycles while ack_ready was low, expected one",
+                     port_status[2].drops));
+
+    // give the intake time to classify the gap before ack_ready rises
+    wait_ticks(40);
+    knobs[2].ack_hold = 0;
+    wait_ticks(40);
+    if (u_port2.ack_log_n < 3)
+      fail($sformatf("port 2 sent %0d ACKs and NAKs after ack_ready rose, expected 3", u_port2.ack_log_n));
+    else if (u_port2.ack_log_nak[0] != 0 || u_port2.ack_log_nak[1] != 1 || u_port2.ack_log_psn[1] != 20 ||
+             u_port2.ack_log_nak[2] != 0 || u_port2.ack_log_psn[2] != 19)
+      fail($sformatf("port 2 sent %s %0d, %s %0d, %s %0d; expected the waiting ACK, NAK 20, then ACK 19",
+                     u_port2.ack_log_nak[0] ? "NAK" : "ACK", u_port2.ack_log_psn[0],
+                     u_port2.ack_log_nak[1] ? "NAK" : "ACK", u_port2.ack_log_psn[1],
+                     u_port2.ack_log_nak[2] ? "NAK" : "ACK", u_port2.ack_log_psn[2]));
+    else
+      info("port 2: waiting ACK, then NAK 20 ahead of the queued ACK 19");
+
+    // the timer acknowledges three gets once, ack_timer port cycles after the first
+    start = u_port1.take_pc[0];
+    if (u_port1.ack_log_n != 1 || u_port1.ack_log_psn[0] != 2 || u_port1.ack_log_pc[0] < start + 22 ||
+        u_port1.ack_log_pc[0] > start + 36)
+      fail($sformatf("port 1 with ack_timer 24: %0d ACKs, first PSN %0d at %0d port cycles after the first get",
+                     u_port1.ack_log_n, u_port1.ack_log_psn[0], u_port1.ack_log_pc[0] - start));
+    knobs[1].budget = 4;
+    wait_for_gets(1, 4, 50);
+    start = u_port1.take_pc[3];
+    wait_ticks(40);
+    if (u_port1.ack_log_n != 2 || u_port1.ack_log_psn[1] != 3 || u_port1.ack_log_pc[1] < start + 22 ||
+        u_port1.ack_log_pc[1] > start + 36)
+      fail($sformatf("port 1 with ack_timer 24: %0d ACKs, second PSN %0d at %0d port cycles after its get",
+                     u_port1.ack_log_n, u_port1.ack_log_psn[1], u_port1.ack_log_pc[1] - start));
+    else
+      info("port 1: ACK timer fired once per group of gets");
+
+    // the count alone acknowledges every fourth get and nothing after the last
+    wait_for_gets(0, 14, 250);
+    wait_ticks(40);
+    index = 0;
+    for (int i = 0; i < u_port0.ack_log_n; i++) begin
+      if (u_port0.ack_log_nak[i] != 0)
+        continue;
+      if (index > 2 || u_port0.ack_log_psn[i] != 4 * index + 3)
+        fail($sformatf("port 0 with ack_count 4: ACK %0d names PSN %0d", index, u_port0.ack_log_psn[i]));
+      index++;
+    end
+    if (index != 3)
+      fail($sformatf("port 0 with ack_count 4 sent %0d ACKs for 14 gets, expected 3", index));
+    else
+      info("port 0: ACK count gave PSNs 3, 7 and 11");
+  endtask
+
+  // Register port: every register kind, read-only writes, a port in soft reset
+  task automatic test_registers();
+    logic [31:0] value;
+    cycle_limit = 16000;
+    scan_clock_on = 1;
+    fabric_knobs = fabric_setting(1, 20, 200, 5);
+    for (int p = 0; p < 8; p++) begin
+      knobs[p] = full_knobs();
+      knobs[p].idle_pct = 40;
+    end
+    bring_up();
+
+    // read-only and unmapped registers ignore writes
+    register_write(REG_ID, 32'h0);
+    expect_register(REG_ID, ID_VALUE, "ID after a write");
+    register_write(REG_RESET_STATUS, 32'hFF);
+    expect_register(REG_RESET_STATUS, 32'h0, "RESET_STATUS after a write");
+    register_read(REG_STATUS, value);
+    if (value[8])
+      fail($sformatf("STATUS %08h shows the divider held in steady running", value));
+    register_write(REG_GRANTS, 32'h1234);
+    register_write(REG_EVICTIONS, 32'h1234);
+    register_write(REG_STALE_DROPS, 32'h1234);
+    register_write(REG_STATUS, 32'hFFFF_FFFF);
+    register_write(port_register(5, GETS), 32'h0);
+    register_write(port_register(5, REFETCHES), 32'h55);
+    expect_register(16'h9000, 32'h0, "unmapped address 9000");
+    expect_register(16'h100A, 32'h0, "unmapped port offset 100A");
+
+    // a port in soft reset is answered by the top
+    soft_reset_enter(8'h10);
+    expect_register(port_register(4, CONFIG), 32'h0, "CONFIG of port 4 in soft reset");
+    register_write(port_register(4, CONFIG), 32'h0000_1234);
+    expect_register(REG_RESET_STATUS, 32'h10, "RESET_STATUS with port 4 in soft reset");
+    expect_register(REG_SOFT_RESET, 32'h10, "SOFT_RESET");
+    soft_reset_leave(8'h10);
+    soft_reset_wait(8'h10);
+    expect_register(port_register(4, CONFIG), CONFIG_RESET, "CONFIG of port 4 after its soft reset");
+    soft_reset_done(8'h10);
+    expect_register(REG_SOFT_RESET, 32'h0, "SOFT_RESET after the release");
+
+    wait_quiet(400);
+    check_grants(0);
+    expect_register(REG_STALE_DROPS, 32'h0, "STALE_DROPS");
+    check_port_counters(5, READ_GETS | READ_REPLAYS);
+  endtask
+
+  // rst_n in traffic: reset values, a waiting register access, stale returns
+  task automatic test_rst_n();
+    logic [31:0] value;
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    cycle_limit = 14000;
+    fabric_knobs = fabric_setting(0, 100, 400, 5);
+    for (int p = 0; p < 8; p++) begin
+      knobs[p] = full_knobs();
+      knobs[p].dup_recent_pm = 10;
+      knobs[p].ack_low_pct = 10;
+    end
+    bring_up();
+    register_write(REG_SCRATCH, 32'h5A5A_1234);
+    write_config(1, 4, 32);
+    register_read(REG_STATUS, status_before);
+    wait_after_release(150);
+
+    // the access starts while rst_n is low and must finish after the release
+    fork
+      pulse_rst_n(40);
+      begin
+        wait (!rst_n);
+        register_read(port_register(1, CONFIG), value);
+      end
+    join
+    if (value != CONFIG_RESET)
+      fail($sformatf("CONFIG of port 1 read %08h across rst_n, expected the reset value", value));
+    expect_register(REG_SCRATCH, 32'h0, "SCRATCH after rst_n");
+    register_read(REG_STATUS, status_after);
+    if (status_after[1:0] == status_before[1:0])
+      fail($sformatf("STATUS epoch %0d unchanged by rst_n", status_after[1:0]));
+    wait_ticks(20);
+
+    // a short second pulse while returns of both earlier epochs are outstanding
+    info($sformatf("%0d stale returns outstanding", fabric_status.stale_outstanding));
+    pulse_rst_n(12);
+    wait_ticks(200);
+    wait_quiet(500);
+    if (fabric_status.stale_after == 0)
+      fail("no stale return reached the design after the release");
+    expect_register(REG_STALE_DROPS, 32'(fabric_status.stale_after), "STALE_DROPS");
+    check_grants(1);
+    check_port_counters(0, READ_GETS);
+  endtask
+
+  // rst_mgmt_n in the middle of a write: performed once or not at all
+  task automatic test_mgmt_reset();
+    logic [31:0] first;
+    logic [31:0] previous;
+    logic [31:0] data;
+    bit acknowledged;
+    bit write;
+    int half_cycles;
+    cycle_limit = 14000;
+    scan_clock_on = 1;
+    fabric_knobs = fabric_setting(1, 20, 200, 0);
+    for (int p = 0; p < 8; p++) begin
+      knobs[p] = full_knobs();
+      knobs[p].dup_recent_pm = 10;
+    end
+    bring_up();
+    register_write(REG_SCRATCH, 32'h1111_0000);
+    previous = 32'h1111_0000;
+
+    // cut a write at every half clk_mgmt cycle of its first five, then a read
+    for (int i = 0; i < 11; i++) begin
+      write = (i < 10);
+      half_cycles = write ? i : 5;
+      data = 32'hC0DE_0000 | 32'(i);
+      @(negedge clk_mgmt);
+      mgmt_req = 1;
+      mgmt_we = write;
+      mgmt_addr = write ? REG_SCRATCH : REG_ID;
+      mgmt_wdata = data;
+      acknowledged = 0;
+      repeat (half_cycles / 2) begin
+        @(negedge clk_mgmt);
+        if (mgmt_ack)
+          acknowledged = 1;
+      end
+      #((half_cycles % 2) * 5.0 + 2.3);
+      rst_mgmt_n = 0;
+      mgmt_req = 0;
+      repeat (3) @(negedge clk_mgmt);
+      @(posedge clk_mgmt);
+      #1.3;
+      rst_mgmt_n = 1;
+
+      // the first access after the release
+      register_read(REG_SCRATCH, first);
+      if (write && first != previous && first != data)
+        fail($sformatf("SCRATCH reads %08h after a write of %08h cut by rst_mgmt_n, before it %08h", first, data,
+                       previous));
+      if (write && acknowledged && first != data)
+        fail($sformatf("acknowledged write of %08h lost to rst_mgmt_n", data));
+      if (!write && first != previous)
+        fail($sformatf("SCRATCH changed from %08h to %08h after a read cut by rst_mgmt_n", previous, first));
+      info($sformatf("rst_mgmt_n %0d.%0d clk_mgmt cycles into the %s: SCRATCH %08h", half_cycles / 2,
+                     (half_cycles % 2) * 5, write ? "write" : "read", first));
+      previous = first;
+    end
+
+    // no late write from any cut access
+    expect_register(REG_SCRATCH, previous, "SCRATCH after the cut accesses");
+    expect_register(port_register(0, CONFIG), CONFIG_RESET, "port 0 CONFIG after the cut accesses");
+    wait_quiet(400);
+    check_port_counters(6, READ_GETS);
+  endtask
+
+  // Soft reset of one port with returns outstanding, and one cut mid-line
+  task automatic test_soft_reset();
+    cycle_limit = 16000;
+    fabric_knobs = fabric_setting(1, 100, 300, 0);
+    for (int p = 0; p < 8; p++)
+      knobs[p] = full_knobs();
+    knobs[3].dup_recent_pm = 10;
+    knobs[6].rsp_low_pct = 30;
+    knobs[6].midline_pct = 30;
+    bring_up();
+    wait_ticks(100);
+
+    // port 3 with its returns held back, released before they arrive
+    fabric_knobs.hold_ports = 32'h08;
+    wait_ticks(15);
+    soft_reset_enter(8'h08);
+    expect_register(port_register(3, CONFIG), 32'h0, "CONFIG of port 3 in soft reset");
+    soft_reset_leave(8'h08);
+    if (old_outstanding[3] == 0)
+      fail("no fabric return of port 3 outstanding at its soft reset");
+    info($sformatf("port 3 has %0d returns outstanding", old_outstanding[3]));
+    expect_register(REG_RESET_STATUS, 32'h08, "RESET_STATUS with returns outstanding");
+    wait_ticks(20);
+    fabric_knobs.hold_ports = 0;
+    soft_reset_wait(8'h08);
+    expect_register(port_register(3, CONFIG), CONFIG_RESET, "CONFIG of port 3 after its soft reset");
+    soft_reset_done(8'h08);
+    wait_ticks(40);
+
+    // port 6 in random backpressure, cut wherever the write lands
+    soft_reset_enter(8'h40);
+    soft_reset_leave(8'h40);
+    soft_reset_wait(8'h40);
+    soft_reset_done(8'h40);
+
+    // port 3 again; a lost slot would show as a skipped grant
+    fabric_knobs.hold_ports = 32'h08;
+    wait_ticks(10);
+    soft_reset_enter(8'h08);
+    soft_reset_leave(8'h08);
+    fabric_knobs.hold_ports = 0;
+    soft_reset_wait(8'h08);
+    soft_reset_done(8'h08);
+    wait_ticks(80);
+    wait_quiet(500);
+    check_port_counters(3, READ_GETS | READ_DUP_DROPS);
+  endtask
+
+  // Throughput after a long stall and across div_sync re-phases
+  task automatic test_rephase();
+    real rate;
+    cycle_limit = 14000;
+    fabric_knobs = fabric_setting(1, 90, 110, 0);
+    for (int p = 0; p < 8; p++)
+      knobs[p] = full_knobs();
+    bring_up();
+    wait_ticks(100);
+
+    // every port stalled for 100 port cycles
+    for (int p = 0; p < 8; p++)
+      knobs[p].rsp_hold = 1;
+    wait_ticks(100);
+    for (int p = 0; p < 8; p++)
+      knobs[p].rsp_hold = 0;
+    wait_ticks(30);
+    measure_rate(200, rate);
+    info($sformatf("rate after a 100 port-cycle stall: %0.4f", rate));
+    if (rate < 64.0)
+      fail($sformatf("rate %0.4f below 64 bytes per port cycle after a stall", rate));
+
+    // re-phase in traffic, then in phase and the other offsets
+    pulse_div_sync(2'd1);
+    wait_ticks(30);
+    measure_rate(200, rate);
+    info($sformatf("rate after a re-phase: %0.4f", rate));
+    if (rate < 64.0)
+      fail($sformatf("rate %0.4f below 64 bytes per port cycle after a re-phase", rate));
+    pulse_div_sync(2'd0);
+    wait_ticks(20);
+    pulse_div_sync(2'd3);
+    wait_ticks(20);
+    pulse_div_sync(2'd2);
+    wait_ticks(40);
+    wait_quiet(400);
+    expect_register(port_register(0, REFETCHES), 32'h0, "port 0 REFETCHES");
+  endtask
+
+  // Run selection
+  initial begin
+    $timeformat(-9, 2, " ns", 10);
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed_option))
+      seed = mix64(64'(seed_option));
+    else
+      seed = mix64(64'h1);
+    for (int p = 0; p < 8; p++)
+      knobs[p] = idle_knobs();
+    fabric_knobs = fabric_setting(1, 20, 380, 0);
+    $display("[0] test %s, seed %0d", test_name, seed_option);
+    case (test_name)
+      "workload": test_workload();
+      "reorder": test_reorder();
+      "replay": test_replay();
+      "backpressure": test_backpressure();
+      "gaps": test_gaps();
+      "registers": test_registers();
+      "rst_n": test_rst_n();
+      "mgmt_reset": test_mgmt_reset();
+      "soft_reset": test_soft_reset();
+      "rephase": test_rephase();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    report_and_finish();
+  end
+
+endmodule
