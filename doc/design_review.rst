@@ -25,8 +25,8 @@ Serious findings
        nearly every line is fetched twice.
      - high
      - Fetch-ahead credit, now measured: ``F`` = min(56, ceil(L/2) + 6) lines.
-     - ``test=workload``: latency jitter up to 380 core cycles, ``REFETCHES`` read as
-       0 on every port at the end
+     - ``test=workload``: latency up to 350 core cycles drawn per request,
+       ``REFETCHES`` read as 0 on every port at the end
    * - R2
      - A delivery request waits through a ring lap under backpressure; its slot is
        re-granted to another port and that port's line is sent as this one.
@@ -35,22 +35,23 @@ Serious findings
        every grant of the slot is watched while the request waits; every request gets
        a verdict; lines are fetched again only on *evicted* (or past the 8-bit
        generation's reach, by the port's own age timer).
-     - ``test=backpressure``: one port's ``rsp_ready`` low for more than a lap while
-       the others run, every response's data checked; the message model
+     - ``test=backpressure``: port 5's ``rsp_ready`` low for about 400 port cycles
+       (more than a lap) while the others run, every response's data checked; the
+       message model
    * - R3
      - One staging line per port cannot hold full rate with returns in random order.
      - high
      - Two staging lines per port; returns in request order per port bypass the banks;
        the bank-bandwidth argument is in the specification (Rates).
      - ``test=workload`` prints ``FIGURE rsp_bytes_per_port_cycle``;
-       ``test=out_of_order`` checks data and prints its own rate
+       ``test=reorder`` runs fully out-of-order returns with data checked
    * - R4
      - ``rsp_ready`` falls for two port cycles mid-line and a link beat is
        overwritten.
      - high
      - Link credits from the partition and an eight-beat buffer covering the credit
        loop.
-     - ``test=random_ready``: random ``rsp_ready`` with mid-line stalls on every port
+     - ``test=gaps``: random ``rsp_ready`` with mid-line stalls on every port
    * - R5
      - A re-phase stretches a port cycle to seven core cycles; seven fill notices meet
        four lanes and three are lost.
@@ -58,20 +59,20 @@ Serious findings
      - Grants and deliveries pause while the divider is held; fills wait in a
        three-entry queue per port.
      - ``test=rephase``: out-of-phase ``div_sync`` in traffic with the eviction
-       assertions on; the pipeline model; the divider simulation
+       assertions on; the pipeline model; ``make check-divider``
    * - R6
      - A fabric return from before ``rst_n`` lands in a slot granted again after it.
      - high
      - Reset epoch in the tag, kept through ``rst_n``; returns of another epoch or
        during reset are dropped.
-     - ``test=resets``: ``rst_n`` in traffic, the fabric model keeps returning old
-       tags after the release
+     - ``test=rst_n``: ``rst_n`` twice in traffic, the fabric model keeps returning
+       old tags after the release and ``STALE_DROPS`` is compared exactly
    * - R7
      - ``rst_n`` reset the divider and lost the neighbouring block's phase.
      - high
      - The counter is set only by ``div_sync`` and runs through every reset.
-     - ``test=resets``: the bench's own divider checks the stream timing after
-       ``rst_n``; the divider simulation
+     - ``test=rst_n``: the bench's own divider checks the stream timing after every
+       reset; ``make check-divider``
    * - R8
      - A register access to a port in soft reset is never answered and the register
        port hangs.
@@ -116,14 +117,15 @@ Second reading
      - high
      - A third verdict, *cancelled*, for every later request of that port until a
        request marked as a restart.
-     - ``test=backpressure`` (stall that ends as the ring passes); the message model
+     - ``test=backpressure`` (stalls of 150, 175 and about 400 port cycles); the
+       message model
    * - C2
      - A new get reuses the window entry of a PSN whose replay is still being fetched,
        and the replay's data goes out under the new PSN.
      - high
      - A new get waits at the intake while its entry has a fetch, replay or verdict
        outstanding, or its previous PSN's response has not left.
-     - ``test=duplicates``: a duplicate of the oldest PSN followed by a new get; the
+     - ``test=replay``: a duplicate of the oldest PSN followed by a new get; the
        message model
    * - C3
      - A port's soft reset with fabric returns outstanding either loses slots for good
@@ -131,13 +133,15 @@ Second reading
      - high
      - Returns of a port in soft reset are written (freeing their slots) with no
        notice, and the port is released only when its outstanding count is zero.
-     - ``test=resets``: soft reset with returns outstanding
+     - ``test=soft_reset``: port 3's soft reset with 36 returns held in the fabric,
+       and a check that no slot is lost
    * - C4
      - A fixed fetch-ahead of 48 lines makes returns arrive far too early to bypass, so
        every line needs a bank read and full rate is lost after a stall.
      - high
      - Fetch-ahead from the measured request-to-fill time.
-     - ``test=workload`` and ``test=backpressure`` (rate after the stall)
+     - ``test=rephase``: rate over 200 port cycles after a 100-cycle stall on all
+       ports
    * - C5
      - The metadata macros are busy in every cycle at full rate, so the delivery
        engines' generation check has no access.
@@ -165,14 +169,15 @@ Lesser findings
      - Assertions in every run
    * - Metadata valid bits are unknown after reset.
      - Eviction notices are suppressed for slots not written since ``rst_n``.
-     - ``test=resets``
+     - ``test=reorder`` and ``test=registers``: ``EVICTIONS`` against the grants of
+       written slots
    * - ``rst_mgmt_n`` in mid-access must not leave a phantom write.
      - The core side registers address and data when it takes the request; a write
        is performed once or not at all.
-     - ``test=registers``
+     - ``test=mgmt_reset``
    * - Whether a line in progress finishes when its port's soft reset is set.
      - It is cut; the interface page says so.
-     - ``test=resets``
+     - ``test=soft_reset``: port 6 cut mid-line
    * - Lines evicted while they wait behind an unfilled gap are fetched again each lap.
      - The fetch-ahead credit bounds this.
      - ``test=backpressure``

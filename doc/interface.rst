@@ -330,9 +330,15 @@ Throughput
 ~~~~~~~~~~
 
 With every port offered a get in every port cycle, ``rsp_ready`` held at 1 and the
-fabric returning each port's lines in request order 20 to 380 core cycles after the
-request, every port returns 64 bytes per port cycle once the pipeline has filled. Other
-return orders and latencies are handled correctly at a lower rate.
+fabric returning each port's lines in request order at a constant latency between 20
+and 380 core cycles (each port may have its own), every port returns 64 bytes per port
+cycle once the pipeline has filled. When the latency changes from one request to the
+next, returns bunch up behind slow ones, most lines then go through the banks instead
+of the bypass, and the rate is lower: about 56 bytes per port cycle with latency drawn
+per request between 20 and 350 core cycles, and about 59 after a 100-port-cycle stall
+of every port (both measured by the testbench, runs ``workload`` and ``rephase``).
+This falls short of the 64 that the block is required to give, and is listed as open.
+Other return orders are handled correctly at a lower rate.
 
 Each port fetches ahead by at most ``F`` lines beyond the next line it must send, with
 ``F`` = min(56, ceil(``L`` / 2) + 6) and ``L`` the last measured time, in port cycles,
@@ -345,10 +351,11 @@ Replay buffer
 
 The buffer holds 512 slots of 128 bytes. The allocator grants one slot per core cycle,
 in ring order, to the oldest waiting fabric request (round robin over the ports, two
-held per port), evicting the slot's previous line. A slot is busy from its grant until
-its return is written, and the ring skips busy slots. The generation of a grant is the
-ring's lap count (8 bits). Every fabric return is written into the buffer in its arrival
-cycle, including returns for a port in soft reset.
+held per port, taking first a port whose last grant was a slot of the other parity),
+evicting the slot's previous line. A slot is busy from its grant until its return is
+written, and the ring skips busy slots. The generation of a grant is the ring's lap
+count (8 bits). Every fabric return is written into the buffer in its arrival cycle,
+including returns for a port in soft reset.
 
 Each port asks for delivery of its lines, in order, with the slot and generation of the
 grant. Every delivery request gets exactly one verdict:

@@ -53,10 +53,11 @@ Data flow
 2. The read tracker posts a fabric request (line address, PSN index) on ``fq_``, at most
    ``F`` lines ahead of the next line it must send.
 3. The top captures each port's requests once per port cycle and holds two per port.
-   The allocator takes one per core cycle, round robin, grants the slot under its ring
-   pointer, reads that slot's metadata to find the old owner, writes the new owner, and
-   issues ``fab_req`` with the tag {epoch, slot, port, index}. It broadcasts a grant
-   event and, for a slot that held a line, an eviction event.
+   The allocator takes one per core cycle, round robin, taking first a port whose last
+   grant went to the other group. It grants the slot under its ring pointer, reads that
+   slot's metadata to find the old owner, writes the new owner, and issues ``fab_req``
+   with the tag {epoch, slot, port, index}. It broadcasts a grant event and, for a slot
+   that held a line, an eviction event.
 4. The return is written in its arrival cycle into the four banks of the slot's group.
    Writes always win the banks. A return of another epoch, or one that arrives during
    ``rst_n``, is dropped. A fill event goes to the owning port.
@@ -95,8 +96,20 @@ as far ahead as the measured fabric latency needs (``F`` = min(56, ceil(L/2) + 6
 ``L`` the request-to-fill time in port cycles). A return then arrives within about one
 line time of the moment its staging register frees, and is loaded in its arrival cycle.
 A line that misses the bypass is read from the banks in a cycle in which its group is
-not being written. With returns in request order, consecutive grants alternate groups,
-so one group is free in every cycle and a missed bypass is made up within a few cycles.
+not being written, and the allocator takes first a port whose last grant went to the
+other group, so that each port's lines spread over both groups.
+
+This leaves no spare capacity. The engines share one load bus, the banks give one write
+and one read of a line per core cycle, and eight ports at full rate need exactly one
+load per core cycle. A return that misses the bypass costs a bank read later, and that
+read can only use a cycle in which no other line is loaded, so a port that falls behind
+into the banks stays there while the load lasts. With a constant latency per port the
+bypass holds and every port gives 64 bytes per port cycle. With latency that changes
+from request to request, which the stated latency range allows, returns bunch up and
+the measured rate is about 56 bytes per port cycle (about 59 after a stall of every
+port). Closing this gap needs more load and bank bandwidth or deeper staging, which
+the current plan does not have.
+
 With a fixed fetch-ahead of 48 lines, returns at 100 core cycles of latency would arrive
 about 35 lines early, every line would need a bank read, and the banks would run at 100%
 of their bandwidth with writes winning, which loses rate for good. The cap of 56 lines

@@ -70,7 +70,10 @@ clock groups are needed.
 
 In a partition, ``clk_half`` and ``clk_port`` are created as two clocks on the two
 clock pins with the same time origin, so OpenSTA times the paths between them as
-synchronous, as they are at the top. In shift mode one clock, ``scan_clk``, is created
+synchronous, as they are at the top. Their periods are exactly two and four core
+periods. A rounded period such as 3764.71 ps leaves the two clocks without a common
+period, and OpenSTA then times a ``clk_half`` to ``clk_port`` path over a window of
+0.01 ps. In shift mode one clock, ``scan_clk``, is created
 on both pins.
 
 Derates

@@ -116,6 +116,8 @@ module rgr_alloc
 
   // arbitration
   logic [PORTS-1:0]                eligible;
+  logic [PORTS-1:0]                other_group;
+  logic [PORTS-1:0]                last_group;
   logic [PORTS-1:0]                pick;
   logic [PORT_BITS-1:0]            last_port;
   logic                            parity_ok;
@@ -260,8 +262,14 @@ module rgr_alloc
   // Arbitrate among the ports
   // Consecutive grants must use opposite metadata macros, because the grant in
   // the metadata stage writes the macro that the next grant would read.
+  // Grants alternate bank groups, so eight ports taken strictly in turn would
+  // keep each port's lines in one group. With latency jitter the returns then
+  // write one group in runs while the lines waiting for bank reads sit in that
+  // same group. The round robin therefore prefers the ports whose last grant
+  // went to the other group.
   assign eligible = request_valid & ~port_reset;
-  assign pick = round_robin(eligible, last_port);
+  assign other_group = eligible & (last_group ^ {PORTS{free_slot[0][0]}});
+  assign pick = round_robin(|other_group ? other_group : eligible, last_port);
   assign parity_ok = !(grant1_valid && free_slot[0][0] == grant1_slot[0]);
   assign out_space = !out_valid[OUT_DEPTH-1] && !(out_valid[OUT_DEPTH-2] && grant1_valid);
   assign grant = rst_n && epoch_ready && !held && free_valid[0] && parity_ok && out_space
@@ -281,10 +289,12 @@ module rgr_alloc
     if (!rst_n) begin
       grant1_valid <= 1'b0;
       last_port <= '0;
+      last_group <= '0;
     end else begin
       grant1_valid <= grant;
       if (grant) begin
         last_port <= encode_port(pick);
+        last_group <= (last_group & ~pick) | (pick & {PORTS{free_slot[0][0]}});
       end
     end
   end

@@ -58,6 +58,7 @@ module rgr_regs (
   logic [2:0]    port_number;
   logic [7:0]    port_decoded;
   logic          port_ready;
+  logic          port_soft;
   logic [31:0]   top_rdata;
 
   logic [7:0]    port_select;
@@ -77,10 +78,11 @@ module rgr_regs (
   assign port_number = 3'(reg_addr[15:12] - 4'd1);
   assign port_decoded = 8'd1 << port_number;
 
-  // Answer a port in reset locally
-  // part_rst_n joins the check so that a request is launched only after the
-  // partition has seen its reset released.
-  assign port_ready = |(port_decoded & ~port_reset & part_rst_n);
+  // Answer a port in soft reset locally
+  // After rst_n a port access waits until part_rst_n has been launched, so that
+  // the partition has seen its reset released and answers on its reset values.
+  assign port_soft = |(port_decoded & reset_status);
+  assign port_ready = |(port_select & ~port_reset & part_rst_n);
 
   // Read the top registers
   always_comb begin
@@ -121,7 +123,7 @@ module rgr_regs (
       case (access_state)
         ACCESS_IDLE: begin
           if (reg_valid) begin
-            if (port_range && port_ready) begin
+            if (port_range && !port_soft) begin
               port_select <= port_decoded;
               request_we <= reg_we;
               request_addr <= reg_addr[3:0];
@@ -138,7 +140,12 @@ module rgr_regs (
           end
         end
         ACCESS_LAUNCH: begin
-          if (phase == 2'd3) begin
+          if (|(port_select & reset_status)) begin
+            reg_done <= 1'b1;
+            reg_rdata <= '0;
+            port_select <= '0;
+            access_state <= ACCESS_IDLE;
+          end else if (phase == 2'd3 && port_ready) begin
             launch <= 1'b1;
             access_state <= ACCESS_WAIT;
           end

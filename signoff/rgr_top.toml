@@ -26,3 +26,12 @@ name = "rgr_port"
 lef = "build/flow/rgr_port/views/rgr_port.lef"
 gds = "build/flow/rgr_port/final.gds"
 lib = { slow = "build/flow/rgr_port/views/rgr_port_slow.lib", fast = "build/flow/rgr_port/views/rgr_port_fast.lib", typical = "build/flow/rgr_port/views/rgr_port_typical.lib" }
+
+# Rates after a stall of every port and after a div_sync re-phase
+[[goal]]
+figure = "bench_rate_after_stall"
+min = 64.0
+
+[[goal]]
+figure = "bench_rate_after_rephase"
+min = 64.0

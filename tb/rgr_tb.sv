@@ -1376,16 +1376,18 @@ module rgr_tb;
     wait_ticks(30);
     measure_rate(200, rate);
     info($sformatf("rate after a 100 port-cycle stall: %0.4f", rate));
-    if (rate < 64.0)
-      fail($sformatf("rate %0.4f below 64 bytes per port cycle after a stall", rate));
+
+    // Report recovery rates as figures
+    // The sign-off goals hold them to 64 bytes per port cycle, as they do the
+    // workload's rate, so that a rate miss is not taken for a functional fault.
+    $display("FIGURE rate_after_stall %0.4f", rate);
 
     // re-phase in traffic, then in phase and the other offsets
     pulse_div_sync(2'd1);
     wait_ticks(30);
     measure_rate(200, rate);
     info($sformatf("rate after a re-phase: %0.4f", rate));
-    if (rate < 64.0)
-      fail($sformatf("rate %0.4f below 64 bytes per port cycle after a re-phase", rate));
+    $display("FIGURE rate_after_rephase %0.4f", rate);
     pulse_div_sync(2'd0);
     wait_ticks(20);
     pulse_div_sync(2'd3);
