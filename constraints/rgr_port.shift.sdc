@@ -19,7 +19,13 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Port drive and load
-set_input_transition 20 [all_inputs]
+# A timing view is written without the driving cell, because
+# write_timing_model would count it into every arc of the view.
+if {[info exists ::env(FLOW_VIEW)]} {
+  set_input_transition 20 [all_inputs]
+} else {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Every port: the top's 5 ns shift budget, 20 ps of top wiring, and the

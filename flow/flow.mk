@@ -87,13 +87,13 @@ PORT_VIEWS := $(PORT)/views/rgr_port.lef $(PORT)/views/rgr_port.SS.lib $(PORT)/v
 $(eval $(call level_stages,rgr_port,))
 $(eval $(call level_stages,rgr_top,$(PORT_VIEWS)))
 
-$(PORT)/views.stamp: $(PORT)/6_place.odb $(SCRIPTS)/abstract.tcl $(SESSION) $(FLOW_DIR)/rgr_port/level.tcl constraints/rgr_port.func.sdc FORCE
+$(PORT)/views.stamp: $(PORT)/6_place.odb $(SCRIPTS)/abstract.tcl $(SESSION) $(FLOW_DIR)/rgr_port/level.tcl constraints/rgr_port.func.sdc $(FLOW_DIR)/flow.mk FORCE
 	$(stamp)
 $(PORT)/views/rgr_port.SS.lib: $(PORT)/views.stamp
-	$(call run_stage,rgr_port,views_SS,FLOW_CORNER=SS FLOW_STAGE=6_place $(OPENROAD) $(SCRIPTS)/abstract.tcl)
+	$(call run_stage,rgr_port,views_SS,FLOW_VIEW=1 FLOW_CORNER=SS FLOW_STAGE=6_place $(OPENROAD) $(SCRIPTS)/abstract.tcl)
 $(PORT)/views/rgr_port.lef: $(PORT)/views/rgr_port.SS.lib
 $(PORT)/views/rgr_port.%.lib: $(PORT)/views.stamp
-	$(call run_stage,rgr_port,views_$*,FLOW_CORNER=$* FLOW_STAGE=6_place $(OPENROAD) $(SCRIPTS)/abstract.tcl)
+	$(call run_stage,rgr_port,views_$*,FLOW_VIEW=1 FLOW_CORNER=$* FLOW_STAGE=6_place $(OPENROAD) $(SCRIPTS)/abstract.tcl)
 
 # LEFs for pictures
 KIT_LEFS := $(FLOW_KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(FLOW_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)

@@ -14,3 +14,109 @@ sdc = ["constraints/rgr_port.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rgr_port.shift.sdc"]
+
+# Port budgets, derived from the top's in the timing document
+
+# Stream ports: the top's 1,700 ps pin budget, with the partition's registers
+# 360 ps behind the top's mean arrival
+[[timing.port]]
+name = "get_*"
+modes = ["func"]
+input_ns = [-0.36, 1.36]
+output_ns = [0.36, 2.08]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["func"]
+input_ns = [-0.36, 1.36]
+output_ns = [0.36, 2.08]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ack_*"
+modes = ["func"]
+input_ns = [-0.36, 1.36]
+output_ns = [0.36, 2.08]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [-0.36, 1.36]
+output_ns = [0.36, 2.08]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Requests, credits and register answers, captured at the top one core cycle
+# after the clk_port rise
+[[timing.port]]
+name = "fq_*"
+modes = ["func"]
+output_ns = [0.36, 3.40178]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "dq_*"
+modes = ["func"]
+output_ns = [0.36, 3.40178]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "lc_*"
+modes = ["func"]
+output_ns = [0.36, 3.40178]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Register bus: requests launched on the clk_port fall at the top, answers
+# captured one core cycle after the rise
+[[timing.port]]
+name = "rg_*"
+modes = ["func"]
+input_ns = [-0.36, 0.04]
+output_ns = [0.36, 3.40178]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Notices, reset and link data, launched on the falling edge at the top
+[[timing.port]]
+name = "nt_*"
+modes = ["func"]
+input_ns = [-0.36, 0.04]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ld_*"
+modes = ["func"]
+input_ns = [-0.36, 0.04]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [-0.36, 0.04]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "clk_*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Shift mode: every port on scan_clk
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [-0.36, 4.66]
+output_ns = [0.36, 5.38]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

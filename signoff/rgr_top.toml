@@ -25,7 +25,7 @@ name = "fakeram_256x64"
 name = "rgr_port"
 lef = "build/flow/rgr_port/views/rgr_port.lef"
 gds = "build/flow/rgr_port/final.gds"
-lib = { slow = "build/flow/rgr_port/views/rgr_port_slow.lib", fast = "build/flow/rgr_port/views/rgr_port_fast.lib", typical = "build/flow/rgr_port/views/rgr_port_typical.lib" }
+lib = { slow = "build/flow/rgr_port/views/rgr_port.SS.lib", fast = "build/flow/rgr_port/views/rgr_port.FF.lib", typical = "build/flow/rgr_port/views/rgr_port.TT.lib" }
 
 # Rates after a stall of every port and after a div_sync re-phase
 [[goal]]
@@ -35,3 +35,24 @@ min = 64.0
 [[goal]]
 figure = "bench_rate_after_rephase"
 min = 64.0
+
+# Scan, clock and reset pins in functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.7]
+output_ns = [0.0, 1.7]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "clk_*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

@@ -1,0 +1,73 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates, the specification's uncertainties, scan flops and
+clock gates in, and ideal clocks at the planned insertion delays, since no clock tree
+is built yet. Overflow is the global placer's routing estimate. Hold before the clock
+tree is not meaningful and is given only for completeness. No run has been routed, so
+no DRC count exists yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage
+     - cells
+     - area (um)
+     - util
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+   * - :doc:`port-w256`
+     - ``rgr_port``, W = 256
+     - placed
+     - 53,332
+     - 101.52 x 183.06
+     - 58.0%
+     - +30.3 (``clk_port``)
+     - 0
+     - -346.0
+     - 10 tiles at global placement
+     - not routed
+   * - :doc:`port-w128`
+     - ``rgr_port``, W = 128
+     - placed
+     - 35,049
+     - 79.92 x 144.72
+     - 58.9%
+     - +55.4 (``clk_port``)
+     - 0
+     - -346.4
+     - 0
+     - not routed
+   * - :doc:`top-first`
+     - ``rgr_top``, first RTL
+     - placed
+     - 165,682
+     - 889.38 x 282.42
+     - 50.1%
+     - -1,086.8 (``clk_core``)
+     - -4,956.6
+     - +12.7
+     - 66% of tiles
+     - not routed
+   * - :doc:`top-second`
+     - ``rgr_top``, area rework
+     - placed
+     - 93,455
+     - 716.04 x 244.08
+     - 53.4%
+     - -527.4 (``clk_core``), -304.8 (``clk_half``)
+     - -403.8, -47.6
+     - +13.0
+     - 56% of tiles
+     - not routed
+
+The RTL timing revision that followed the second top placement failed the testbench
+and was not kept; its record is :doc:`top-timing-attempt`.
+
+Synthesis counts and the choice of ``WINDOW_DEPTH`` are in :doc:`synthesis`.
