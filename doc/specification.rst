@@ -165,7 +165,10 @@ An eviction reaches the port's slot bit within 16 core cycles of the grant:
    * - total, with 4 cycles to spare
      - 12
 
-The bound is checked by assertions in the RTL, split at the boundary: the top checks
+A ``div_sync`` re-phase that holds the low phase just before the capturing rise uses
+three of the four spare cycles, so the worst case is 15 core cycles; the pipeline model
+in the models page reaches exactly that case. The bound is checked by assertions in the
+RTL, split at the boundary: the top checks
 that an eviction event reaches its launch flops within 8 core cycles of the grant, and
 the partition that a captured notice clears its bit within one port cycle.
 
