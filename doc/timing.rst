@@ -214,9 +214,13 @@ the minimum, with no delay at all at the top, is :math:`-360` ps.
 
 The shift budgets follow the same rule from the top's 5 ns, with the same :math:`\Delta`,
 since the scan clock reaches both levels through the same trees. The partition's inputs
-see a 20 ps transition and its outputs a 5 fF load. Because these figures rest on the SS
-insertion delays, they are conservative at FF, where both insertion delays and their
-difference are smaller.
+are driven by ``BUFx2_ASAP7_75t_R`` and its outputs see 5 fF. Its timing views are
+written with a 20 ps input transition in place of the driving cell (the flow sets
+``FLOW_VIEW``), because ``write_timing_model`` would count the driving cell into every
+arc of the view.
+
+Because these figures rest on the SS insertion delays, they are conservative at FF,
+where both insertion delays and their difference are smaller.
 
 Exceptions
 ----------

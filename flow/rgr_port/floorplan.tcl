@@ -1,7 +1,7 @@
 # Partition floorplan settings
 
-set die_width 101.52
-set die_height 183.06
+set die_width 79.92
+set die_height 144.72
 set core_margin 1.08
 set macro_halo 2
 set route_layers {M2 M6}

@@ -1,7 +1,7 @@
 # Top floorplan settings
 
-set die_width 889.38
-set die_height 282.42
+set die_width 716.04
+set die_height 244.08
 set core_margin 1.08
 set macro_halo 2
 set route_layers {M2 M7}

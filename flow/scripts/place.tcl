@@ -10,6 +10,35 @@ estimate_parasitics -placement
 
 # Buffer the ports; scan controls sit under case analysis, so buffer_ports skips them
 buffer_ports -inputs -outputs
+
+# Remove the buffers on ports wired straight to a partition pin
+# The partition buffers its own pins, and a top buffer there can only be placed
+# away from the pin, off the short path between the die edge and the partition.
+proc reaches_partition_only {net buffer} {
+  set found 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
+    if {![[[$iterm getInst] getMaster] isBlock]} { return 0 }
+    set found 1
+  }
+  return $found
+}
+set straight {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  set far [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]
+  set far_net [[$buffer findITerm $far] getNet]
+  if {$far_net ne "NULL" && [reaches_partition_only $far_net $buffer]} {
+    lappend straight [$buffer getName]
+  }
+}
+if {[llength $straight]} {
+  puts "Removing [llength $straight] buffers between ports and partition pins"
+  remove_buffers [get_cells $straight]
+}
 foreach port {scan_mode scan_en} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
   if {$net ne "NULL"} {

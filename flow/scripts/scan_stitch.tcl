@@ -40,6 +40,18 @@ proc remove_dead_driver {net} {
   if {![llength [$net getITerms]]} { odb::dbNet_destroy $net }
 }
 
+# Connect one flop's scan input and return the net of its output
+proc stitch_flop {block member previous} {
+  [$member findITerm SI] connect $previous
+  set output [$member findITerm QN]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$member getName]_scan_out"]
+    $output connect $net
+  }
+  return $net
+}
+
 # Collect scan flip-flops
 # A synchroniser's second stage is stitched right after its first, so that no
 # chain ends on a first stage and the first stage feeds nothing else in shift.
@@ -65,28 +77,44 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Order each chain: falling-edge flops first, so that every shift moves one bit
+# Order each chain by place
+# A chain runs rising-edge flops, a lockup latch, the falling-edge flops, then
+# rising-edge flops again. The scan pins are timed against the rising edge, so
+# neither chain end may be a falling-edge flop. The latch is transparent while
+# the clock is low and holds the last rising-edge bit across the next falling
+# edge, so that a falling-edge flop takes the bit from before the rising edge.
 set band [expr {int(4.32 * 1000)}]
 set count [llength $scan_chains]
 set falling_runs [split_runs [serpentine $falling $band] $count]
 set rising_runs [split_runs [serpentine $rising $band] $count]
+set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
 
 # Stitch from scan_in to scan_out
 foreach chain $scan_chains falling_run $falling_runs rising_run $rising_runs {
+  set half [expr {[llength $rising_run] / 2}]
+  set order [lrange $rising_run 0 [expr {$half - 1}]]
+  if {[llength $falling_run]} {
+    lappend order latch {*}$falling_run
+  }
+  lappend order {*}[lrange $rising_run $half end]
   set previous [port_net $block "scan_in\[$chain\]"]
   set length 0
-  foreach inst [concat $falling_run $rising_run] {
-    set members [list $inst]
-    if {[dict exists $follower $inst]} { lappend members [dict get $follower $inst] }
-    foreach member $members {
-      [$member findITerm SI] connect $previous
-      set output [$member findITerm QN]
-      set net [$output getNet]
-      if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "[$member getName]_scan_out"]
-        $output connect $net
-      }
-      set previous $net
+  foreach inst $order {
+    if {$inst eq "latch"} {
+      set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
+      set first [lindex $falling_run 0]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect [[$first findITerm CLK] getNet]
+      set previous [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+      [$latch findITerm Q] connect $previous
+      $latch setLocation {*}[$first getLocation]
+      $latch setPlacementStatus PLACED
+      continue
+    }
+    set previous [stitch_flop $block $inst $previous]
+    incr length
+    if {[dict exists $follower $inst]} {
+      set previous [stitch_flop $block [dict get $follower $inst] $previous]
       incr length
     }
   }
