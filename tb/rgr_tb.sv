@@ -96,6 +96,7 @@ module rgr_tb;
   logic [7:0][31:0] taken_vector;
   logic [7:0][31:0] old_outstanding;
   logic [7:0][31:0] port_requests;
+  line_event_t line_event;
   int depth;
   int errors = 0;
   bit scan_clock_on = 0;
@@ -318,7 +319,8 @@ module rgr_tb;
   end
 
   rgr_tb_port #(.PORT(0)) u_port0 (
-    .clk_core, .tick, .port_cycle, .judge, .rst_n, .rst_low_q, .rst_high_edges, .reset_serial, .seed,
+    .clk_core, .core_cycle, .line_event, .tick, .port_cycle, .judge, .rst_n, .rst_low_q, .rst_high_edges,
+    .reset_serial, .seed,
     .soft_serial(soft_serial[0]), .soft_window(soft_window[0]), .soft_release_sent(soft_release_sent[0]),
     .old_outstanding(int'(old_outstanding[0])), .depth, .cfg_count(cfg_count[0]), .cfg_timer(cfg_timer[0]),
     .cfg_serial(cfg_serial[0]), .finish_serial, .idle_serial, .knobs(knobs[0]),
@@ -329,7 +331,8 @@ module rgr_tb;
   );
 
   rgr_tb_port #(.PORT(1)) u_port1 (
-    .clk_core, .tick, .port_cycle, .judge, .rst_n, .rst_low_q, .rst_high_edges, .reset_serial, .seed,
+    .clk_core, .core_cycle, .line_event, .tick, .port_cycle, .judge, .rst_n, .rst_low_q, .rst_high_edges,
+    .reset_serial, .seed,
     .soft_serial(soft_serial[1]), .soft_window(soft_window[1]), .soft_release_sent(soft_release_sent[1]),
     .old_outstanding(int'(old_outstanding[1])), .depth, .cfg_count(cfg_count[1]), .cfg_timer(cfg_timer[1]),
     .cfg_serial(cfg_serial[1]), .finish_serial, .idle_serial, .knobs(knobs[1]),
@@ -340,7 +343,8 @@ module rgr_tb;
   );
 
   rgr_tb_port #(.PORT(2)) u_port2 (
-    .clk_core, .tick, .port_cycle, .judge, .rst_n, .rst_low_q, .rst_high_edges, .reset_serial, .seed,
+    .clk_core, .core_cycle, .line_event, .tick, .port_cycle, .judge, .rst_n, .rst_low_q, .rst_high_edges,
+    .reset_serial, .seed,
     .soft_serial(soft_serial[2]), .soft_window(soft_window[2]), .soft_release_sent(soft_release_sent[2]),
     .old_outstanding(int'(old_outstanding[2])), .depth, .cfg_count(cfg_count[2]), .cfg_timer(cfg_timer[2]),
     .cfg_serial(cfg_serial[2]), .finish_serial, .idle_serial, .knobs(knobs[2]),
@@ -351,7 +355,8 @@ module rgr_tb;
   );
 
   rgr_tb_port #(.PORT(3)) u_port3 (
-    .clk_core, .tick, .port_cycle, .judge, .rst_n, .rst_low_q, .rst_high_edges, .reset_serial, .seed,
+    .clk_core, .core_cycle, .line_event, .tick, .port_cycle, .judge, .rst_n, .rst_low_q, .rst_high_edges,
+    .reset_serial, .seed,
     .soft_serial(soft_serial[3]), .soft_window(soft_window[3]), .soft_release_sent(soft_release_sent[3]),
     .old_outstanding(int'(old_outstanding[3])), .depth, .cfg_count(cfg_count[3]), .cfg_timer(cfg_timer[3]),
     .cfg_serial(cfg_serial[3]), .finish_serial, .idle_serial, .knobs(knobs[3]),
@@ -362,7 +367,8 @@ module rgr_tb;
   );
 
   rgr_tb_port #(.PORT(4)) u_port4 (
-    .clk_core, .tick, .port_cycle, .judge, .rst_n, .rst_low_q, .rst_high_edges, .reset_serial, .seed,
+    .clk_core, .core_cycle, .line_event, .tick, .port_cycle, .judge, .rst_n, .rst_low_q, .rst_high_edges,
+    .reset_serial, .seed,
     .soft_serial(soft_serial[4]), .soft_window(soft_window[4]), .soft_release_sent(soft_release_sent[4]),
     .old_outstanding(int'(old_outstanding[4])), .depth, .cfg_count(cfg_count[4]), .cfg_timer(cfg_timer[4]),
     .cfg_serial(cfg_serial[4]), .finish_serial, .idle_serial, .knobs(knobs[4]),
@@ -373,7 +379,8 @@ module rgr_tb;
   );
 
   rgr_tb_port #(.PORT(5)) u_port5 (
-    .clk_core, .tick, .port_cycle, .judge, .rst_n, .rst_low_q, .rst_high_edges, .reset_serial, .seed,
+    .clk_core, .core_cycle, .line_event, .tick, .port_cycle, .judge, .rst_n, .rst_low_q, .rst_high_edges,
+    .reset_serial, .seed,
     .soft_serial(soft_serial[5]), .soft_window(soft_window[5]), .soft_release_sent(soft_release_sent[5]),
     .old_outstanding(int'(old_outstanding[5])), .depth, .cfg_count(cfg_count[5]), .cfg_timer(cfg_timer[5]),
     .cfg_serial(cfg_serial[5]), .finish_serial, .idle_serial, .knobs(knobs[5]),
@@ -384,7 +391,8 @@ module rgr_tb;
   );
 
   rgr_tb_port #(.PORT(6)) u_port6 (
-    .clk_core, .tick, .port_cycle, .judge, .rst_n, .rst_low_q, .rst_high_edges, .reset_serial, .seed,
+    .clk_core, .core_cycle, .line_event, .tick, .port_cycle, .judge, .rst_n, .rst_low_q, .rst_high_edges,
+    .reset_serial, .seed,
     .soft_serial(soft_serial[6]), .soft_window(soft_window[6]), .soft_release_sent(soft_release_sent[6]),
     .old_outstanding(int'(old_outstanding[6])), .depth, .cfg_count(cfg_count[6]), .cfg_timer(cfg_timer[6]),
     .cfg_serial(cfg_serial[6]), .finish_serial, .idle_serial, .knobs(knobs[6]),
@@ -395,7 +403,8 @@ module rgr_tb;
   );
 
   rgr_tb_port #(.PORT(7)) u_port7 (
-    .clk_core, .tick, .port_cycle, .judge, .rst_n, .rst_low_q, .rst_high_edges, .reset_serial, .seed,
+    .clk_core, .core_cycle, .line_event, .tick, .port_cycle, .judge, .rst_n, .rst_low_q, .rst_high_edges,
+    .reset_serial, .seed,
     .soft_serial(soft_serial[7]), .soft_window(soft_window[7]), .soft_release_sent(soft_release_sent[7]),
     .old_outstanding(int'(old_outstanding[7])), .depth, .cfg_count(cfg_count[7]), .cfg_timer(cfg_timer[7]),
     .cfg_serial(cfg_serial[7]), .finish_serial, .idle_serial, .knobs(knobs[7]),
@@ -407,7 +416,8 @@ module rgr_tb;
   rgr_tb_fabric u_fabric (
     .clk_core, .core_cycle, .judge, .rst_n, .rst_low_q, .seed, .knobs(fabric_knobs), .phase(phase_vector),
     .taken(taken_vector), .soft_window, .fab_req_valid, .fab_req_ready, .fab_req_addr, .fab_req_tag, .fab_rsp_valid,
-    .fab_rsp_tag, .fab_rsp_data, .status(fabric_status), .old_outstanding, .port_requests
+    .fab_rsp_tag, .fab_rsp_data, .status(fabric_status), .old_outstanding, .port_requests,
+    .line_event
   );
 
   // Register handshake rules, sampled at clk_mgmt
@@ -549,6 +559,10 @@ module rgr_tb;
   localparam int READ_DROPS = 32;
   localparam int READ_REPLAYS = 64;
 
+  // port cycles that L may exceed the fabric's own latency by, for the
+  // partition-to-fabric request path and the return-to-notice path together
+  localparam int LATENCY_OVERHEAD = 16;
+
   task automatic check_port_counters(int port, int mask);
     logic [31:0] replays;
     logic [31:0] refetches;
@@ -580,11 +594,40 @@ module rgr_tb;
       if (int'(replays) > state.replays || int'(replays) + int'(refetches) < state.replays)
         fail($sformatf("port %0d REPLAYS %0d and REFETCHES %0d do not cover %0d replayed duplicates", port, replays,
                        refetches, state.replays));
+      if (int'(replays) != state.buffer_replays)
+        fail($sformatf("port %0d REPLAYS %0d, but %0d of its %0d replayed duplicates were sent without a fetch", port,
+                       replays, state.buffer_replays, state.replays));
       info($sformatf("port %0d: REPLAYS %0d REFETCHES %0d for %0d replayed duplicates", port, replays, refetches,
                      state.replays));
     end
     info($sformatf("port %0d counters: gets %0d duplicates %0d (replayed %0d, dropped %0d) drops %0d NAKs %0d",
                    port, state.gets, state.dups, state.replays, state.dup_drops, state.drops, state.naks));
+  endtask
+
+  task automatic check_every_port(int mask);
+    for (int p = 0; p < 8; p++)
+      check_port_counters(p, mask);
+  endtask
+
+  // L after known fabric latencies. A port may time any of its requests, so L
+  // lies between the shortest and longest request-to-return time that the
+  // fabric gave the port since the window opened, plus the block's request
+  // and notice pipeline.
+  task automatic check_latency(int port);
+    logic [31:0] value;
+    int latency;
+    int low;
+    int high;
+    register_read(port_register(port, FETCH_AHEAD), value);
+    latency = int'(value[23:8]);
+    low = u_fabric.window_min[port] / 4;
+    high = (u_fabric.window_max[port] + 3) / 4 + LATENCY_OVERHEAD;
+    if (latency < low || latency > high)
+      fail($sformatf("port %0d FETCH_AHEAD L %0d port cycles, expected %0d to %0d from fabric times of %0d to %0d core cycles",
+                     port, latency, low, high, u_fabric.window_min[port], u_fabric.window_max[port]));
+    else
+      info($sformatf("port %0d FETCH_AHEAD L %0d port cycles, fabric times %0d to %0d core cycles", port, latency,
+                     u_fabric.window_min[port], u_fabric.window_max[port]));
   endtask
 
   task automatic check_grants(bit with_evictions);
@@ -979,9 +1022,16 @@ module rgr_tb;
         knobs[p].rsp_low_pct = 10;
     end
     wait_ticks(250);
+
+    // every port repeats most lines that it has sent
+    for (int p = 0; p < 8; p++) begin
+      knobs[p].dup_old_pm = 0;
+      knobs[p].dup_oldest_pm = 0;
+      knobs[p].dup_echo_pm = 450;
+    end
+    wait_ticks(600);
     wait_quiet(400);
-    check_port_counters(0, READ_DUPLICATES | READ_DUP_DROPS | READ_REPLAYS);
-    check_port_counters(3, READ_DUP_DROPS | READ_REPLAYS);
+    check_every_port(READ_DUPLICATES | READ_DUP_DROPS | READ_REPLAYS);
   endtask
 
   // Response backpressure longer than a ring lap on one port while the others run
@@ -1029,6 +1079,52 @@ module rgr_tb;
       fail("port 5 REFETCHES 0 after rsp_ready was low for more than a ring lap");
     info($sformatf("port 5 REFETCHES %0d", value));
     check_port_counters(2, READ_DUP_DROPS | READ_REPLAYS);
+
+    // half the ports stalled past a lap, each released near its head line's slot
+    for (int p = 0; p < 8; p++) begin
+      knobs[p].offer = 1;
+      knobs[p].dup_recent_pm = 10;
+    end
+    stall_group(8'h1B);
+    wait_ticks(60);
+    stall_group(8'hE4);
+    wait_quiet(1500);
+    check_every_port(READ_REPLAYS);
+  endtask
+
+  // Hold rsp_ready low on a group of ports until the ring returns to the slot
+  // of a line a little behind each port's next one (the lines in between are
+  // already in the partition), then release each at its own offset around it
+  task automatic stall_group(logic [7:0] group);
+    int start;
+    int offset [8];
+    int line;
+    int slot;
+    int distance;
+    logic [7:0] held;
+    offset = '{-6, -2, 0, 1, 3, 6, 10, 16};
+    held = group;
+    for (int p = 0; p < 8; p++)
+      knobs[p].rsp_hold = group[p];
+    start = fabric_status.requests;
+    info($sformatf("ports %02h stalled", group));
+    while (held != 0) begin
+      @(negedge clk_core);
+      for (int p = 0; p < 8; p++) begin
+        if (!held[p])
+          continue;
+        line = (port_status[p].next_rsp + 2 + p % 3) % 4096;
+        slot = u_fabric.line_slot[p][line];
+        distance = (slot - u_fabric.last_grant_slot - offset[p] + 2048) % 512;
+        if ((u_fabric.requests - u_fabric.line_grant[p][line] > 440 && distance < 2) ||
+            fabric_status.requests - start > 1400) begin
+          knobs[p].rsp_hold = 0;
+          held[p] = 1'b0;
+          info($sformatf("port %0d released %0d grants into its stall, ring at slot %0d, line PSN %0d in slot %0d",
+                         p, fabric_status.requests - start, u_fabric.last_grant_slot, line, slot));
+        end
+      end
+    end
   endtask
 
   // Gaps, NAKs, the ACK count and timer, with random rsp_ready on every port
@@ -1082,6 +1178,51 @@ module rgr_tb;
     wait_quiet(400);
     check_port_counters(2, READ_NAKS);
     check_port_counters(3, READ_EXPECTED | READ_NAKS | READ_DROPS | READ_DUP_DROPS);
+    long_timer_and_latency();
+  endtask
+
+  // Every port on a timer above 2,048 port cycles, with returns held and then
+  // released one port at a time so that fills bunch on the notice lanes
+  task automatic long_timer_and_latency();
+    int target [8];
+    int waited;
+    fabric_knobs = fabric_setting(1, 160, 160, 0);
+    fabric_knobs.hold_ports = 32'hFF;
+    for (int p = 0; p < 8; p++)
+      write_config(p, 0, 2053 + 29 * p);
+    for (int p = 0; p < 8; p++) begin
+      u_fabric.window_min[p] = 1 << 30;
+      u_fabric.window_max[p] = 0;
+    end
+    for (int p = 0; p < 8; p++) begin
+      knobs[p] = idle_knobs();
+      knobs[p].offer = 1;
+      knobs[p].spacing = 2;
+      knobs[p].budget = port_status[p].offered + 3 + p;
+      knobs[p].ack_timer_check = 1;
+      target[p] = port_status[p].expected + 3 + p;
+    end
+    info("every port on ack_timer above 2048, returns held");
+
+    // take the gets, then release the returns port by port
+    waited = 0;
+    for (int p = 0; p < 8; p++)
+      while (port_status[p].expected < target[p] && waited < 200) begin
+        wait_ticks(1);
+        waited++;
+      end
+    wait_ticks(60);
+    for (int p = 0; p < 8; p++) begin
+      fabric_knobs.hold_ports[p] = 1'b0;
+      wait_ticks(12);
+    end
+    wait_ticks(40);
+
+    // read the port registers while the timers run
+    for (int p = 0; p < 8; p++)
+      check_latency(p);
+    check_every_port(READ_GETS | READ_DUPLICATES | READ_DUP_DROPS | READ_DROPS);
+    wait_quiet(200);
   endtask
 
   // Directed ACK and NAK cases on ports 0 to 2

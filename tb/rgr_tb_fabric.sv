@@ -23,12 +23,14 @@ module rgr_tb_fabric
 
   output fabric_status_t status,
   output logic [7:0][31:0] old_outstanding,
-  output logic [7:0][31:0] port_requests
+  output logic [7:0][31:0] port_requests,
+  output line_event_t line_event
 );
 
   localparam int CAPACITY = 2048;
   localparam int SLOTS = 512;
   localparam int NEVER = -1000000;
+  localparam int HISTORY = 4096;
 
   logic [63:0] rng;
   bit seeded = 0;
@@ -92,6 +94,24 @@ module rgr_tb_fabric
   int reset_handled = 0;
   int tag_reports = 0;
 
+  // line held by each slot, and the slot of each port's latest fetch of a PSN
+  bit owner_valid [SLOTS];
+  int owner_port [SLOTS];
+  int owner_phase [SLOTS];
+  int owner_psn [SLOTS];
+  bit line_seen [8][HISTORY];
+  int line_epoch [8][HISTORY];
+  int line_slot [8][HISTORY];
+  bit line_lost [8][HISTORY];
+  int line_grant [8][HISTORY];
+  int refetch_reports = 0;
+
+  // request-to-return time of each port's latest return, in core cycles
+  int last_latency [8];
+  int window_min [8];
+  int window_max [8];
+  line_event_t event_next;
+
   function automatic void fail(string message);
     errors++;
     if (errors <= 12)
@@ -128,6 +148,51 @@ module rgr_tb_fabric
       if (tag_reports <= 3)
         fail($sformatf("tag %06h for port %0d PSN %0d: index or port field wrong", tag, port, psn));
     end
+  endfunction
+
+  // A line is fetched again only after the slot of its previous fetch was
+  // granted again: a duplicate is replayed while its slot holds the line, and
+  // a delivery is evicted only by a later grant of its slot.
+  function automatic void track_line(int port, int line_phase, int psn, int slot);
+    int h;
+    int old;
+    h = psn % HISTORY;
+    if (line_seen[port][h] && line_epoch[port][h] == line_phase) begin
+      if (!line_lost[port][h]) begin
+        refetch_reports++;
+        if (refetch_reports <= 3)
+          fail($sformatf("port %0d PSN %0d fetched again although slot %0d of its last fetch was not granted again",
+                         port, psn, line_slot[port][h]));
+      end
+      event_next.refetch = 1;
+    end
+    event_next.fetch = 1;
+    event_next.port = port;
+    event_next.psn = psn;
+    event_next.phase = line_phase;
+    event_next.cycle = core_cycle;
+
+    // the slot's previous line is lost to its port
+    if (owner_valid[slot]) begin
+      old = owner_psn[slot] % HISTORY;
+      if (line_seen[owner_port[slot]][old] && line_epoch[owner_port[slot]][old] == owner_phase[slot] &&
+          line_slot[owner_port[slot]][old] == slot && !line_lost[owner_port[slot]][old]) begin
+        line_lost[owner_port[slot]][old] = 1;
+        event_next.evict = 1;
+        event_next.evict_port = owner_port[slot];
+        event_next.evict_psn = owner_psn[slot];
+        event_next.evict_phase = owner_phase[slot];
+      end
+    end
+    owner_valid[slot] = 1;
+    owner_port[slot] = port;
+    owner_phase[slot] = line_phase;
+    owner_psn[slot] = psn;
+    line_seen[port][h] = 1;
+    line_epoch[port][h] = line_phase;
+    line_slot[port][h] = slot;
+    line_grant[port][h] = requests;
+    line_lost[port][h] = 0;
   endfunction
 
   // Check one request taken at this edge and queue its return
@@ -188,6 +253,8 @@ module rgr_tb_fabric
       if (slot_written[slot])
         evictions++;
       slot_busy[slot] = 1;
+      if (salt == 0 && line_phase == int'(phase[port][7:0]))
+        track_line(port, line_phase, psn, slot);
     end
 
     // schedule the return
@@ -289,8 +356,14 @@ module rgr_tb_fabric
         slot_busy[s] = 0;
         slot_written[s] = 0;
         slot_free_time[s] = NEVER;
+        owner_valid[s] = 0;
       end
       for (int p = 0; p < 8; p++) begin
+        last_latency[p] = 0;
+        window_min[p] = 1 << 30;
+        window_max[p] = 0;
+        for (int h = 0; h < HISTORY; h++)
+          line_seen[p][h] = 0;
         last_due[p] = 0;
         per_port_requests[p] = 0;
         per_port_phase[p] = 0;
@@ -306,6 +379,7 @@ module rgr_tb_fabric
         slot_busy[s] = 0;
         slot_written[s] = 0;
         slot_free_time[s] = NEVER;
+        owner_valid[s] = 0;
       end
       evictions = 0;
       have_last_grant = 0;
@@ -341,6 +415,11 @@ module rgr_tb_fabric
         slot_free_time[tag_slot(return_tag)] = core_cycle;
       end
       if (!return_stale) begin
+        last_latency[return_port] = core_cycle - return_taken;
+        if (core_cycle - return_taken < window_min[return_port])
+          window_min[return_port] = core_cycle - return_taken;
+        if (core_cycle - return_taken > window_max[return_port])
+          window_max[return_port] = core_cycle - return_taken;
         if (core_cycle - return_taken < lat_seen_min)
           lat_seen_min = core_cycle - return_taken;
         if (core_cycle - return_taken > lat_seen_max)
@@ -350,6 +429,7 @@ module rgr_tb_fabric
     end
 
     // requests
+    event_next = '0;
     if (judge && rst_low_q && !rst_n && fab_req_valid)
       fail("fab_req_valid while rst_n is asserted");
     if (judge && rst_n && rst_low_q == 0) begin
@@ -396,6 +476,7 @@ module rgr_tb_fabric
         port_requests[p] <= 32'(per_port_requests[p]);
       end
     end
+    line_event <= event_next;
     status <= '{requests: requests, outstanding: count - stale_count + ((return_valid && !return_stale) ? 1 : 0),
                 stale_outstanding: stale_count, stale_after: stale_after, stale_during: stale_during,
                 index_bits: index_bits, epoch: epoch, epochs_seen: epochs_seen, lat_seen_min: lat_seen_min,
@@ -403,6 +484,7 @@ module rgr_tb_fabric
   end
 
   initial begin
+    line_event = '0;
     fab_req_ready = 0;
     fab_rsp_valid = 0;
     fab_rsp_tag = '0;

@@ -11,6 +11,7 @@ package rgr_tb_pkg;
     int dup_old_pm;
     int dup_oldest_pm;
     int dup_pair_pm;
+    int dup_echo_pm;
     int new_dup_pm;
     int gap_pm;
     int outside_pm;
@@ -21,6 +22,7 @@ package rgr_tb_pkg;
     int midline_pct;
     int ack_low_pct;
     int ack_hold;
+    int ack_timer_check;
   } port_knobs_t;
 
   // per-port model state seen by the sequence
@@ -34,6 +36,7 @@ package rgr_tb_pkg;
     int dups;
     int dup_drops;
     int replays;
+    int buffer_replays;
     int drops;
     int naks;
     int last_ack;
@@ -70,6 +73,20 @@ package rgr_tb_pkg;
     int evictions;
     int errors;
   } fabric_status_t;
+
+  // a fetch seen by the fabric, and the line that its slot held before
+  typedef struct packed {
+    bit fetch;
+    bit refetch;
+    int port;
+    int psn;
+    int phase;
+    int cycle;
+    bit evict;
+    int evict_port;
+    int evict_psn;
+    int evict_phase;
+  } line_event_t;
 
   // get header opcode and classes
   localparam logic [7:0] GET_OPCODE = 8'h0C;

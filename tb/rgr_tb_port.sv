@@ -5,6 +5,8 @@ module rgr_tb_port
   parameter int PORT = 0
 ) (
   input  logic clk_core,
+  input  int core_cycle,
+  input  line_event_t line_event,
   input  logic tick,
   input  int port_cycle,
   input  logic judge,
@@ -72,6 +74,7 @@ module rgr_tb_port
   int dups = 0;
   int dup_drops = 0;
   int replays = 0;
+  int buffer_replays = 0;
   int drops = 0;
   int naks = 0;
   int last_ack = -1;
@@ -85,11 +88,18 @@ module rgr_tb_port
   int take_pc [HISTORY];
   int left_pc [HISTORY];
 
+  // core cycles of the latest fetch, loss of its slot and send of each PSN
+  int fetch_core [HISTORY];
+  int lost_core [HISTORY];
+  int sent_core [HISTORY];
+  int echo_next = 0;
+
   // duplicates waiting for their outcome, in the order taken
   int rec_n = 0;
   int rec_next_id = 0;
   int rec_psn [RECORDS];
   int rec_take [RECORDS];
+  int rec_take_core [RECORDS];
   int rec_new [RECORDS];
   int rec_state [RECORDS];
   int rec_id [RECORDS];
@@ -188,6 +198,8 @@ module rgr_tb_port
     dups = 0;
     dup_drops = 0;
     replays = 0;
+    buffer_replays = 0;
+    echo_next = 0;
     drops = 0;
     naks = 0;
     last_ack = -1;
@@ -324,6 +336,19 @@ module rgr_tb_port
         new_header();
       return;
     end
+    sum += knobs.dup_echo_pm;
+    if (pick < sum) begin
+      if (echo_next < next_rsp - 24)
+        echo_next = next_rsp - 24;
+      psn = echo_next;
+      if (psn >= 0 && psn < next_rsp && left_pc[history(psn)] >= 0 && port_cycle >= left_pc[history(psn)] + 2 &&
+          !has_record(psn)) begin
+        set_header(KIND_DUP, psn, salt_value());
+        echo_next++;
+      end else
+        new_header();
+      return;
+    end
     sum += knobs.new_dup_pm;
     if (pick < sum) begin
       forced_kind[0] = KIND_DUP;
@@ -382,6 +407,7 @@ module rgr_tb_port
       if (rec_state[i] != ST_GONE) begin
         rec_psn[kept] = rec_psn[i];
         rec_take[kept] = rec_take[i];
+        rec_take_core[kept] = rec_take_core[i];
         rec_new[kept] = rec_new[i];
         rec_state[kept] = rec_state[i];
         rec_id[kept] = rec_id[i];
@@ -460,6 +486,7 @@ module rgr_tb_port
     rec_n++;
     rec_psn[i] = psn;
     rec_take[i] = port_cycle;
+    rec_take_core[i] = core_cycle;
     rec_new[i] = expected_psn;
     rec_id[i] = rec_next_id;
     rec_next_id++;
@@ -495,6 +522,9 @@ module rgr_tb_port
         address_of[history(psn)] = value[64:24];
         take_pc[history(psn)] = port_cycle;
         left_pc[history(psn)] = -1;
+        fetch_core[history(psn)] = -1;
+        lost_core[history(psn)] = -1;
+        sent_core[history(psn)] = -1;
         expected_psn++;
         gets++;
       end
@@ -547,6 +577,7 @@ module rgr_tb_port
 
   function automatic void first_response_left(int psn);
     left_pc[history(psn)] = port_cycle;
+    sent_core[history(psn)] = core_cycle;
   endfunction
 
   function automatic void replay_left(int psn);
@@ -560,6 +591,21 @@ module rgr_tb_port
       return;
     end
     replays++;
+
+    // A fetch after the duplicate and after the last send of the PSN serves
+    // this duplicate; without one the line came from the buffer, which it
+    // may not once the slot's loss has had 16 core cycles to reach the port.
+    if (fetch_core[history(psn)] > sent_core[history(psn)] && fetch_core[history(psn)] > rec_take_core[found]) begin
+      if (trace_port == PORT)
+        $display("[%0t] port %0d: PSN %0d replayed after a fetch at cycle %0d", $realtime, PORT, psn,
+                 fetch_core[history(psn)]);
+    end else begin
+      buffer_replays++;
+      if (lost_core[history(psn)] >= 0 && lost_core[history(psn)] + 16 < rec_take_core[found])
+        fail($sformatf("PSN %0d replayed from the buffer, but its slot was granted again at cycle %0d, before the duplicate at cycle %0d",
+                       psn, lost_core[history(psn)], rec_take_core[found]));
+    end
+    sent_core[history(psn)] = core_cycle;
     rec_state[found] = ST_GONE;
     queue_work(rec_id[found], port_cycle);
     run_work();
@@ -650,6 +696,17 @@ module rgr_tb_port
     end
     if (psn >= expected_psn)
       fail($sformatf("ACK for PSN %0d, beyond the gets taken (E %0d)", psn, expected_psn));
+
+    // check a timer-only ACK against the first get that it covers
+    if (knobs.ack_timer_check != 0 && cfg_count == 0 && cfg_timer > 0 && psn > last_ack) begin
+      if (port_cycle < take_pc[history(last_ack + 1)] + cfg_timer - 3 ||
+          port_cycle > take_pc[history(last_ack + 1)] + cfg_timer + 16)
+        fail($sformatf("ACK of PSN %0d at %0d port cycles after the get of PSN %0d, with ack_timer %0d", psn,
+                       port_cycle - take_pc[history(last_ack + 1)], last_ack + 1, cfg_timer));
+      else
+        $display("[%0t] port %0d pc %0d: timer ACK of PSN %0d at %0d port cycles with ack_timer %0d", $realtime, PORT,
+                 port_cycle, psn, port_cycle - take_pc[history(last_ack + 1)], cfg_timer);
+    end
     if (last_ack >= 0 && psn < last_ack)
       fail($sformatf("ACK PSN decreased from %0d to %0d", last_ack, psn));
     last_ack = psn;
@@ -725,9 +782,21 @@ module rgr_tb_port
       if (rng == 0)
         rng = 64'h1;
       seeded = 1;
-      for (int i = 0; i < HISTORY; i++)
+      for (int i = 0; i < HISTORY; i++) begin
         left_pc[i] = -1;
+        fetch_core[i] = -1;
+        lost_core[i] = -1;
+        sent_core[i] = -1;
+      end
     end
+
+    // fetches and slot losses of this port's lines
+    if (line_event.fetch && line_event.port == PORT && line_event.phase == phase) begin
+      fetch_core[history(line_event.psn)] = line_event.cycle;
+      lost_core[history(line_event.psn)] = -1;
+    end
+    if (line_event.evict && line_event.evict_port == PORT && line_event.evict_phase == phase)
+      lost_core[history(line_event.evict_psn)] = line_event.cycle;
 
     // count port edges since rst_n was asserted
     if (rst_n)
@@ -880,8 +949,8 @@ module rgr_tb_port
       if (rec_state[i] != ST_MAYBE && rec_state[i] != ST_GONE)
         owed++;
     status <= '{expected: expected_psn, next_rsp: next_rsp, phase: phase, beats: beats, lines: lines, gets: gets,
-                dups: dups, dup_drops: dup_drops, replays: replays, drops: drops, naks: naks, last_ack: last_ack,
-                records: owed, nak_pending: nak_n, errors: errors, held: state, offered: offered,
+                dups: dups, dup_drops: dup_drops, replays: replays, buffer_replays: buffer_replays, drops: drops,
+                naks: naks, last_ack: last_ack, records: owed, nak_pending: nak_n, errors: errors, held: state, offered: offered,
                 header_busy: header_busy};
   end
 
