@@ -84,13 +84,17 @@ Serious findings
      - high
      - A datapath channel of about 30 um, and notices leaving the spine as shared
        event buses.
-     - First placed top: global-route overflow and congestion map in the runs
+     - The second top placement (runs, ``top-second``): the global placer's routing
+       estimate still overflows 56% of its tiles, so this finding is not yet shown to
+       be answered; global routing has not been run
    * - R10
      - The spine and the top's cell estimate were undersized.
      - medium
      - Spine about 130 um, top restated at about 40,000 cells, outline derived again
        from the first synthesis.
-     - First top placement: utilization from the project's own floorplan check
+     - The second top placement: 53.4% utilization of top logic and SRAMs on a
+       716 x 244 um die; the top's own logic maps to 65,914 cells, above the plan's
+       40,000 (listed as open)
    * - R11
      - ``clk_core`` to falling-edge paths start about 70 ps short on hold.
      - high
