@@ -26,7 +26,19 @@ ci-function:
 	signoff run signoff/rgr_top.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci_top
 	signoff run signoff/rgr_port.toml -j $(THREADS) --only lock,design --out build/signoff/ci_port
 
-ci-flow: flow-ci
+ci-flow: flow-ci check-targets check-targets-fault
+
+# Floorplan and scan targets of the placed partition
+TARGET_CHECK = FLOW_LEVEL=rgr_port openroad -no_init -no_splash -threads $(THREADS) -exit flow/scripts/target_checks.tcl
+check-targets: flow-ci
+	FLOW_CHECK_DB=$(FLOW_BUILD)/rgr_port/5_gplace.odb $(TARGET_CHECK)
+
+# The same checks on the floorplan database, before scan and placement, must fail
+check-targets-fault: flow-ci
+	@echo "checks: the floorplan database must fail the target checks"
+	@if FLOW_CHECK_DB=$(FLOW_BUILD)/rgr_port/2_floorplan.odb $(TARGET_CHECK) > $(FLOW_BUILD)/rgr_port/logs/target_fault.log 2>&1; then echo "target checks passed a bad input"; exit 1; fi
+	@grep -q "flops are not scan flops" $(FLOW_BUILD)/rgr_port/logs/target_fault.log
+	@echo "checks: the bad input failed as expected"
 
 ci-early: flow-ci build/flow/rgr_top/1_synth.v
 	signoff run signoff/rgr_port.toml -j $(THREADS) --early build/flow/rgr_port/5_gplace.odb --out build/signoff/early_port
