@@ -189,8 +189,9 @@ Lesser findings
      - Met by their clock arrival, not by delay buffers.
      - Clock tree stage (not yet built)
    * - Rotated banks turn their M4 supply stripes parallel to M5.
-     - Joined from M6 in a macro grid, or the upright fallback.
-     - Power grid stage
+     - The banks stand upright (the plan's fallback), because the router finds no
+       access point on a rotated bank's M4 pins.
+     - Pin-access run in the runs (``bank-pin-access``)
    * - Bypass needs the delivery request at the top before the return.
      - Holds for fabric latencies above about 20 core cycles; the specification states
        the range.

@@ -270,7 +270,10 @@ clock pins on its north edge. The fabric entry between ports 3 and 4 is top logi
 the fabric pins lie under it on M3, M5 and M7.
 
 Behind the partitions lies the bank band, and above the fabric entry the spine, with
-the fabric registers, staging, allocator and metadata macros. The link transmitters sit
+the fabric registers, staging, allocator and metadata macros. The banks stand upright
+in one row, group 0 west of the spine and mirrored, group 1 east of it, each with its
+pin edge toward the spine. The two-tier arrangement with rotated banks was dropped
+because the router finds no access point on a rotated bank's M4 pins (see the runs). The link transmitters sit
 in a strip under the band, each at its partition's north edge. The north edge carries
 the clocks, ``div_sync``, the resets, scan and the register port. Partitions route M1 to
 M6 with supply pins on M6; the top routes M1 to M7 and joins the partitions from M7.

@@ -70,4 +70,6 @@ no DRC count exists yet.
 The RTL timing revision that followed the second top placement failed the testbench
 and was not kept; its record is :doc:`top-timing-attempt`.
 
+The choice of upright banks rests on :doc:`bank-pin-access`.
+
 Synthesis counts and the choice of ``WINDOW_DEPTH`` are in :doc:`synthesis`.
