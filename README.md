@@ -22,7 +22,8 @@ has been run only on its function and early constraint checks. The open items ar
 | Clock, top | 941.18 ps at SS | placed WNS -527 ps on `clk_core`, -305 ps on `clk_half` | [top-second](runs/top-second.rst) |
 | Clock, partition | 3,764.7 ps and 1,882.4 ps at SS | placed WNS +55 ps and +632 ps | [port-w128](runs/port-w128.rst) |
 | Throughput | 64 bytes per port cycle, every port | 55.78 (latency drawn per request, 20 to 350 core cycles); 64.0 at a constant latency per port | bench `workload`; [rates](doc/specification.rst) |
-| Eviction to replay state | 16 core cycles at most | held by RTL assertions in all eleven bench runs | bench |
+| Eviction to replay state | 16 core cycles at most | held by RTL assertions in all eleven bench runs; 15 at worst across a re-phase in the pipeline model | bench, [models](doc/models.rst) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | `signoff --only mutants` |
 | Partition size | about 27,000 cells | 35,308 synthesized, 35,049 placed (`WINDOW_DEPTH` = 128) | [synthesis](runs/synthesis.rst) |
 | Top size | 40,000 cells planned, bar 60,000 | 65,914 synthesized | [synthesis](runs/synthesis.rst) |
 | Partition utilization | 58% | 58.9% on 79.92 x 144.72 um | [port-w128](runs/port-w128.rst) |
@@ -47,9 +48,10 @@ platform is read in place from `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks that CI runs: reference-model tests, `signoff` on the lock, design, bench and mutants, the partition through global placement with its floorplan and scan checks, and `signoff --early` on both levels; `.ci/run` installs what it needs and calls this |
+| `make ci` | the checks that CI runs, in about 50 minutes: reference-model tests, `signoff` on the lock, design, bench and mutants, the partition through global placement with its constraint, macro, supply and target checks, and `signoff --early` on the placed partition and the synthesized top; `.ci/run` installs what it needs and calls this |
 | `make place-port`, `make place-top` | each level from synthesis through placement, with reports and a picture under `build/flow/LEVEL/` |
-| `make check-divider`, `make check-xprop` | the divided-clock simulation of requirement 8, and the four-state check that no control output is unknown after reset |
+| `make check-divider`, `make check-xprop` | the divided-clock simulation of requirement 8, and the four-state check that no control output is unknown after reset (each has a `-fault` target that shows it failing on a broken copy) |
+| `make check-targets` | holds the placed partition to its floorplan and scan targets: routing layers, utilization, pin sides, clock-pin position, scan flops and chains |
 | `make model` | the two Murphi models (outside CI) |
 | `signoff run signoff/rgr_top.toml --only bench` | the eleven testbench runs |
 
