@@ -57,6 +57,10 @@ module rgr_alloc
   output logic [PORTS-1:0]                     outstanding_zero
 );
 
+  // Set once the reset has acted; the checks below judge nothing before it.
+  // Only the checks read it, so synthesis removes it with them.
+  logic reset_seen;
+
   localparam int FREE_DEPTH = 4;
   localparam int OUT_DEPTH = 3;
   localparam int RING_DEPTH = OUT_DEPTH - 1;
@@ -345,7 +349,7 @@ module rgr_alloc
     assign request_valid[port] = held_count[port] != '0;
 
     // Check the fabric request credits
-    assert property (@(posedge clk) disable iff (reset[port])
+    assert property (@(posedge clk) disable iff (!reset_seen || reset[port])
                      request_push[port] |-> (held_count[port] < 2'(FQ_CREDITS) || request_take[port]));
   end
 
@@ -797,15 +801,23 @@ module rgr_alloc
   end
 
   // Check the grant rules
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(request_take));
-  assert property (@(posedge clk) disable iff (!rst_n) !(meta_read[0] && meta_write[0]));
-  assert property (@(posedge clk) disable iff (!rst_n) slow_read |-> slow_active);
-  assert property (@(posedge clk) disable iff (!rst_n) !(meta_read[1] && meta_write[1]));
-  assert property (@(posedge clk) disable iff (!rst_n) grant1_valid |-> !busy[grant1_slot]);
-  assert property (@(posedge clk) disable iff (!rst_n) write_valid |-> busy[write_slot]);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) $onehot0(request_take));
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !(meta_read[0] && meta_write[0]));
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) slow_read |-> slow_active);
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !(meta_read[1] && meta_write[1]));
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) grant1_valid |-> !busy[grant1_slot]);
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) write_valid |-> busy[write_slot]);
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
                    free_push |-> !(free_valid[FREE_DEPTH-1] && !free_pop));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
                    ring_push |-> (ring_count < 2'(RING_DEPTH) || ring_pop));
 
+  // Every flop, the reset's own register too, starts from an unknown value, so the
+  // checks wait until the reset has been active once
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 endmodule

@@ -28,6 +28,10 @@ module rgr_buffer
   output logic [LINE_BITS-1:0]             load_data
 );
 
+  // Set once the reset has acted; the checks below judge nothing before it.
+  // Only the checks read it, so synthesis removes it with them.
+  logic reset_seen;
+
   localparam int QUARTERS = LINE_BITS / LINK_BITS;
   localparam int SELECT_COPIES = 8;
   localparam int SLICES = QUARTERS * SELECT_COPIES;
@@ -349,24 +353,32 @@ module rgr_buffer
   );
 
   // Check that a write never meets a read
-  assert property (@(posedge clk) disable iff (!rst_n) !(bank_write[0][0] && bank_read[0][0]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(bank_write[0][1] && bank_read[0][1]));
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !(bank_write[0][0] && bank_read[0][0]));
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !(bank_write[0][1] && bank_read[0][1]));
 
   // Check the copies of the read command
   for (genvar quarter = 0; quarter < QUARTERS; quarter++) begin : g_check_command
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
                      command_bank0[quarter] == (command_valid && !command_group)
                      && command_bank1[quarter] == (command_valid && command_group));
   end
 
   // Check that the copied writes match the fabric port's write register
   for (genvar quarter = 0; quarter < QUARTERS; quarter++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
                      port_write[quarter] == write_valid
                      && (!write_valid || port_write_slot[quarter] == write_slot));
   end
 
   // Check that an engine asks again only after its last read was taken
-  assert property (@(posedge clk) disable iff (!rst_n) (read_req & pending & ~reset) == '0);
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) (read_req & pending & ~reset) == '0);
 
+  // Every flop, the reset's own register too, starts from an unknown value, so the
+  // checks wait until the reset has been active once
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 endmodule

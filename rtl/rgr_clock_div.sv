@@ -112,21 +112,34 @@ module rgr_clock_div (
     .clk_out(clk_port)
   );
 
+  // The divider's flops have no reset, so the checks start once the values that
+  // they compare, up to five edges back, come from the divider's own steps.
+  // Only the checks read the count, so synthesis removes it with them.
+  logic [2:0] warm_edges;
+  logic       checking;
+  initial warm_edges = 3'd0;
+  always @(posedge clk_core_out) begin
+    if (warm_edges != 3'd7) begin
+      warm_edges <= warm_edges + 3'd1;
+    end
+  end
+  assign checking = warm_edges >= 3'd6;
+
   // Check the hold and pause flags against their definitions
-  assert property (@(posedge clk_core_out) held == (count == 2'd0 && reference_next != 2'd3));
-  assert property (@(posedge clk_core_out) pause == (held || count_next != reference_next));
+  assert property (@(posedge clk_core_out) !checking || held == (count == 2'd0 && reference_next != 2'd3));
+  assert property (@(posedge clk_core_out) !checking || pause == (held || count_next != reference_next));
 
   // Check the phase lengths
   // The count only steps down or waits at 0, so neither divided clock has a
   // high or low phase shorter than its nominal. The properties are written
   // as plain expressions over $past so that Icarus can parse them.
-  assert property (@(posedge clk_core_out) $past(count) != 2'd3 || count == 2'd2);
-  assert property (@(posedge clk_core_out) $past(count) != 2'd2 || count == 2'd1);
-  assert property (@(posedge clk_core_out) $past(count) != 2'd1 || count == 2'd0);
-  assert property (@(posedge clk_core_out) $past(count) != 2'd0 || count == 2'd0 || count == 2'd3);
+  assert property (@(posedge clk_core_out) !checking || $past(count) != 2'd3 || count == 2'd2);
+  assert property (@(posedge clk_core_out) !checking || $past(count) != 2'd2 || count == 2'd1);
+  assert property (@(posedge clk_core_out) !checking || $past(count) != 2'd1 || count == 2'd0);
+  assert property (@(posedge clk_core_out) !checking || $past(count) != 2'd0 || count == 2'd0 || count == 2'd3);
 
   // Check the re-phase bound
   // Both clocks rise one or five edges after the edge that samples div_sync.
-  assert property (@(posedge clk_core_out) !$past(sync_seen, 5) || count == 2'd3 || $past(count, 4) == 2'd3);
+  assert property (@(posedge clk_core_out) !checking || !$past(sync_seen, 5) || count == 2'd3 || $past(count, 4) == 2'd3);
 
 endmodule

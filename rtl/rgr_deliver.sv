@@ -49,6 +49,10 @@ module rgr_deliver
   output logic [INDEX_BITS-1:0] beat_index
 );
 
+  // Set once the reset has acted; the checks below judge nothing before it.
+  // Only the checks read it, so synthesis removes it with them.
+  logic reset_seen;
+
   localparam int BEATS = LINE_BITS / LINK_BITS;
   localparam int CREDIT_BITS = $clog2(LINK_CREDITS + 1);
   localparam int ENTRY_BITS = $clog2(DQ_CREDITS);
@@ -473,19 +477,27 @@ module rgr_deliver
   end
 
   // Check the request and staging rules
-  assert property (@(posedge clk) disable iff (reset) delivery_push |-> !entry_valid[tail]);
-  assert property (@(posedge clk) disable iff (reset) load |-> line_free);
-  assert property (@(posedge clk) disable iff (drain_reset)
+  assert property (@(posedge clk) disable iff (!reset_seen || reset) delivery_push |-> !entry_valid[tail]);
+  assert property (@(posedge clk) disable iff (!reset_seen || reset) load |-> line_free);
+  assert property (@(posedge clk) disable iff (!reset_seen || drain_reset)
                    load_pulse |-> !line_valid[fill_line]);
-  assert property (@(posedge clk) disable iff (drain_reset)
+  assert property (@(posedge clk) disable iff (!reset_seen || drain_reset)
                    (beat_valid && (drain_phase == 2'd3 || drain_phase == 2'd1
                                    || (drain_phase == 2'd0 && !commit_cycle)))
                    |-> !(load_pulse && fill_line == |send_select[0][2*BEATS-1:BEATS]));
-  assert property (@(posedge clk) disable iff (drain_reset) credit <= CREDIT_BITS'(LINK_CREDITS));
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (!reset_seen || drain_reset) credit <= CREDIT_BITS'(LINK_CREDITS));
+  assert property (@(posedge clk) disable iff (!reset_seen || reset)
                    $onehot0({act_cancel, act_evict, act_bypass, act_load}));
-  assert property (@(posedge clk) disable iff (reset) act_any |-> entry_valid[head]);
-  assert property (@(posedge clk) disable iff (reset) check_done |-> checking);
-  assert property (@(posedge clk) disable iff (reset) read_unchecked |-> checking);
+  assert property (@(posedge clk) disable iff (!reset_seen || reset) act_any |-> entry_valid[head]);
+  assert property (@(posedge clk) disable iff (!reset_seen || reset) check_done |-> checking);
+  assert property (@(posedge clk) disable iff (!reset_seen || reset) read_unchecked |-> checking);
 
+  // Every flop, the reset's own register too, starts from an unknown value, so the
+  // checks wait until the reset has been active once
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
 endmodule

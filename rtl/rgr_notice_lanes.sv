@@ -18,6 +18,10 @@ module rgr_notice_lanes
   output logic [LANE_COUNT-1:0][WIDTH-1:0]  lane_data
 );
 
+  // Set once the reset has acted; the checks below judge nothing before it.
+  // Only the checks read it, so synthesis removes it with them.
+  logic reset_seen;
+
   logic                                freeze;
   logic                                refill;
   logic                                to_park;
@@ -126,7 +130,7 @@ module rgr_notice_lanes
   end
 
   // Check that no event is lost
-  assert property (@(posedge clk) disable iff (reset) to_park |-> !park_valid[PARK_DEPTH-1]);
+  assert property (@(posedge clk) disable iff (!reset_seen || reset) to_park |-> !park_valid[PARK_DEPTH-1]);
 
   // Check the age of the oldest event at launch
   // The age counts the core cycles, held ones aside, from the cycle in which
@@ -157,8 +161,16 @@ module rgr_notice_lanes
       end
     end
 
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (!reset_seen || reset)
                      (freeze && lane_valid[0]) |-> lane_age <= 4'(AGE_LIMIT));
   end
 
+  // Every flop, the reset's own register too, starts from an unknown value, so the
+  // checks wait until the reset has been active once
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
 endmodule

@@ -313,6 +313,16 @@ module rgr_port
   );
 
   // Link beats never overrun the buffer
-  assert property (@(posedge clk_half) disable iff (!reset_n) !ld_valid || (4'(written_beats - read_beats) < 4'(LINK_CREDITS - 2)));
+  // The check waits until the reset has been active once, since every flop, the
+  // reset's own register too, starts from an unknown value. Only the check reads
+  // the flag, so synthesis removes it with the check.
+  logic reset_seen;
+  assert property (@(posedge clk_half) disable iff (!reset_seen || !reset_n) !ld_valid || (4'(written_beats - read_beats) < 4'(LINK_CREDITS - 2)));
 
+  initial reset_seen = 1'b0;
+  always @(posedge clk_half) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 endmodule

@@ -32,6 +32,10 @@ module rgr_port_intake
   output logic                  gap_seen
 );
 
+  // Set once the reset has acted; the checks below judge nothing before it.
+  // Only the checks read it, so synthesis removes it with them.
+  logic reset_seen;
+
   // header queue
   logic                  ready_q;
   logic                  push;
@@ -154,6 +158,14 @@ module rgr_port_intake
   assign head_index = head_psn[IW-1:0];
 
   // Lines in flight stay below the window
-  in_flight_bound: assert property (@(posedge clk) disable iff (!rst_n) in_flight < PSN_BITS'(WINDOW_DEPTH));
+  in_flight_bound: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) in_flight < PSN_BITS'(WINDOW_DEPTH));
 
+  // Every flop, the reset's own register too, starts from an unknown value, so the
+  // checks wait until the reset has been active once
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 endmodule

@@ -24,6 +24,10 @@ module rgr_port_link_rx
   output logic [IW-1:0]           pair_index
 );
 
+  // Set once the reset has acted; the checks below judge nothing before it.
+  // Only the checks read it, so synthesis removes it with them.
+  logic reset_seen;
+
   logic [2:0]            write_position;
   logic [2:0]            last_position;
   logic [BEATS-1:0]      write_select;
@@ -86,6 +90,14 @@ module rgr_port_link_rx
   // Beats of one line arrive in a row with one index
   assign last_position = (write_position == '0) ? 3'(BEATS - 1) : write_position - 1'b1;
 
-  line_beats: assert property (@(posedge clk_half) disable iff (!rst_n) !ld_valid || (written_beats[1:0] == 2'd0) || (ld_index == line_index[last_position / 2]));
+  line_beats: assert property (@(posedge clk_half) disable iff (!reset_seen || !rst_n) !ld_valid || (written_beats[1:0] == 2'd0) || (ld_index == line_index[last_position / 2]));
 
+  // Every flop, the reset's own register too, starts from an unknown value, so the
+  // checks wait until the reset has been active once
+  initial reset_seen = 1'b0;
+  always @(posedge clk_half) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 endmodule

@@ -18,6 +18,10 @@ module rgr_port_owned
   output logic                        check_owned
 );
 
+  // Set once the reset has acted; the checks below judge nothing before it.
+  // Only the checks read it, so synthesis removes it with them.
+  logic reset_seen;
+
   // Slots are decoded as 32 rows of 16
   localparam int COLUMN_BITS = 4;
   localparam int ROW_SELECT_BITS = SLOT_BITS - COLUMN_BITS;
@@ -97,7 +101,15 @@ module rgr_port_owned
 
   // A captured eviction clears its slot bit at the next port clock edge
   for (genvar lane = 0; lane < LANES; lane++) begin : g_evict_check
-    assert property (@(posedge clk) disable iff (!rst_n) !$past(evict_valid_q[lane]) || !owned[$past(evict_slot_q[lane])]);
+    assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !$past(evict_valid_q[lane]) || !owned[$past(evict_slot_q[lane])]);
   end
 
+  // Every flop, the reset's own register too, starts from an unknown value, so the
+  // checks wait until the reset has been active once
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 endmodule

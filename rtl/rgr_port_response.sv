@@ -36,6 +36,10 @@ module rgr_port_response
   output logic [IW-1:0]           replay_index
 );
 
+  // Set once the reset has acted; the checks below judge nothing before it.
+  // Only the checks read it, so synthesis removes it with them.
+  logic reset_seen;
+
   logic [3:0]           available;
   logic                 second_half;
   logic                 pair_ready;
@@ -121,7 +125,15 @@ module rgr_port_response
   end
 
   // New lines leave in PSN order
-  assert property (@(posedge clk) disable iff (!rst_n) !(line_done && line_new) || (rsp_psn == sent_psn));
-  assert property (@(posedge clk) disable iff (!rst_n) available <= 4'(LINK_CREDITS - 2));
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !(line_done && line_new) || (rsp_psn == sent_psn));
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) available <= 4'(LINK_CREDITS - 2));
 
+  // Every flop, the reset's own register too, starts from an unknown value, so the
+  // checks wait until the reset has been active once
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 endmodule

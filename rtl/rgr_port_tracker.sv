@@ -65,6 +65,10 @@ module rgr_port_tracker
   output logic [2:0]                  count_replay
 );
 
+  // Set once the reset has acted; the checks below judge nothing before it.
+  // Only the checks read it, so synthesis removes it with them.
+  logic reset_seen;
+
   // Lines between a delivery request and its last response beat. A request may wait
   // at the top for a staging line as long as rsp_ready stays low, which is safe
   // because the delivery engine watches the slot's grants while it waits.
@@ -703,29 +707,37 @@ module rgr_port_tracker
   end
 
   // Protocol and credit checks
-  fq_credit_max: assert property (@(posedge clk) disable iff (!rst_n) fq_credit <= 2'(FQ_CREDITS));
-  request_count_max: assert property (@(posedge clk) disable iff (!rst_n) request_count <= COUNT_BITS'(DQ_CREDITS));
-  commit_max: assert property (@(posedge clk) disable iff (!rst_n) committed <= 4'(COMMIT_LINES));
-  grant_lanes: assert property (@(posedge clk) disable iff (!rst_n) grant_valid_q[0] || !grant_valid_q[1]);
-  verdict_lanes: assert property (@(posedge clk) disable iff (!rst_n) (verdict_valid_q & (verdict_valid_q + 1'b1)) == '0);
-  verdict_order: assert property (@(posedge clk) disable iff (!rst_n) verdict_count <= request_count);
-  grant_queue_room: assert property (@(posedge clk) disable iff (!rst_n) !(held_valid[1] & grant_valid_q[1]));
-  grant_has_request: assert property (@(posedge clk) disable iff (!rst_n) !(grant_write & kind_count == '0));
-  kind_queue_room: assert property (@(posedge clk) disable iff (!rst_n) kind_count <= 3'(KIND_DEPTH));
-  refetch_grant_awaited: assert property (@(posedge clk) disable iff (!rst_n) !refetch_grant || (item_state == ITEM_GRANT));
-  one_eviction: assert property (@(posedge clk) disable iff (!rst_n) (evicted & (evicted - 1'b1)) == '0);
-  eviction_restarted: assert property (@(posedge clk) disable iff (!rst_n) !(evict_now & restart_valid));
-  restart_not_flushed: assert property (@(posedge clk) disable iff (!rst_n) !evict_now || (item_kind != KIND_RESTART) || (item_state == ITEM_IDLE));
-  reissue_room: assert property (@(posedge clk) disable iff (!rst_n) !evict_now || (requeue_position[DQ_CREDITS] <= COUNT_BITS'(DQ_CREDITS)));
+  fq_credit_max: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) fq_credit <= 2'(FQ_CREDITS));
+  request_count_max: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) request_count <= COUNT_BITS'(DQ_CREDITS));
+  commit_max: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) committed <= 4'(COMMIT_LINES));
+  grant_lanes: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) grant_valid_q[0] || !grant_valid_q[1]);
+  verdict_lanes: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) (verdict_valid_q & (verdict_valid_q + 1'b1)) == '0);
+  verdict_order: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) verdict_count <= request_count);
+  grant_queue_room: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !(held_valid[1] & grant_valid_q[1]));
+  grant_has_request: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !(grant_write & kind_count == '0));
+  kind_queue_room: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) kind_count <= 3'(KIND_DEPTH));
+  refetch_grant_awaited: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !refetch_grant || (item_state == ITEM_GRANT));
+  one_eviction: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) (evicted & (evicted - 1'b1)) == '0);
+  eviction_restarted: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !(evict_now & restart_valid));
+  restart_not_flushed: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !evict_now || (item_kind != KIND_RESTART) || (item_state == ITEM_IDLE));
+  reissue_room: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !evict_now || (requeue_position[DQ_CREDITS] <= COUNT_BITS'(DQ_CREDITS)));
 
   for (genvar lane = 0; lane < DQ_CREDITS; lane++) begin : g_verdict_check
     if (lane == 0) begin : g_first
-      cancel_doomed: assert property (@(posedge clk) disable iff (!rst_n) !cancelled[lane] || request_doomed[lane]);
+      cancel_doomed: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !cancelled[lane] || request_doomed[lane]);
     end else begin : g_later
-      cancel_doomed: assert property (@(posedge clk) disable iff (!rst_n) !cancelled[lane] || request_doomed[lane] || (|evicted[lane-1:0]));
-      follower_not_restart: assert property (@(posedge clk) disable iff (!rst_n) !follower[lane] || (request_kind[lane] != KIND_RESTART));
+      cancel_doomed: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !cancelled[lane] || request_doomed[lane] || (|evicted[lane-1:0]));
+      follower_not_restart: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !follower[lane] || (request_kind[lane] != KIND_RESTART));
     end
-    verdict_code: assert property (@(posedge clk) disable iff (!rst_n) !verdict_valid_q[lane] || (verdict_code_q[lane] != 2'd3));
+    verdict_code: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !verdict_valid_q[lane] || (verdict_code_q[lane] != 2'd3));
   end
 
+  // Every flop, the reset's own register too, starts from an unknown value, so the
+  // checks wait until the reset has been active once
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 endmodule
