@@ -6,7 +6,7 @@ set place_modes {-timing_driven -routability_driven}
 # Keep the bottom 30 um at three quarters of the placement density
 # The stream inputs on the south edge carry a 360 ps hold budget, and their
 # delay cells, about ten a bit, are placed beside them after the tree.
-set density_regions {0 0 79.92 30 75}
+set density_regions [list 0 0 $die_width 30 75]
 set repair_setup_args {-repair_tns 100}
 
 # Clock estimates before the tree: none, since ports count from the registers' mean

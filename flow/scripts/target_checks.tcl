@@ -38,9 +38,16 @@ foreach inst [$block getInsts] {
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $used / $core_area}]
-report_line $report [format "utilization_pct %.1f target %.1f" $utilization $utilization_target]
-if {abs($utilization - $utilization_target) > $utilization_tolerance} {
-  fail_check [format "utilization %.1f%% is more than %.1f points from %.1f%%" $utilization $utilization_tolerance $utilization_target]
+# Before the tree stage, hold the level to its target less the growth that the
+# tree, hold and repair cells bring
+set stage_target $utilization_target
+set stage [file rootname [file tail $database]]
+if {$stage in {2_floorplan 3_pdn 4_scan 5_gplace 6_place} && [info exists placement_growth]} {
+  set stage_target [expr {$utilization_target - $placement_growth}]
+}
+report_line $report [format "utilization_pct %.1f target %.1f stage_target %.1f" $utilization $utilization_target $stage_target]
+if {abs($utilization - $stage_target) > $utilization_tolerance} {
+  fail_check [format "utilization %.1f%% is more than %.1f points from %.1f%%" $utilization $utilization_tolerance $stage_target]
 }
 
 # Check pin sides: stream pins south, top-side pins north
