@@ -24,20 +24,34 @@ set divider_cells {
   u_clock_div/u_half_buffer/clk_in$_DFF_P_ u_clock_div/u_half_buffer/u_buffer
   u_clock_div/u_port_buffer/clk_in$_DFF_P_ u_clock_div/u_port_buffer/u_buffer
 }
-set divider_inverter INVx4_ASAP7_75t_L
+set divider_inverter INVx4_ASAP7_75t_SL
 set input_clock_buffer BUFx16f_ASAP7_75t_SL
 
-# Every flop of the divider runs at the clk_core root
-# Its outputs (phase, phase_next, held, pause) mix the counter flops with the
-# reference and sync flops, so all of them launch at the root; a counter at the
-# root and the rest on the tree left one net needing hold delay for the first
-# and losing setup for the second.
+# The divider's counter flops run at the clk_core root
+# They launch the divided clocks, so their clock is the divided clocks' root. The
+# other divider flops (reference, sync_seen, held and pause) stay on the tree:
+# at the root, held and pause launched about 380 ps ahead of the 417 flops that
+# they feed, which failed hold by up to 301 ps at FF on the tree stage's database
+# and asked for more hold buffers than the repair's cap allows. On the tree, only
+# the counter's own loads need hold delay.
 set divider_flops {
   u_clock_div/u_half_buffer/clk_in$_DFF_P_ u_clock_div/u_port_buffer/clk_in$_DFF_P_
-  u_clock_div/reference[0]$_DFF_P_ u_clock_div/reference[1]$_DFF_P_
-  u_clock_div/sync_seen$_DFF_P_ held$_DFF_P_ pause$_DFF_P_
 }
 set core_root_cell u_clock_div/u_core_mux/u_mux
+
+# Cells on every clock's root path, in the fast flavor
+# The root mux (AO22x2, RVT) took 78 to 90 ps at SS and the counter flops' clock to
+# output 111 ps, ahead of every top and partition flop, and the divided clocks'
+# extra root delay is what clk_core is later delayed by to balance them.
+set root_path_masters {
+  u_clock_div/u_core_mux/u_mux AO22x2_ASAP7_75t_SL
+  u_clock_div/u_half_mux/u_mux AO22x2_ASAP7_75t_SL
+  u_clock_div/u_port_mux/u_mux AO22x2_ASAP7_75t_SL
+  u_clock_div/u_half_buffer/u_buffer BUFx4_ASAP7_75t_SL
+  u_clock_div/u_port_buffer/u_buffer BUFx4_ASAP7_75t_SL
+  u_clock_div/u_half_buffer/clk_in$_DFF_P_ SDFHx2_ASAP7_75t_SL
+  u_clock_div/u_port_buffer/clk_in$_DFF_P_ SDFHx2_ASAP7_75t_SL
+}
 
 # Tree levels between an SRAM's clock pin and the registers' leaf buffers
 # One level up was meant to clock each SRAM a buffer ahead of its flops for its
@@ -119,6 +133,11 @@ proc before_clock_tree {} {
     }
   }
   puts "Detached [llength $::partition_pins] partition clock pins"
+
+  # Put the root path's cells in the fast flavor
+  foreach {name master} $::root_path_masters {
+    [top_instance $name] swapMaster [[ord::get_db] findMaster $master]
+  }
 
   # Take the divider flops out of the clk_core tree, to clock them at its root
   foreach name $divider_flops {

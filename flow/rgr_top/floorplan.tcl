@@ -1,9 +1,12 @@
 # Top floorplan settings
 
-set die_width 716.04
+# Eight partitions of 86.4 um, six channels, the fabric entry and the core margins,
+# with 2.52 um to spare
+set die_width 767.88
 # The banks stand in two tiers of two columns on each side of the spine, so the
-# band above the partitions holds two bank heights and the gap between them
-set die_height 358.29
+# band above the partitions holds two bank heights and the gap between them; the
+# partitions are 155.52 um tall
+set die_height 369.09
 set core_margin 1.08
 set macro_halo 2
 set route_layers {M2 M7}
