@@ -39,3 +39,13 @@ set_output_delay {*}$shift_clock -min 0 [all_outputs]
 # asynchronous edge does not have.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_n rst_mgmt_n}]
 set_false_path -hold -from [get_ports {rst_n rst_mgmt_n}]
+
+# Functional paths in this mode
+# The kit's scan flip-flops check D against CLK also without an SE condition, and
+# its clock gates check ENA although SE holds them open, so case analysis on
+# scan_en leaves both timed. Disable them here, where D and ENA select nothing;
+# func times them. Left timed, the functional paths between the clk_mgmt and
+# clk_core trees, which shift on one scan clock here, asked for hold delay of up
+# to 250 ps at FF that shift does not need.
+set_disable_timing -from CLK -to D [get_lib_cells {*/SDFH* */SDFL*}]
+set_disable_timing -from CLK -to ENA [get_lib_cells {*/ICG*}]

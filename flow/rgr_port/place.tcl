@@ -1,6 +1,9 @@
 # Partition placement settings
 
-set place_density 0.66
+# Spread the cells to about the core's utilization after the tree stage
+# At 0.66 the first detailed-route pass on this outline left 34,663 violations,
+# nearly all on M2 and M3, and the second was at 22,644 after 40 minutes.
+set place_density 0.58
 set place_modes {-timing_driven -routability_driven}
 
 # Keep the bottom 30 um at three quarters of the placement density

@@ -1,11 +1,14 @@
 # Partition routing settings
 
-# Keep 15% of each layer's tracks free for detailed routing
-# At 25% global routing did not converge: the stream pins on the south edge and the
-# hold delay chains on the stream inputs crowd the bottom 20 um, and 150 rounds left
-# overflow there on M2 to M5 while M4 and M6 stayed under 35% used. At 15% the
-# route has no overflow.
-set layer_adjustments {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.15}
+# Keep a share of each layer's tracks free for detailed routing, most on M2 and M3
+# On the first full pass's outline (about 68% after the hold repair) 25% on every
+# layer did not converge: the stream pins on the south edge and the hold delay
+# chains on the stream inputs crowd the bottom 20 um. On this outline 15% on every
+# layer routed globally without overflow, but the detailed router's first pass
+# then left 34,663 violations, nearly all on M2 and M3. With 40% on M2 and 30% on
+# M3 the global route still has no overflow, at 68% of M3 and 2.5% more wire, and
+# moves about a fifth of the M2 and a tenth of the M3 demand to M4 to M6.
+set layer_adjustments {M2 0.4 M3 0.3 M4 0.15 M5 0.15 M6 0.1}
 
 # ASAP7 has no antenna rules
 set antenna_iterations 0

@@ -25,6 +25,7 @@ set divider_cells {
   u_clock_div/u_port_buffer/clk_in$_DFF_P_ u_clock_div/u_port_buffer/u_buffer
 }
 set divider_inverter INVx4_ASAP7_75t_SL
+set counter_logic_buffer BUFx2_ASAP7_75t_SL
 set input_clock_buffer BUFx16f_ASAP7_75t_SL
 
 # The divider's counter flops run at the clk_core root
@@ -64,6 +65,16 @@ set sram_clock_level 1
 # 400 ps late.
 set sram_clock_buffer BUFx16f_ASAP7_75t_SL
 
+# Then each SRAM's clock is tuned to the registers' mean arrival less a lead
+# Hung one level above the nearest leaf, the tree stage's SRAMs arrived from 445
+# to 702 ps at SS against the registers' mean of 517 ps, since a bank's pin stands
+# up to 136 um from that leaf. A late SRAM has its buffer moved one tree level up
+# at a time; an early one gets delay buffers ahead of its pin. The lead gives the
+# SRAMs' 50 ps input hold from the registers that write them.
+set sram_clock_lead 30
+set sram_clock_tolerance 12
+set sram_delay_buffer BUFx4_ASAP7_75t_SL
+
 # Partition clock pins, hung on the divided clocks' trees after they are built
 # The partitions' views carry their own tree's insertion delay, which the tree
 # builder would balance against the top's flops by delaying those. Each pin
@@ -72,16 +83,28 @@ set partition_clock_pins {clk_half clk_port}
 set partition_clock_level 1
 set partition_clock_buffer BUFx16f_ASAP7_75t_SL
 
-# Repair setup and hold with the slow and fast corners loaded together
+# Repair setup with the slow and fast corners loaded together, and hold with the
+# fast corner alone
+# With both loaded, the divided clocks took the slow corner's delay up to the
+# divider at the fast corner too, about 100 ps late: the tree stage's worst hold
+# read -412.5 ps in such a session against -321.7 ps with the fast corner alone,
+# and the repair added 33,527 buffers in function mode.
 set repair_corners {SS FF}
+set hold_corners {FF}
 set hold_margin 10
 
-# Cap the hold buffers at 5% of the cells
-# The partitions' placed views time their pins against clocks without a tree,
-# which asks about 500 ps of delay at every partition input; the repair stops
-# at the cap instead of filling the band with buffers that the routed views
-# will not need.
-set repair_hold_args {-max_buffer_percent 5}
+# Stitch the top's chains again after the tree, latest-clocked flops first, in
+# bins of this many ps, as the partition does; stitched by place, shift hold
+# still missed by 466.5 ps at SS after 7,268 hold buffers, when the repair
+# stopped at its cap.
+set scan_order_bin 10
+
+# Cap the hold buffers at 10% of the cells
+# The partitions' views now come from their tree stage, so partition inputs ask
+# for no delay beyond their own. At a cap of 5% the function repair stopped after
+# 5,648 buffers with hold at FF still -204.9 ps on clk_core and -119.8 ps on the
+# notice lanes into clk_port's falling-edge registers (about 700 endpoints).
+set repair_hold_args {-max_buffer_percent 10}
 
 # Keep the buffers placed when the cap is reached, where repair_timing stops
 # with RSZ-0060
@@ -276,6 +299,21 @@ proc after_clock_tree {} {
     $inverter swapMaster [[ord::get_db] findMaster $::divider_inverter]
     lappend moved $inverter
     set counter_net [[$inverter findITerm A] getNet]
+    # The counter's logic loads hang on a buffer of their own, off the held net,
+    # so that hold repair can reach them: held with the clock path, the counter's
+    # two paths into the tree's flops kept -204.9 ps of hold at FF.
+    set counter [[$counter_net getFirstOutput] getInst]
+    set logic_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::counter_logic_buffer] [$counter getName]_logic_buffer]
+    set logic_net [odb::dbNet_create $block [$counter getName]_logic]
+    foreach iterm [$counter_net getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getInst] eq $inverter} continue
+      $iterm disconnect
+      $iterm connect $logic_net
+    }
+    [$logic_buffer findITerm A] connect $counter_net
+    [$logic_buffer findITerm Y] connect $logic_net
+    $logic_buffer setPlacementStatus PLACED
+    lappend moved $logic_buffer
     foreach object [list $counter_net $input $inverter] {
       $object setDoNotTouch 1
     }
@@ -331,5 +369,83 @@ proc after_clock_tree {} {
       insert_buffer -net [get_nets -of_objects $source] -buffer_cell $balance_buffer \
         -buffer_name ${early_clock}_balance_$step -net_name ${early_clock}_balance_$step
     }
+  }
+
+  tune_sram_clocks
+}
+
+# Clock arrival at a pin, rising edge, in ps at the session's corner
+proc pin_arrival {pin} {
+  # Arrivals are read from the search, which a worst-slack query brings up to date
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+  return [expr {[lindex [dict get $times clk_core] 1] * 1e12}]
+}
+
+# Move each SRAM's clock toward the registers' mean arrival less the lead
+proc tune_sram_clocks {} {
+  global block sram_clock_pins sram_clock_lead sram_clock_tolerance sram_delay_buffer
+  set target [expr {[dict get [clock_means] clk_core] - $sram_clock_lead}]
+  set pending {}
+  set iterms {}
+  foreach iterm $sram_clock_pins {
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lappend pending $pin
+    dict set iterms $pin $iterm
+  }
+  for {set round 0} {$round < 16 && [llength $pending]} {incr round} {
+    # Read every arrival before this round's edits, which leave the parasitics
+    # stale until the next estimate
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach pin $pending { dict set arrivals $pin [pin_arrival $pin] }
+    set next {}
+    foreach pin $pending {
+      set arrival [dict get $arrivals $pin]
+      set iterm [dict get $iterms $pin]
+      set driver [[[$iterm getNet] getFirstOutput] getInst]
+      if {$arrival > $target + $sram_clock_tolerance} {
+        # Late: feed the SRAM's first buffer from one tree level higher
+        set first $driver
+        while {[string match *sram_delay* [$first getName]]} {
+          set first [[[[$first findITerm A] getNet] getFirstOutput] getInst]
+        }
+        set tap_net [[$first findITerm A] getNet]
+        set tap_driver [[$tap_net getFirstOutput] getInst]
+        set upper_net [[$tap_driver findITerm A] getNet]
+        if {![string match BUF* [[$tap_driver getMaster] getName]] || [string match clk_core_* [$tap_driver getName]]} {
+          puts [format "SRAM clock %s: %.1f ps, target %.1f ps, no higher tap" $pin $arrival $target]
+          continue
+        }
+        [$first findITerm A] disconnect
+        [$first findITerm A] connect $upper_net
+        puts [format "SRAM clock %s: %.1f ps, target %.1f ps, tap moved up to %s" $pin $arrival $target [$upper_net getName]]
+        lappend next $pin
+      } elseif {$arrival < $target - $sram_clock_tolerance} {
+        # Early: add a delay buffer beside the SRAM's pin, in odb, since the
+        # parasitics stay stale until the round's end
+        set base [string map {\\ {} / _ [ _ ] _} $pin]
+        set net [$iterm getNet]
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $sram_delay_buffer] ${base}_sram_delay_$round]
+        set output [odb::dbNet_create $block ${base}_sram_delay_$round]
+        lassign [$iterm getAvgXY] found x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        $iterm disconnect
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $output
+        $iterm connect $output
+        puts [format "SRAM clock %s: %.1f ps, target %.1f ps, delay buffer added" $pin $arrival $target]
+        lappend next $pin
+      } else {
+        puts [format "SRAM clock %s: %.1f ps, target %.1f ps, tuned" $pin $arrival $target]
+      }
+    }
+    set pending $next
+  }
+  estimate_parasitics -placement
+  foreach iterm $sram_clock_pins {
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    puts [format "SRAM clock %s: final %.1f ps, target %.1f ps" $pin [pin_arrival $pin] $target]
   }
 }

@@ -18,10 +18,9 @@ set route_allow_congestion 1
 set route_end_iteration 6
 
 # Hold the hold repair back at global route
-# After the tree the top's fast-corner hold misses 13,334 endpoints by up to
-# 370 ps on the global routes' parasitics, most of them from skew inside the
-# clk_core tree (297 ps at SS) and the SRAMs' late clock taps. With the tree's
-# 5% buffer cap already spent, the repair ran for over 75 minutes without
-# ending; buffers cannot mend skew of that size, so the first full pass routes
-# the tree's result and reports the misses.
-set groute_hold_reason "hold misses come from the clock tree's skew; the repair at this stage did not end in 75 minutes"
+# This stage repairs with the slow and fast corners loaded together, where the
+# divided clocks take the slow corner's delay up to the divider at the fast corner
+# too and hold reads about 100 ps worse than with the fast corner alone; the tree
+# stage repairs hold with the fast corner alone (flow/rgr_top/cts.tcl). In the
+# first full pass the repair here also ran for over 75 minutes without ending.
+set groute_hold_reason "hold is repaired at the tree stage with the fast corner alone; with both corners loaded here the divided clocks read about 100 ps late at the fast corner"

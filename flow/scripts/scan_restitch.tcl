@@ -39,6 +39,16 @@ proc drop_dead_nets {nets} {
   }
 }
 
+# Release nets that the level holds from repair, such as the divider's clock path
+# at the top, while their scan pins are rewired, and hold them again at the end
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend held_nets [$net getName]
+  }
+}
+
 # Free the scan inputs and the lockup latches' data inputs
 set freed {}
 set rising {}
@@ -167,4 +177,9 @@ foreach chain $scan_chains falling_run $falling_runs rising_run $rising_runs {
   }
   [dict get $tails $chain] connect $previous
   report_line chains.txt "chain $chain length $length falling [llength $falling_run] order arrival_bin_ps $scan_order_bin"
+}
+
+foreach name $held_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { $net setDoNotTouch 1 }
 }
