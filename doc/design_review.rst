@@ -121,7 +121,15 @@ Serious findings
        and the SRAMs arrive 479 to 778 ps, up to 107 ps after the latest register
        (``top-tree-trials``). On the routed top, with hold repair held back after
        the tree, the flow reads hold at FF of -264.7 ps on ``clk_half``, -228.4 ps on
-       ``clk_core`` and -429.2 ps on ``scan_clk``; this finding is open at the top
+       ``clk_core`` and -429.2 ps on ``scan_clk``. Run ``second-pass``, after the
+       tree stage (the top not yet routed): in the partition ``clk_half`` and
+       ``clk_port`` means lie 7.5 ps apart (364.5 and 357.0 ps at SS) and hold at FF
+       is met with 2,777 and 3,170 hold cells; at the top the three clocks' means
+       lie within 6 ps at SS (``clk_core`` 486.7 ps), the SRAMs arrive 442 to
+       467 ps, and with hold repaired at the fast corner alone hold at FF ends at
+       -52.6 ps (``clk_core``), -57.4 ps (``clk_half``) and -97.6 ps (``clk_port``)
+       after 11,312 buffers, and at -124.7 ps in shift after 11,892; this finding is
+       open at the top
 
 Second reading
 --------------

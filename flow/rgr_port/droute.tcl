@@ -1,6 +1,10 @@
 # Partition detailed routing settings
 
-# The router runs all its passes. At the first full pass's outline (79.92 x 144.72 um,
-# about 68% after the hold repair) its first pass left about 41,000 violations and
-# the second had reached 10% after 25 minutes, so that pass stopped after the first;
-# the partition now has the outline that the 58% target gives.
+# Stop the detailed router after its third pass
+# The router counts its passes from zero. On this outline, placed at density 0.58
+# and routed globally with 40% of M2 and 30% of M3 kept free, its first pass took
+# 30 minutes on eight threads and left 28,491 violations, nearly all on M2 and M3,
+# and the second stood at 22,059 at 40% of its windows; at that rate the route ends
+# hours later. Three passes give a database that the later stages and sign-off can
+# read within a working session; the count they leave is recorded in runs/.
+set route_end_iteration 2

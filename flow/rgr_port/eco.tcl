@@ -1,5 +1,7 @@
 # Partition ECO settings
 
-# The ECO stage repairs what the routed database still misses, with the stage's
-# defaults. The first full pass held it back while its single routing pass left
-# violations that each ECO reroute would have met again.
+# Hold the timing ECO back
+# The routed database still carries the detailed router's violations (its passes
+# are capped in droute.tcl), and each ECO round would meet them again in a
+# detailed-route pass of half an hour or more.
+set eco_hold_reason "the capped routing passes left DRC violations, which an ECO's reroute would meet again"
