@@ -201,6 +201,40 @@ overflow is the global router's.
      - 0 at global route
      - 39,690 after the router's first pass
 
+   * - :doc:`second-pass`
+     - ``rgr_port``, derived outline, density 0.66
+     - tree and global route; first router pass
+     - 45,449 after the tree stage
+     - 86.4 x 155.52
+     - 58.4% after the tree stage
+     - +83.2 (``clk_port``, global route)
+     - 0
+     - +11.4 (FF)
+     - 0 (global route, 15% kept free)
+     - 34,663 after the router's first pass
+   * - :doc:`second-pass`
+     - ``rgr_port``, derived outline, density 0.58
+     - tree and global route, 40% of M2 and 30% of M3 kept free
+     - 45,323 after the tree stage
+     - 86.4 x 155.52
+     - 58.3% after the tree stage
+     - +21.9 (``clk_port``, global route)
+     - 0
+     - +10.9 (FF)
+     - 0 (global route)
+     - 28,491 after the router's first pass
+   * - :doc:`second-pass`
+     - ``rgr_top``, 767.88 um die, tree reworked
+     - tree and hold repair at FF alone
+     - 136,297
+     - 767.88 x 369.09
+     - not recorded
+     - not recorded at SS (+3.3 at FF, ``clk_core``)
+     - not recorded
+     - -97.6 (FF, ``clk_port``); -124.7 (FF, shift)
+     - not routed
+     - not routed
+
 Cells after the tree stage count every instance, taps included; the final rows count
 cells without taps and fillers (``reports/cells.final.txt``).
 

@@ -163,6 +163,34 @@ reason) and the chains stitched again by clock arrival, shift hold at FF ended a
 370 ps ahead of the scan clock's mean arrival, against which the shift constraints
 count every output.
 
+Rebuilt on the partition's final tree views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs above read partition views written from the partition's tree stage at
+placement density 0.66. Once the partition was placed again at 0.58, the views were
+written again (``make views-port-early``) and the top ran again from its floorplan
+to the tree stage, with the SRAM delay buffers' nets named apart from the buffers
+(Verilator refuses an instance and a net of one name, which stopped the scan check's
+first attempt). Its tree stage (``reports/cts.txt``)::
+
+    balanced clk_core  registers 26743 min_ps  115.7 mean_ps  486.2 max_ps  659.4
+    func hold_buffers 11306
+    hold clk_core  FF wns_ps    -32.7 tns_ps    -1035.0
+    hold clk_half  FF wns_ps    -57.4 tns_ps    -2083.1
+    hold clk_port  FF wns_ps    -97.4 tns_ps   -27127.6
+    shift hold_buffers 11659
+    hold scan_clk  FF wns_ps   -124.7 tns_ps    -3140.8
+
+The scan shift check on that database (``make check-scan-top SCAN_STAGE=7_cts``)
+FAILS: the 16 partition chains and the top's chains 17 and 18 shift their bits out
+after exactly their length, but the top's chains 16 and 19, stitched again by clock
+arrival in this pass, do not (35 of 83 and 40 of 81 bits wrong, from cycle 7,518 and
+7,515). The trace finds 7,514 and 7,516 flops on them where the stitching step
+reports 7,513 and 7,517, which suggests that one flop of chain 19 is reached from
+chain 16; the cause was not found in this pass. The first pass's chains, stitched by place,
+passed this check. The restitching at the top is therefore an open defect of this
+pass's flow, listed in ``signoff/pending``.
+
 Global route
 ~~~~~~~~~~~~
 

@@ -427,7 +427,8 @@ proc tune_sram_clocks {} {
         set base [string map {\\ {} / _ [ _ ] _} $pin]
         set net [$iterm getNet]
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $sram_delay_buffer] ${base}_sram_delay_$round]
-        set output [odb::dbNet_create $block ${base}_sram_delay_$round]
+        # The net's name differs from the buffer's, which Verilator requires
+        set output [odb::dbNet_create $block ${base}_sram_delay_net_$round]
         lassign [$iterm getAvgXY] found x y
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED

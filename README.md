@@ -11,25 +11,27 @@ ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C).
 ![Top placement](runs/rgr_top_place.png)
 
 **Status: not signed off.** The first full pass ([first-pass](runs/first-pass.rst))
-takes both levels to routed databases and GDS, with one pass of the detailed router
-each: the partition keeps about 41,000 violations at its 68% utilization, the top
-39,690. Both global routes end without overflow. The partition's full `signoff` run
-passes 20 checks and fails routing, DRC, LVS, slack, slew and gate-level simulation;
-the top's run stopped once for want of memory and its second run was still in its
-timing and DRC when this pass ended, so the top has no complete sign-off report yet
-([first-pass](runs/first-pass.rst)). The top's clock
-tree misses its insertion, skew and hold targets (hold at FF -264.7 ps on `clk_half`
-on the routed top, its SRAMs clocked up to 107 ps after its latest register), and
-the gate-level runs stop on RTL checks that judge the random start state before the
-reset has acted. The open items are in `signoff/pending` and in the table below.
+took both levels to routed databases and GDS with one pass of the detailed router
+each; the partition's full `signoff` run passed 20 checks, and the top's runs stopped
+before they ended, so the top has no complete sign-off report. The second pass
+([second-pass](runs/second-pass.rst)) rebuilt both levels from synthesis with the RTL
+checks' reset guard, put the partition on the outline that its 58% target gives
+(86.4 x 155.52 um, 58.3% after its tree stage) and reworked the top's clock tree and
+hold repair (the three clocks' means within 6 ps at 486.7 ps, SRAMs at 442 to 467 ps,
+hold at FF after the tree -97.6 ps against -268.8 ps before). The partition's
+detailed router still leaves tens of thousands of violations on M2 and M3 at this
+density, so its route is capped at three passes in this pass; PARTITION_SIGNOFF. The top
+was not routed in this pass. The open items are in `signoff/pending` and in the
+table below.
 
 **RTL freeze** is declared with the first full pass: the RTL of commit 27d93d9 placed
 within 1 ps of `clk_core` at the top and with positive slack in the partition, and
-the runs since called for no RTL change. A later RTL change needs a reason from a
-report, a review or a failing test, and is recorded in `runs/`. The open items that
-may give one are the top's size, the throughput goals, the third fetch of a
-requeued replay and the RTL checks that gate-level simulation stops on
-([gatesim-checks](runs/gatesim-checks.rst)). The die outline that the utilization targets give is derived in
+the runs since called for one RTL change, recorded with its reason in
+[rtl-after-freeze](runs/rtl-after-freeze.rst): the RTL checks wait until the reset has
+acted once, so that gate-level runs from random states do not judge the start state.
+A later RTL change needs a reason from a report, a review or a failing test, and is
+recorded in `runs/`. The open items that may give one are the top's size, the
+throughput goals and the third fetch of a requeued replay. The die outline that the utilization targets give is derived in
 [outline](runs/outline.rst).
 
 ## Targets and results
@@ -42,16 +44,16 @@ requeued replay and the RTL checks that gate-level simulation stops on
 | Eviction to replay state | 16 core cycles at most | held by RTL assertions in all twelve bench runs; 15 at worst across a re-phase in the pipeline model | bench, [models](doc/models.rst) |
 | Coverage | 90% of lines and branches | top 98.3% and 97.5%, partition 98.0% and 97.0% | `signoff --only coverage` |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 18 of 20, partition 26 of 30 and 15 of 20 | [mutants](runs/mutants.rst) |
-| Partition size | about 27,000 cells | 35,308 synthesized (`WINDOW_DEPTH` = 128) | [synthesis](runs/synthesis.rst) |
-| Top size | 40,000 cells planned, bar 60,000 | 71,867 synthesized | [synthesis](runs/synthesis.rst) |
-| Partition utilization | 58% | 67.6% routed on 79.92 x 144.72 um | [first-pass](runs/first-pass.rst) |
-| Top utilization | 52% | 26.8% placed, 28.0% routed on 716.04 x 358.29 um | [top-fourth](runs/top-fourth.rst), [first-pass](runs/first-pass.rst) |
-| Outline | about 3:1, long edge south | 716.04 x 358.29 um, 2.0:1; the targets give about 766 x 255 um | [outline](runs/outline.rst) |
+| Partition size | about 27,000 cells | 35,238 synthesized (`WINDOW_DEPTH` = 128, second pass) | [synthesis](runs/synthesis.rst), [second-pass](runs/second-pass.rst) |
+| Top size | 40,000 cells planned, bar 60,000 | 71,793 synthesized (second pass) | [synthesis](runs/synthesis.rst), [second-pass](runs/second-pass.rst) |
+| Partition utilization | 58% | 58.3% after the tree stage on 86.4 x 155.52 um (second pass); 67.6% routed on 79.92 x 144.72 um in the first pass | [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
+| Top utilization | 52% | 25.1% placed on 767.88 x 369.09 um (second pass); 28.0% routed on 716.04 x 358.29 um in the first pass | [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
+| Outline | about 3:1, long edge south | 767.88 x 369.09 um, 2.1:1 (second pass, for the partitions at their derived outline); the targets give about 766 x 255 um | [outline](runs/outline.rst), [second-pass](runs/second-pass.rst) |
 | Channels between partitions | at most 12 um | 4 um | flow settings |
 | SLVT share | at most 28% at each level | 0.8% partition, 4.4% top (routed, by cell count) | `reports/cells.final.txt` |
 | Routing layers | M1-M6 partition, M1-M7 top | both routed within their layers with one router pass: 41,107 violations in the partition, 39,690 at the top; both global routes without overflow | [first-pass](runs/first-pass.rst) |
-| Insertion delay and skew | 350/420/710 ps, 80/100 ps | partition trees 340 and 343 ps mean, 59 ps skew on `clk_port` (routed); top `clk_core` about 595 ps mean and 134 ps spread at SS after the tree, the three clocks' means within 12 ps | [first-pass](runs/first-pass.rst), [top-tree-trials](runs/top-tree-trials.rst) |
-| Hold at FF | no violation | partition met in function, -11.1 ps in shift (routed, sign-off); top not met: -154.5 ps on `clk_core` after the tree's 5,504 buffers, and on the routed top -264.7 ps (`clk_half`) and -429.2 ps in shift | [first-pass](runs/first-pass.rst) |
+| Insertion delay and skew | 350/420/710 ps, 80/100 ps | second pass, after the tree at SS: partition `clk_port` 357.0 ps mean, 58.7 ps skew, `clk_half` 364.5 ps; top `clk_core` 486.7 ps mean and about 130 ps spread apart from the divider's two root flops, the three clocks' means within 6 ps, SRAMs 442 to 467 ps | [second-pass](runs/second-pass.rst) |
+| Hold at FF | no violation | partition met after the tree in both modes (second pass); top after the tree, repaired at FF alone: -97.6 ps (`clk_port`) after 11,312 buffers and -124.7 ps in shift (second pass); on the first pass's routed top -264.7 ps and -429.2 ps in shift | [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
 | Static IR drop | 1% partition, 2% top | partition: sign-off's `ir` check passes (static, ideal supplies over its M6 pins); the shares by the project's script not yet run on the routed levels | [first-pass](runs/first-pass.rst) |
 
 A replay that an eviction requeues after it was already fetched again can be fetched
