@@ -70,6 +70,87 @@ For this pass the router is capped at three passes (``flow/rgr_port/droute.tcl``
 twelve threads), so that the later stages and sign-off can read the database, and the
 ECO stage is held again while the route has violations.
 
+The capped route took 1 h 53 min on twelve threads (24 GB at its peak). Its passes
+left 28,491, 9,556 and 8,697 violations, the last spread over M2 to M5
+(``reports/route.txt``, 8,697 markers)::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0      0    273      0    270      0     50      0
+    EOL                  0    251      0    150      0    153      0     75      0     14
+    Metal Spacing      148    326      0   1215      0    281      0    135      0     29
+    Recheck              4    277      0    206      0     30      0      2      0      0
+    Short                0    392     28    499     11    325      9    173     12     32
+    eolKeepOut           0   1311      0    586      0    938      0    411      0     81
+
+a fifth of the first pass's 41,107 after the router's first pass, but not a clean
+route.
+
+The routed partition holds 43,335 cells (cell area 7,473.4 um2, 58.3% of the core;
+0.7% SLVT by cell count, ``reports/cells.final.txt``). Fill ran, the ECO stage passed the database on (held, as above), and
+the final stage's timing on the extracted route (``reports/timing.final_*.txt``)::
+
+    func SS  setup clk_half +275.4  clk_port -178.1 (TNS -298.2)  hold clk_half +86.9  clk_port +38.5
+    func FF  setup clk_half +554.8  clk_port +122.9               hold clk_half +40.2  clk_port +10.8
+    shift FF hold scan_clk -7.9 (TNS -261.4)
+    max_slew_violations 167 at SS, 166 at FF
+
+The setup miss is again on the stream inputs (``get_hdr[5]`` to ``head_index[5]``),
+through their hold chains on a route that still has shorts and detours; setup on
+``clk_port`` had been +21.9 ps at global route. The routed partition
+(``runs/rgr_port_route.png``) shows the densest wiring in the south-west corner,
+beside the stream pins, as in the first pass, and a second dense area west of the
+centre in the upper half.
+
+.. image:: rgr_port_route.png
+   :width: 40%
+
+Sign-off of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rgr_port.toml -j 12 --record`` ran in full on the final database
+and GDS in 16 minutes and ended SIGNOFF FAIL with 19 checks passing (excerpt in
+``runs/rgr_port_signoff_second.txt``; figures in ``runs/signoff.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - what failed
+   * - lock, placement, size, structure, grid, crossings, equiv, design, parasitics,
+       corners, coverage, bench, exceptions, constrained, sdc, power, ir, mutants, rtl
+     - pass
+     -
+   * - gatesim
+     - 24 of 24 runs pass
+     - the check failed only on the pending list's row for the first pass's 0 of 24,
+       which no longer fails; the row was removed
+   * - clocks
+     - 11 of 13
+     - clock slew at TT 85.6 ps against 60 ps on 32 register clock pins (worst
+       ``head_addr[21]``), in both modes; new in this pass and listed as pending
+   * - slack
+     - 27 of 30, open
+     - setup at SS in function -173.7 ps (4 endpoints, ``get_hdr[5]`` to
+       ``head_index[5]``); hold in shift -7.9 ps at FF (124 endpoints) and -3.3 ps
+       at TT (9 endpoints)
+   * - electrical
+     - 7 of 13, open
+     - 167 pins over the 320 ps slew limit at SS, worst the scan enables of the
+       window's grant clock gates at 480 ps (231 in the first pass)
+   * - routing, drc, lvs
+     - open
+     - the capped route's violations: 4 of 33 routing items, 10 of 13 judged DRC
+       rules on 36 of 144 windows, 351 shorts in the GDS (995 in the first pass)
+
+With the pending list brought up to these figures, the same run without
+``--record`` was started again to confirm the verdicts; see the README for its
+result.
+
+Own checks on this pass: the partition's scan shift at its final stage
+(``make check-scan-port SCAN_STAGE=final``) PASS, both chains of 5,654 flops shifting
+81 bits out after exactly their length.
+
 The stream inputs' hold
 ~~~~~~~~~~~~~~~~~~~~~~~
 

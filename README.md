@@ -20,8 +20,13 @@ checks' reset guard, put the partition on the outline that its 58% target gives
 hold repair (the three clocks' means within 6 ps at 486.7 ps, SRAMs at 442 to 467 ps,
 hold at FF after the tree -97.6 ps against -268.8 ps before). The partition's
 detailed router still leaves tens of thousands of violations on M2 and M3 at this
-density, so its route is capped at three passes in this pass; PARTITION_SIGNOFF. The top
-was not routed in this pass. The open items are in `signoff/pending` and in the
+density, so its route is capped at three passes in this pass (8,697 violations left).
+The partition's full `signoff` run on that route passes 19 checks, gate-level
+simulation among them (24 of 24 runs, 0 of 24 in the first pass); it fails clock
+slew at TT (32 pins) and leaves routing, DRC, LVS, slack (-173.7 ps of setup on the
+stream inputs) and slew open ([rgr_port_signoff_second](runs/rgr_port_signoff_second.txt)).
+The top was not routed in this pass, and its chains stitched again by clock arrival
+fail the project's scan shift check on two of four top chains. The open items are in `signoff/pending` and in the
 table below.
 
 **RTL freeze** is declared with the first full pass: the RTL of commit 27d93d9 placed
@@ -39,19 +44,19 @@ throughput goals and the third fetch of a requeued replay. The die outline that 
 | target | specification | measured | run |
 |---|---|---|---|
 | Clock, top | 941.18 ps at SS, within 5% at placement | placed at -0.8 ps on `clk_core`, `clk_half` and `clk_port` met; after the tree -267.3 ps; routed -307.4 ps on `clk_core` at SS (flow's timing), `clk_half` and `clk_port` met | [top-fourth](runs/top-fourth.rst), [first-pass](runs/first-pass.rst) |
-| Clock, partition | 3,764.7 ps and 1,882.4 ps at SS | after global route +31.1 ps (`clk_port`); routed, in sign-off, -220.6 ps on `clk_port` (hold buffers on one input), `clk_half` met | [first-pass](runs/first-pass.rst) |
+| Clock, partition | 3,764.7 ps and 1,882.4 ps at SS | second pass: after global route +21.9 ps (`clk_port`); on the capped route, in sign-off, -173.7 ps on `clk_port` (stream inputs through their hold chains), `clk_half` met | [second-pass](runs/second-pass.rst) |
 | Throughput | 64 bytes per port cycle, every port | 57.47 (latency drawn per request, 20 to 350 core cycles); 59.44 after a stall, 58.48 after a re-phase; 64.00 on every port at a constant latency per port | bench `workload`, `rephase` |
 | Eviction to replay state | 16 core cycles at most | held by RTL assertions in all twelve bench runs; 15 at worst across a re-phase in the pipeline model | bench, [models](doc/models.rst) |
 | Coverage | 90% of lines and branches | top 98.3% and 97.5%, partition 98.0% and 97.0% | `signoff --only coverage` |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 18 of 20, partition 26 of 30 and 15 of 20 | [mutants](runs/mutants.rst) |
 | Partition size | about 27,000 cells | 35,238 synthesized (`WINDOW_DEPTH` = 128, second pass) | [synthesis](runs/synthesis.rst), [second-pass](runs/second-pass.rst) |
 | Top size | 40,000 cells planned, bar 60,000 | 71,793 synthesized (second pass) | [synthesis](runs/synthesis.rst), [second-pass](runs/second-pass.rst) |
-| Partition utilization | 58% | 58.3% after the tree stage on 86.4 x 155.52 um (second pass); 67.6% routed on 79.92 x 144.72 um in the first pass | [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
+| Partition utilization | 58% | 58.3% routed on 86.4 x 155.52 um (second pass, 43,335 cells); 67.6% routed on 79.92 x 144.72 um in the first pass | [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
 | Top utilization | 52% | 25.1% placed on 767.88 x 369.09 um (second pass); 28.0% routed on 716.04 x 358.29 um in the first pass | [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
 | Outline | about 3:1, long edge south | 767.88 x 369.09 um, 2.1:1 (second pass, for the partitions at their derived outline); the targets give about 766 x 255 um | [outline](runs/outline.rst), [second-pass](runs/second-pass.rst) |
 | Channels between partitions | at most 12 um | 4 um | flow settings |
-| SLVT share | at most 28% at each level | 0.8% partition, 4.4% top (routed, by cell count) | `reports/cells.final.txt` |
-| Routing layers | M1-M6 partition, M1-M7 top | both routed within their layers with one router pass: 41,107 violations in the partition, 39,690 at the top; both global routes without overflow | [first-pass](runs/first-pass.rst) |
+| SLVT share | at most 28% at each level | 0.7% partition (routed, second pass), 4.4% top (routed, first pass), by cell count | `reports/cells.final.txt` |
+| Routing layers | M1-M6 partition, M1-M7 top | partition routed within its layers with three router passes, 8,697 violations left (second pass); top routed in the first pass with one pass, 39,690 left; global routes without overflow | [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
 | Insertion delay and skew | 350/420/710 ps, 80/100 ps | second pass, after the tree at SS: partition `clk_port` 357.0 ps mean, 58.7 ps skew, `clk_half` 364.5 ps; top `clk_core` 486.7 ps mean and about 130 ps spread apart from the divider's two root flops, the three clocks' means within 6 ps, SRAMs 442 to 467 ps | [second-pass](runs/second-pass.rst) |
 | Hold at FF | no violation | partition met after the tree in both modes (second pass); top after the tree, repaired at FF alone: -97.6 ps (`clk_port`) after 11,312 buffers and -124.7 ps in shift (second pass); on the first pass's routed top -264.7 ps and -429.2 ps in shift | [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
 | Static IR drop | 1% partition, 2% top | partition: sign-off's `ir` check passes (static, ideal supplies over its M6 pins); the shares by the project's script not yet run on the routed levels | [first-pass](runs/first-pass.rst) |
