@@ -144,8 +144,10 @@ and GDS in 16 minutes and ended SIGNOFF FAIL with 19 checks passing (excerpt in
        rules on 36 of 144 windows, 351 shorts in the GDS (995 in the first pass)
 
 With the pending list brought up to these figures, the same run without
-``--record`` was started again to confirm the verdicts; see the README for its
-result.
+``--record`` (``-j 12``, into ``build/signoff/port_check``) ended SIGNOFF OPEN: 21
+checks pass, gate-level simulation and the record comparison among them, and routing,
+DRC, LVS, slack, clocks and electrical are open, each under its row in
+``signoff/pending``. The partition is therefore not signed off.
 
 Own checks on this pass: the partition's scan shift at its final stage
 (``make check-scan-port SCAN_STAGE=final``) PASS, both chains of 5,654 flops shifting

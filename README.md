@@ -24,7 +24,8 @@ density, so its route is capped at three passes in this pass (8,697 violations l
 The partition's full `signoff` run on that route passes 19 checks, gate-level
 simulation among them (24 of 24 runs, 0 of 24 in the first pass); it fails clock
 slew at TT (32 pins) and leaves routing, DRC, LVS, slack (-173.7 ps of setup on the
-stream inputs) and slew open ([rgr_port_signoff_second](runs/rgr_port_signoff_second.txt)).
+stream inputs) and slew open ([rgr_port_signoff_second](runs/rgr_port_signoff_second.txt));
+run again with those misses listed, it ends SIGNOFF OPEN with 21 checks passing.
 The top was not routed in this pass, and its chains stitched again by clock arrival
 fail the project's scan shift check on two of four top chains. The open items are in `signoff/pending` and in the
 table below.
