@@ -224,6 +224,17 @@ overflow is the global router's.
      - 0 (global route)
      - 28,491 after the router's first pass
    * - :doc:`second-pass`
+     - ``rgr_port``, derived outline, density 0.58
+     - routed, three router passes, final
+     - 43,335
+     - 86.4 x 155.52
+     - 58.3%
+     - -178.1 (``clk_port``)
+     - -0.298
+     - +10.8 (FF, function); -7.9 (FF, shift)
+     - 0 at global route
+     - 8,697 after the router's third pass
+   * - :doc:`second-pass`
      - ``rgr_top``, 767.88 um die, tree reworked
      - tree and hold repair at FF alone
      - 136,297
