@@ -99,12 +99,13 @@ set hold_margin 10
 # stopped at its cap.
 set scan_order_bin 10
 
-# Cap the hold buffers at 10% of the cells
-# The partitions' views now come from their tree stage, so partition inputs ask
-# for no delay beyond their own. At a cap of 5% the function repair stopped after
-# 5,648 buffers with hold at FF still -204.9 ps on clk_core and -119.8 ps on the
-# notice lanes into clk_port's falling-edge registers (about 700 endpoints).
-set repair_hold_args {-max_buffer_percent 10}
+# Cap the hold buffers at 15% of the cells
+# At a cap of 5% the function repair stopped after 5,648 buffers with hold at FF
+# still -204.9 ps on clk_core and -119.8 ps on the notice lanes into clk_port's
+# falling-edge registers (about 700 endpoints). At 10% it stopped at the cap
+# after 11,348 buffers on the routed partition's views, with the notice lanes
+# into the end partitions still at -107.0 ps.
+set repair_hold_args {-max_buffer_percent 15}
 
 # Keep the buffers placed when the cap is reached, where repair_timing stops
 # with RSZ-0060

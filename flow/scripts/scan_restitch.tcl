@@ -104,7 +104,10 @@ foreach chain $scan_chains {
     $input disconnect
     dict set tails $chain $input
   } else {
+    # Rename the port's old net, which now carries a hop inside the chain, since
+    # write_verilog would write it as the port bit and short two drivers
     $port disconnect
+    $net rename "scan_out_${chain}_hop"
     lappend freed $net
     dict set tails $chain $port
   }
@@ -146,7 +149,19 @@ proc stitch_flop {block member previous} {
     set net [odb::dbNet_create $block "[$member getName]_scan_out"]
     $output connect $net
   }
-  return $net
+
+  # Take the chain on from the logic buffer of a flop whose output net is held
+  # A divider counter's output is the divided clock's held path, where neither
+  # the next scan input nor a hold buffer may hang.
+  if {[lsearch -exact $::held_nets [$net getName]] < 0} { return $net }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set buffered [[$inst findITerm Y] getNet]
+    if {$buffered ne "NULL" && [lsearch -exact $::held_nets [$buffered getName]] < 0} { return $buffered }
+  }
+  puts "Error: scan flop [$member getName] drives the held net [$net getName] with no buffer off it"
+  exit 1
 }
 
 # Stitch each chain again, the lockup latch ahead of its falling-edge flops
@@ -163,7 +178,13 @@ foreach chain $scan_chains falling_run $falling_runs rising_run $rising_runs {
   set length 0
   foreach inst $order {
     if {$inst eq "latch"} {
+      # Move the latch beside its new first falling-edge flop, onto that flop's leaf
       set latch [dict get $latches scan_lockup_$chain]
+      set first [lindex $falling_run 0]
+      [$latch findITerm CLK] disconnect
+      [$latch findITerm CLK] connect [[$first findITerm CLK] getNet]
+      $latch setLocation {*}[$first getLocation]
+      $latch setPlacementStatus PLACED
       [$latch findITerm D] connect $previous
       set previous [[$latch findITerm Q] getNet]
       continue
