@@ -33,13 +33,6 @@ set_input_delay {*}$shift_clock -max 5000 $data_inputs
 set_input_delay {*}$shift_clock -min 0 $data_inputs
 set_output_delay {*}$shift_clock -max 5000 [all_outputs]
 set_output_delay {*}$shift_clock -min 0 [all_outputs]
-# The register port's outputs launch from the clk_mgmt registers, whose branch of
-# the scan clock is about 360 ps shorter than the core registers' mean at SS (the
-# tree stage's report). Shift strobes only scan_out, so these pins carry no test
-# data here; their hold budget counts from their own registers instead of the
-# core's mean, 400 ps earlier, which the specification's shift entry allows (a
-# least output delay of at most 0).
-set_output_delay {*}$shift_clock -min -400 [get_ports {mgmt_ack mgmt_rdata[*]}]
 
 # Resets assert at any time and release through synchronisers, which shift on
 # the scan clock here. Bound them to half a scan period and drop hold, which an
