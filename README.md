@@ -26,8 +26,7 @@ simulation among them (24 of 24 runs, 0 of 24 in the first pass); it fails clock
 slew at TT (32 pins) and leaves routing, DRC, LVS, slack (-173.7 ps of setup on the
 stream inputs) and slew open ([rgr_port_signoff_second](runs/rgr_port_signoff_second.txt));
 run again with those misses listed, it ends SIGNOFF OPEN with 21 checks passing.
-The top was not routed in this pass, and its chains stitched again by clock arrival
-fail the project's scan shift check on two of four top chains. The open items are in `signoff/pending` and in the
+The third pass ([third-pass](runs/third-pass.rst)) mended the top's restitch, whose chains now pass the project's scan shift check on all 20 chains after the tree stage, and found at the top's global route that setup and hold fall apart (-1,284.9 ps setup, -422.1 ps hold) as the trees grow on real layers and the divider counter's hold chains lengthen; the top is still not routed. The open items are in `signoff/pending` and in the
 table below.
 
 **RTL freeze** is declared with the first full pass: the RTL of commit 27d93d9 placed
