@@ -17,6 +17,7 @@ module rgr_clock_div (
   logic [1:0] reference;
   logic [1:0] reference_next;
   logic [1:0] count;
+  logic [1:0] count_copy;
   logic [1:0] count_next;
   logic       clk_half_divided;
   logic       clk_port_divided;
@@ -41,8 +42,10 @@ module rgr_clock_div (
   // Step the counter, waiting at 0 for the reference
   // An unknown count or reference resolves to a count of 0 in four-state
   // simulation, so the divided clocks stay low until the first div_sync.
+  // The next state is taken from the count's copy on the tree, so that the
+  // counter flops drive nothing but the clock path
   always_comb begin
-    case (count)
+    case (count_copy)
       2'd3: count_next = 2'd2;
       2'd2: count_next = 2'd1;
       2'd1: count_next = 2'd0;
@@ -63,10 +66,28 @@ module rgr_clock_div (
   always_ff @(posedge clk_core_out) begin
     sync_seen <= div_sync;
     reference <= reference_next;
-    count <= count_next;
+    count_copy <= count_next;
   end
 
-  assign phase = count;
+  // The counter flops launch the divided clocks from the clock tree's root
+  // They are cells, so that synthesis cannot merge them with the registers of
+  // other units that load phase_next and equal the count: merged, the logic of
+  // every such unit ran from the root, some 400 ps ahead of the registers, and
+  // needed that much hold delay on each path. Those registers and the count's
+  // copy above, which feeds the divider's own next state, stay on the tree.
+  rgr_copy_flop u_half_count (
+    .clk(clk_core_out),
+    .d(count_next[0]),
+    .q(count[0])
+  );
+
+  rgr_copy_flop u_port_count (
+    .clk(clk_core_out),
+    .d(count_next[1]),
+    .q(count[1])
+  );
+
+  assign phase = count_copy;
   assign phase_next = count_next;
 
   // Register the hold and the grant pause for the next cycle
@@ -128,6 +149,9 @@ module rgr_clock_div (
   // Check the hold and pause flags against their definitions
   assert property (@(posedge clk_core_out) !checking || held == (count == 2'd0 && reference_next != 2'd3));
   assert property (@(posedge clk_core_out) !checking || pause == (held || count_next != reference_next));
+
+  // Check that the copy equals the count that launches the divided clocks
+  assert property (@(posedge clk_core_out) !checking || count_copy == count);
 
   // Check the phase lengths
   // The count only steps down or waits at 0, so neither divided clock has a

@@ -34,3 +34,24 @@ Effect, as run on the second pass:
 - ``signoff run signoff/rgr_top.toml --only design,bench``: design 14 of 14 and
   bench 17 of 17 passed; with lock, coverage and mutants as CI runs them, see the
   runs table.
+
+Divider counter off the logic
+-----------------------------
+
+Reason: the top's global route in the third pass (:doc:`third-pass`, Global route)
+read -1,284.9 ps of setup at SS, on a path from the divider's counter flop at the
+``clk_core`` root through its logic buffer and about 25 hold buffers to
+``u_link_tx7/u_notice/phase[1]``. Synthesis had merged every unit's register that
+loads ``phase_next`` (the channels', delivery engines', notice collectors' and
+register bridge's ``phase``) with the counter flops, which hold the same value, so
+all of that logic ran from the two flops that the flow moves to the clock root,
+some 400 ps ahead of the registers, and hold repair padded each of those paths.
+
+Change: in ``rgr_clock_div`` the counter flops are cells (``rgr_copy_flop``
+``u_half_count`` and ``u_port_count``), which synthesis cannot merge, and drive
+nothing but the divided clocks' buffers. The divider's next state, ``phase`` and
+``phase_next`` come from ``count_copy``, an ordinary register on the tree that
+loads the same next state on the same edge. A new check holds ``count_copy`` equal
+to the counter after the divider's warm-up; the flow's tree stage no longer finds an
+inverter or logic loads on the counter's net and takes the scan chain on from the
+counter's own buffer.

@@ -21,8 +21,8 @@ set balance_tolerance 16
 # Clock-path cells of the divider, moved to the clk_core root after the tree
 # is built. The tree builder places the clock muxes at their sinks' centre.
 set divider_cells {
-  u_clock_div/u_half_buffer/clk_in$_DFF_P_ u_clock_div/u_half_buffer/u_buffer
-  u_clock_div/u_port_buffer/clk_in$_DFF_P_ u_clock_div/u_port_buffer/u_buffer
+  u_clock_div/u_half_count/u_flop u_clock_div/u_half_buffer/u_buffer
+  u_clock_div/u_port_count/u_flop u_clock_div/u_port_buffer/u_buffer
 }
 set divider_inverter INVx4_ASAP7_75t_SL
 set counter_logic_buffer BUFx2_ASAP7_75t_SL
@@ -33,10 +33,11 @@ set input_clock_buffer BUFx16f_ASAP7_75t_SL
 # other divider flops (reference, sync_seen, held and pause) stay on the tree:
 # at the root, held and pause launched about 380 ps ahead of the 417 flops that
 # they feed, which failed hold by up to 301 ps at FF on the tree stage's database
-# and asked for more hold buffers than the repair's cap allows. On the tree, only
-# the counter's own loads need hold delay.
+# and asked for more hold buffers than the repair's cap allows. The counter flops
+# drive the clock path and the scan chain alone; the count's copy on the tree
+# feeds the logic (rgr_clock_div).
 set divider_flops {
-  u_clock_div/u_half_buffer/clk_in$_DFF_P_ u_clock_div/u_port_buffer/clk_in$_DFF_P_
+  u_clock_div/u_half_count/u_flop u_clock_div/u_port_count/u_flop
 }
 set core_root_cell u_clock_div/u_core_mux/u_mux
 
@@ -50,8 +51,8 @@ set root_path_masters {
   u_clock_div/u_port_mux/u_mux AO22x2_ASAP7_75t_SL
   u_clock_div/u_half_buffer/u_buffer BUFx4_ASAP7_75t_SL
   u_clock_div/u_port_buffer/u_buffer BUFx4_ASAP7_75t_SL
-  u_clock_div/u_half_buffer/clk_in$_DFF_P_ SDFHx2_ASAP7_75t_SL
-  u_clock_div/u_port_buffer/clk_in$_DFF_P_ SDFHx2_ASAP7_75t_SL
+  u_clock_div/u_half_count/u_flop SDFHx2_ASAP7_75t_SL
+  u_clock_div/u_port_count/u_flop SDFHx2_ASAP7_75t_SL
 }
 
 # Tree levels between an SRAM's clock pin and the registers' leaf buffers
@@ -282,8 +283,6 @@ proc after_clock_tree {} {
     -buffer_name clk_core_input -net_name clk_core_buffered
 
   # Clock the divider flops from the root net, next to the root mux
-  # The inverter that synthesis put between each counter flop and its clock
-  # buffer moves with them and is sized up, since it drives the divided clock.
   set root [top_instance $core_root_cell]
   set root_net [output_net $root]
   foreach name $divider_flops {
@@ -291,23 +290,29 @@ proc after_clock_tree {} {
   }
   set moved [lmap name $::divider_cells {top_instance $name}]
   # Keep the repairs off the divided clocks' path from the counter to its buffer
-  # The inverter's net also feeds the counter's next-state logic, and hold
-  # buffers placed on it delayed clk_half by about 700 ps.
+  # Hold buffers placed on that path once delayed clk_half by about 700 ps. An
+  # inverter that synthesis may put between a counter flop and its clock buffer
+  # moves with them and is sized up, since it drives the divided clock.
   foreach name {u_clock_div/u_half_buffer/u_buffer u_clock_div/u_port_buffer/u_buffer} {
     set buffer [top_instance $name]
     set input [[$buffer findITerm A] getNet]
-    set inverter [[$input getFirstOutput] getInst]
-    $inverter swapMaster [[ord::get_db] findMaster $::divider_inverter]
-    lappend moved $inverter
-    set counter_net [[$inverter findITerm A] getNet]
-    # The counter's logic loads hang on a buffer of their own, off the held net,
-    # so that hold repair can reach them: held with the clock path, the counter's
-    # two paths into the tree's flops kept -204.9 ps of hold at FF.
+    set counter_net $input
+    set driver [[$input getFirstOutput] getInst]
+    if {[string match INV* [[$driver getMaster] getName]]} {
+      $driver swapMaster [[ord::get_db] findMaster $::divider_inverter]
+      lappend moved $driver
+      $driver setDoNotTouch 1
+      set counter_net [[$driver findITerm A] getNet]
+    }
+    # Any logic load of the counter hangs on a buffer of its own, off the held
+    # net, and the scan chain continues from that buffer. The counter's copy on
+    # the tree feeds the logic (rgr_clock_div), so the buffer normally carries
+    # the scan chain alone.
     set counter [[$counter_net getFirstOutput] getInst]
     set logic_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::counter_logic_buffer] [$counter getName]_logic_buffer]
     set logic_net [odb::dbNet_create $block [$counter getName]_logic]
     foreach iterm [$counter_net getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getInst] eq $inverter} continue
+      if {![$iterm isInputSignal] || [$iterm getInst] eq $buffer || [$iterm getInst] eq $driver} continue
       $iterm disconnect
       $iterm connect $logic_net
     }
@@ -315,7 +320,7 @@ proc after_clock_tree {} {
     [$logic_buffer findITerm Y] connect $logic_net
     $logic_buffer setPlacementStatus PLACED
     lappend moved $logic_buffer
-    foreach object [list $counter_net $input $inverter] {
+    foreach object [list $counter_net $input] {
       $object setDoNotTouch 1
     }
   }

@@ -10,6 +10,11 @@ set die_height 369.09
 set core_margin 1.08
 set macro_halo 2
 set route_layers {M2 M7}
+# Clock nets route on M4 to M7, the layers that the tree stage's estimate (M5)
+# stands for. On M2 to M7 the third pass's trial global route made the trees 90
+# to 170 ps longer than estimated and put up to 70 ps between the clocks' means;
+# on M4 to M7 the clocks stayed within 40 ps of each other.
+set clock_route_layers {M4 M7}
 set pin_layers {M3 M5 M7}
 
 # Macro plan (um)

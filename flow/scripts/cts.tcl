@@ -10,7 +10,8 @@ source $flow_dir/$level/cts.tcl
 # With several corners, the tree builder finds no physical master for its dummy loads (CTS-0118).
 open_stage $level_dir/6_place.odb
 set_dont_use $dont_use_cells
-set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
+# A level may keep its clock nets on a band of upper layers (clock_route_layers)
+set_routing_layers -signal [join $route_layers -] -clock [join [expr {[info exists clock_route_layers] ? $clock_route_layers : $route_layers}] -]
 set block [ord::get_db_block]
 set report cts.txt
 file delete $level_dir/reports/$report

@@ -23,7 +23,8 @@ set ::clock_tree_built 1
 open_stage_corners $level_dir/$::env(FLOW_FROM).odb $corners $mode
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
-set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
+# A level may keep its clock nets on a band of upper layers (clock_route_layers)
+set_routing_layers -signal [join $route_layers -] -clock [join [expr {[info exists clock_route_layers] ? $clock_route_layers : $route_layers}] -]
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set report cts.txt

@@ -15,7 +15,8 @@ set report groute.txt
 file delete $level_dir/reports/$report $level_dir/reports/groute_start.txt
 
 # Set the layers and the share of each layer's tracks kept free for detailed routing
-set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
+# A level may keep its clock nets on a band of upper layers (clock_route_layers)
+set_routing_layers -signal [join $route_layers -] -clock [join [expr {[info exists clock_route_layers] ? $clock_route_layers : $route_layers}] -]
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -17,7 +17,8 @@ read_db $level_dir/$stage.odb
 read_corner_libs $corner
 read_stage_sdc $mode
 set_kit_rc
-set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
+# A level may keep its clock nets on a band of upper layers (clock_route_layers)
+set_routing_layers -signal [join $route_layers -] -clock [join [expr {[info exists clock_route_layers] ? $clock_route_layers : $route_layers}] -]
 if {$routed} {
   set_propagated_clock [all_clocks]
   read_spef $level_dir/final.spef

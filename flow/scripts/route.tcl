@@ -10,7 +10,8 @@ set report route.txt
 file delete $level_dir/reports/$report
 
 # Route within the level's layers
-set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
+# A level may keep its clock nets on a band of upper layers (clock_route_layers)
+set_routing_layers -signal [join $route_layers -] -clock [join [expr {[info exists clock_route_layers] ? $clock_route_layers : $route_layers}] -]
 # A level may cap the router's passes
 set passes [expr {[info exists route_end_iteration] ? [list -droute_end_iter $route_end_iteration] : {}}]
 detailed_route -output_drc $level_dir/reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1 {*}$passes

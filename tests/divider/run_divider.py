@@ -12,7 +12,7 @@ ROOT = Path(__file__).resolve().parents[2]
 RTL = ROOT / "rtl"
 SDC = ROOT / "constraints" / "rgr_top.func.sdc"
 BENCH = Path(__file__).resolve().parent / "divider_bench.sv"
-DIVIDER_FILES = ["rgr_clock_div.sv", "rgr_clock_buffer.sv", "rgr_clock_mux.sv"]
+DIVIDER_FILES = ["rgr_clock_div.sv", "rgr_clock_buffer.sv", "rgr_clock_mux.sv", "rgr_copy_flop.sv"]
 
 # The fault run restarts the count on every div_sync instead of letting it
 # run down to 0, which shortens a phase when the pulse is out of phase.
