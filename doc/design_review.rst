@@ -93,7 +93,11 @@ Serious findings
        bank row), and the routed top's global route, with the tree and 670 repair
        cells in, without overflow after fourteen (M2 19.7%, M6 22.2% used). Its
        detailed route's single pass left 39,690 violations, mostly on M2 and M3, as
-       the partition's did; they are the router's first-pass state, not congestion
+       the partition's did; they are the router's first-pass state, not congestion.
+       Run ``fourth-pass``: the top's global route with the tree, 17,034 function
+       and 12,787 shift hold buffers in (143,388 cells) ends without overflow after
+       fifteen extra passes (M2 19.65%, M3 18.73%, M4 21.77%, M5 14.88%, M6 23.57%, M7
+       6.24%; 2,931,386 um), with the clock nets on M4 to M7
    * - R10
      - The spine and the top's cell estimate were undersized.
      - medium
@@ -128,8 +132,16 @@ Serious findings
        lie within 6 ps at SS (``clk_core`` 486.7 ps), the SRAMs arrive 442 to
        467 ps, and with hold repaired at the fast corner alone hold at FF ends at
        -52.6 ps (``clk_core``), -57.4 ps (``clk_half``) and -97.6 ps (``clk_port``)
-       after 11,312 buffers, and at -124.7 ps in shift after 11,892; this finding is
-       open at the top
+       after 11,312 buffers, and at -124.7 ps in shift after 11,892. Run
+       ``fourth-pass``, after the tree stage: the partition as in the second pass;
+       at the top, with the divider's counter driving only the clock path, the three
+       clocks' means lie within 7.2 ps (481.9 to 489.1 ps at SS by sign-off's arrival
+       helper), and with hold repaired at FF alone, hold at FF ends at -21.9 ps
+       (``clk_core``), -22.8 ps (``clk_half``) and -23.1 ps (``clk_port``) after
+       17,034 buffers, most of them on the zero-cycle transfers from ``clk_core``
+       into the link transmitters' falling-edge registers, and at -90.4 ps in shift
+       after 12,787. On the top's global routes, with both corners loaded, hold at
+       FF reads -222.9 to -466.3 ps; this finding is open at the top
 
 Second reading
 --------------

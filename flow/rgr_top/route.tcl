@@ -24,3 +24,12 @@ set route_end_iteration 6
 # stage repairs hold with the fast corner alone (flow/rgr_top/cts.tcl). In the
 # first full pass the repair here also ran for over 75 minutes without ending.
 set groute_hold_reason "hold is repaired at the tree stage with the fast corner alone; with both corners loaded here the divided clocks read about 100 ps late at the fast corner"
+
+# Hold every repair at global route back
+# With the divider's counter off the logic, the fourth pass's global route read
+# setup at SS of -322.9 ps (clk_core) and -294.8 ps (clk_half) and hold at FF of
+# -222.9 to -466.3 ps, with both corners loaded, where the divided clocks read
+# about 100 ps late at FF. Hold repair here ran for over 75 minutes without ending
+# in the first full pass, and the third pass's repair was stopped unfinished. The
+# routed database is judged on extracted parasitics one corner at a time instead.
+set groute_repair_reason "with both corners loaded the divided clocks read about 100 ps late at FF, and the repairs here did not end in earlier passes; the routed database is judged on extracted parasitics one corner at a time"

@@ -37,18 +37,23 @@ proc reroute_changes {} {
   global_route -end_incremental -congestion_report_file $::level_dir/reports/congestion_repair.rpt
   estimate_parasitics -global_routing
 }
-set cells [llength [$block getInsts]]
-repair_design
-reroute_changes
-repair_timing -setup {*}$repair_setup_args
-# A level may hold hold repair back, saying why in groute_hold_reason
-if {[info exists groute_hold_reason]} {
-  report_line $report "hold repair held: $groute_hold_reason"
+# A level may hold every repair back, saying why in groute_repair_reason
+if {[info exists groute_repair_reason]} {
+  report_line $report "repair held: $groute_repair_reason"
 } else {
-  repair_hold
+  set cells [llength [$block getInsts]]
+  repair_design
+  reroute_changes
+  repair_timing -setup {*}$repair_setup_args
+  # A level may hold hold repair back, saying why in groute_hold_reason
+  if {[info exists groute_hold_reason]} {
+    report_line $report "hold repair held: $groute_hold_reason"
+  } else {
+    repair_hold
+  }
+  reroute_changes
+  report_line $report "repair_cells [expr {[llength [$block getInsts]] - $cells}]"
 }
-reroute_changes
-report_line $report "repair_cells [expr {[llength [$block getInsts]] - $cells}]"
 
 check_placement -verbose
 global_connect
