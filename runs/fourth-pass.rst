@@ -124,3 +124,46 @@ partition's views, which this pass wrote from the partition's final database
 (``make -o build/flow/rgr_top/9_route.odb build/flow/rgr_top/final.odb
 build/flow/rgr_top/final.gds``; the ``-o`` keeps make from routing the top again
 for the change of view folder, since the stages' stamps hold the views' paths).
+
+Top sign-off run
+----------------
+
+``signoff run signoff/rgr_top.toml -j 6 --only`` every check but ``bench``,
+``coverage``, ``mutants`` and ``drc`` (the first three passed on the same RTL in
+this pass's CI run: 17 of 17 bench runs, coverage, and mutants with survivors 3, 4,
+14 and 27 of 30 and 90 and 108 of 20 in control; ``drc`` was left out for its run
+time). The run was stopped after 77 minutes, so that the pass could land, before
+``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``ir``, ``routing``,
+``levels`` and ``goals`` ended. Excerpt in :download:`rgr_top_signoff_fourth.txt`;
+what ended:
+
+- pass: lock, structure, design, equiv, rtl, placement, grid, parasitics, corners,
+  power; open: size (66,770 cells against 60,000), gatesim (12 of 24);
+- fail: lvs (3,539 shorts from the one-pass route), crossings (8 of 9:
+  ``u_mgmt_bridge.request_wdata`` and ``scan_out`` match no entry left), macros
+  (the partition's final LEF differs from the tree-stage LEF that the top was laid
+  out with, in its obstructions on the threshold-voltage layers and 7 more), electrical
+  (2,212 pins over the slew limit at SS, worst the divided clocks' scan-bypass mux
+  inputs ``u_half_mux/u_mux/B2`` at 3.43 ns, which the top's tree leaves undriven in
+  function mode, and 26 over capacitance), slack (27 of 42 items).
+- slack: setup at SS -369.3 ps (``u_alloc/grant1_pick[1]`` to ``fab_req_tag[0]``,
+  987 endpoints); hold at SS -301.9 ps and at FF -336.9 ps, worst from
+  ``u_deliver7`` into ``u_link_tx7/ld_data_n[129]`` (3,825 and 8,625 endpoints),
+  the zero-cycle transfers that the tree stage's repair had closed to -22.8 ps;
+  shift hold at SS -245.6 ps inside the link transmitters' chains and -165.5 ps at
+  ``mgmt_rdata[19]``.
+
+The gate-level runs on the final netlist stop at 4.00 ns on the partition's credit
+check in ``u_port1`` from every random start, while those on the synthesized netlist
+pass; the cause is not yet traced.
+
+What was not run
+----------------
+
+The top's DRC check, its remaining sign-off checks (above), its ECO stage (held), the
+final stage's own reports and the project's flat timing, crossing-report and
+measured-target scripts on the routed top. The diagnosis of the hold that opens
+between the tree's estimate and the routes is the next step: a probe of the clock
+arrivals on the extracted parasitics against the placement estimate of the same
+database, grouped as above, then a tree stage that balances the link transmitters'
+falling-edge registers against the registers that feed them.

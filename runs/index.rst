@@ -245,6 +245,28 @@ overflow is the global router's.
      - -97.6 (FF, ``clk_port``); -124.7 (FF, shift)
      - not routed
      - not routed
+   * - :doc:`third-pass`
+     - ``rgr_top``, on the routed partition's views
+     - tree, hold repair at FF alone, global route (repair stopped)
+     - 140,879
+     - 767.88 x 369.09
+     - not recorded
+     - -1,284.9 (``clk_core``, global route)
+     - not recorded
+     - -45.5 (FF, after the tree); -422.1 (FF, global route)
+     - 0 at global route
+     - not routed
+   * - :doc:`fourth-pass`
+     - ``rgr_top``, divider counter off the logic, clock nets on M4 to M7
+     - routed, one router pass, final and GDS
+     - 143,388
+     - 767.88 x 369.09
+     - not recorded
+     - -322.9 (``clk_core``, global route, both corners loaded)
+     - -43.975
+     - -21.9 (FF, after the tree); -466.3 (FF, global route, ``clk_half``)
+     - 0 at global route
+     - 47,581 after the router's first pass
 
 Cells after the tree stage count every instance, taps included; the final rows count
 cells without taps and fillers (``reports/cells.final.txt``).

@@ -26,7 +26,8 @@ simulation among them (24 of 24 runs, 0 of 24 in the first pass); it fails clock
 slew at TT (32 pins) and leaves routing, DRC, LVS, slack (-173.7 ps of setup on the
 stream inputs) and slew open ([rgr_port_signoff_second](runs/rgr_port_signoff_second.txt));
 run again with those misses listed, it ends SIGNOFF OPEN with 21 checks passing.
-The third pass ([third-pass](runs/third-pass.rst)) mended the top's restitch, whose chains now pass the project's scan shift check on all 20 chains after the tree stage, and found at the top's global route that setup and hold fall apart (-1,284.9 ps setup, -422.1 ps hold) as the trees grow on real layers and the divider counter's hold chains lengthen; the top is still not routed. The open items are in `signoff/pending` and in the
+The third pass ([third-pass](runs/third-pass.rst)) mended the top's restitch, whose chains now pass the project's scan shift check on all 20 chains after the tree stage, and found at the top's global route that setup and hold fall apart (-1,284.9 ps setup, -422.1 ps hold) as the trees grow on real layers and the divider counter's hold chains lengthen; the top is still not routed.
+The fourth pass ([fourth-pass](runs/fourth-pass.rst)) rebuilt both levels from synthesis, took the divider's counter off the logic (an RTL change with its reason in [rtl-after-freeze](runs/rtl-after-freeze.rst)), which brought the top's setup at global route from -1,284.9 ps to -322.9 ps, and routed the top for the first time since the first pass: one pass of the detailed router (47,581 markers), fill, final stage and GDS, on the routed partition's views. Its sign-off run, with the testbench, coverage, mutants and DRC left out (the first three passed on the same RTL in this pass's CI run), is summarized in the record; the top's hold at FF still falls apart between the tree's estimate and the routes (-466.3 ps at global route), and the partition, rebuilt the same, stays SIGNOFF OPEN with 21 checks passing. The open items are in `signoff/pending` and in the
 table below.
 
 **RTL freeze** is declared with the first full pass: the RTL of commit 27d93d9 placed
@@ -50,15 +51,15 @@ throughput goals and the third fetch of a requeued replay. The die outline that 
 | Coverage | 90% of lines and branches | top 98.3% and 97.5%, partition 98.0% and 97.0% | `signoff --only coverage` |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 18 of 20, partition 26 of 30 and 15 of 20 | [mutants](runs/mutants.rst) |
 | Partition size | about 27,000 cells | 35,238 synthesized (`WINDOW_DEPTH` = 128, second pass) | [synthesis](runs/synthesis.rst), [second-pass](runs/second-pass.rst) |
-| Top size | 40,000 cells planned, bar 60,000 | 71,793 synthesized (second pass) | [synthesis](runs/synthesis.rst), [second-pass](runs/second-pass.rst) |
+| Top size | 40,000 cells planned, bar 60,000 | 72,177 synthesized and 66,770 routed, buffers and ties aside (fourth pass) | [synthesis](runs/synthesis.rst), [fourth-pass](runs/fourth-pass.rst) |
 | Partition utilization | 58% | 58.3% routed on 86.4 x 155.52 um (second pass, 43,335 cells); 67.6% routed on 79.92 x 144.72 um in the first pass | [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
 | Top utilization | 52% | 25.1% placed on 767.88 x 369.09 um (second pass); 28.0% routed on 716.04 x 358.29 um in the first pass | [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
 | Outline | about 3:1, long edge south | 767.88 x 369.09 um, 2.1:1 (second pass, for the partitions at their derived outline); the targets give about 766 x 255 um | [outline](runs/outline.rst), [second-pass](runs/second-pass.rst) |
 | Channels between partitions | at most 12 um | 4 um | flow settings |
 | SLVT share | at most 28% at each level | 0.7% partition (routed, second pass), 4.4% top (routed, first pass), by cell count | `reports/cells.final.txt` |
-| Routing layers | M1-M6 partition, M1-M7 top | partition routed within its layers with three router passes, 8,697 violations left (second pass); top routed in the first pass with one pass, 39,690 left; global routes without overflow | [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
+| Routing layers | M1-M6 partition, M1-M7 top | partition routed within its layers with three router passes, 8,697 violations left (second and fourth passes); top routed with one pass in the first pass (39,690 left) and the fourth (47,581 left, clock nets on M4-M7); global routes without overflow | [fourth-pass](runs/fourth-pass.rst), [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
 | Insertion delay and skew | 350/420/710 ps, 80/100 ps | second pass, after the tree at SS: partition `clk_port` 357.0 ps mean, 58.7 ps skew, `clk_half` 364.5 ps; top `clk_core` 486.7 ps mean and about 130 ps spread apart from the divider's two root flops, the three clocks' means within 6 ps, SRAMs 442 to 467 ps | [second-pass](runs/second-pass.rst) |
-| Hold at FF | no violation | partition met after the tree in both modes (second pass); top after the tree, repaired at FF alone: -97.6 ps (`clk_port`) after 11,312 buffers and -124.7 ps in shift (second pass); on the first pass's routed top -264.7 ps and -429.2 ps in shift | [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
+| Hold at FF | no violation | fourth pass, top after the tree at FF alone: -23.1 ps (`clk_port`) after 17,034 buffers, -90.4 ps in shift after 12,787; at the top's global route -466.3 ps (`clk_half`, both corners loaded); partition met after the tree in both modes (second pass); top after the tree, repaired at FF alone: -97.6 ps (`clk_port`) after 11,312 buffers and -124.7 ps in shift (second pass); on the first pass's routed top -264.7 ps and -429.2 ps in shift | [fourth-pass](runs/fourth-pass.rst), [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
 | Static IR drop | 1% partition, 2% top | partition: sign-off's `ir` check passes (static, ideal supplies over its M6 pins); the shares by the project's script not yet run on the routed levels | [first-pass](runs/first-pass.rst) |
 
 A replay that an eviction requeues after it was already fetched again can be fetched
