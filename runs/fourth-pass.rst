@@ -144,8 +144,8 @@ what ended:
   (the partition's final LEF differs from the tree-stage LEF that the top was laid
   out with, in its obstructions on the threshold-voltage layers and 7 more), electrical
   (2,212 pins over the slew limit at SS, worst the divided clocks' scan-bypass mux
-  inputs ``u_half_mux/u_mux/B2`` at 3.43 ns, which the top's tree leaves undriven in
-  function mode, and 26 over capacitance), slack (27 of 42 items).
+  inputs ``u_half_mux/u_mux/B2`` at 3.43 ns, the scan clock's input, not yet traced,
+  and 26 over capacitance), slack (27 of 42 items).
 - slack: setup at SS -369.3 ps (``u_alloc/grant1_pick[1]`` to ``fab_req_tag[0]``,
   987 endpoints); hold at SS -301.9 ps and at FF -336.9 ps, worst from
   ``u_deliver7`` into ``u_link_tx7/ld_data_n[129]`` (3,825 and 8,625 endpoints),
