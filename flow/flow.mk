@@ -123,12 +123,21 @@ $(FLOW_BUILD)/$(1)/fill.stamp: $(FLOW_BUILD)/$(1)/9_route.odb $(SCRIPTS)/fill.tc
 $(FLOW_BUILD)/$(1)/10_fill.odb: $(FLOW_BUILD)/$(1)/fill.stamp
 	$$(call run_stage,$(1),10_fill,$(OPENROAD) $(SCRIPTS)/fill.tcl)
 
-$(FLOW_BUILD)/$(1)/eco.stamp: $(FLOW_BUILD)/$(1)/10_fill.odb $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/fillers.tcl $(BACKEND) $(FLOW_DIR)/$(1)/level.tcl $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/$(1)/place.tcl $(FLOW_DIR)/$(1)/cts.tcl $(FLOW_DIR)/$(1)/route.tcl $(wildcard $(FLOW_DIR)/$(1)/droute.tcl $(FLOW_DIR)/$(1)/eco.tcl) constraints/$(1).func.sdc constraints/$(1).shift.sdc $(2) FORCE
+# ECO_HOLD="reason" holds the level's timing ECO back for one build (the stage then
+# passes the filled database on, and its report gives the reason); the setting is
+# an input of the stage, so changing it runs the stage again
+ECO_HOLD ?=
+$(FLOW_BUILD)/$(1)/eco_hold.setting: FORCE
+	@mkdir -p $$(@D)
+	@echo '$$(ECO_HOLD)' > $$@.new
+	@cmp -s $$@.new $$@ || mv $$@.new $$@
+	@rm -f $$@.new
+$(FLOW_BUILD)/$(1)/eco.stamp: $(FLOW_BUILD)/$(1)/10_fill.odb $(FLOW_BUILD)/$(1)/eco_hold.setting $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/fillers.tcl $(BACKEND) $(FLOW_DIR)/$(1)/level.tcl $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/$(1)/place.tcl $(FLOW_DIR)/$(1)/cts.tcl $(FLOW_DIR)/$(1)/route.tcl $(wildcard $(FLOW_DIR)/$(1)/droute.tcl $(FLOW_DIR)/$(1)/eco.tcl) constraints/$(1).func.sdc constraints/$(1).shift.sdc $(2) FORCE
 	$$(stamp)
 $(FLOW_BUILD)/$(1)/11_eco.odb: $(FLOW_BUILD)/$(1)/eco.stamp
-	$$(call run_stage,$(1),11_eco_func,FLOW_MODE=func FLOW_FROM=10_fill FLOW_TO=11_eco_func $(OPENROAD) $(SCRIPTS)/eco.tcl)
+	$$(call run_stage,$(1),11_eco_func,FLOW_ECO_HOLD='$$(ECO_HOLD)' FLOW_MODE=func FLOW_FROM=10_fill FLOW_TO=11_eco_func $(OPENROAD) $(SCRIPTS)/eco.tcl)
 	$$(call run_stage,$(1),11_eco_func_route,FLOW_MODE=func FLOW_TO=11_eco_func $(ROUTE_OPENROAD) $(SCRIPTS)/eco_route.tcl)
-	$$(call run_stage,$(1),11_eco_shift,FLOW_MODE=shift FLOW_FROM=11_eco_func FLOW_TO=11_eco $(OPENROAD) $(SCRIPTS)/eco.tcl)
+	$$(call run_stage,$(1),11_eco_shift,FLOW_ECO_HOLD='$$(ECO_HOLD)' FLOW_MODE=shift FLOW_FROM=11_eco_func FLOW_TO=11_eco $(OPENROAD) $(SCRIPTS)/eco.tcl)
 	$$(call run_stage,$(1),11_eco_shift_route,FLOW_MODE=shift FLOW_TO=11_eco $(ROUTE_OPENROAD) $(SCRIPTS)/eco_route.tcl)
 
 $(FLOW_BUILD)/$(1)/final.stamp: $(FLOW_BUILD)/$(1)/11_eco.odb $(SCRIPTS)/final.tcl $(SCRIPTS)/fillers.tcl $(BACKEND) $(FLOW_DIR)/$(1)/level.tcl FORCE

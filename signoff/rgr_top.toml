@@ -91,6 +91,14 @@ from = ["rst_mgmt_n"]
 to = ["u_mgmt_bridge.u_mgmt_reset.u_first", "u_mgmt_bridge.u_mgmt_reset.u_second"]
 reason = "rst_mgmt_n is asserted asynchronously and released through the clk_mgmt reset synchronizer"
 
+# Listed ahead of the request fields' entry, since the first entry that matches a
+# crossing takes it, and that entry names request_wdata too
+[[crossing]]
+scheme = "other"
+from = ["u_mgmt_bridge.request_wdata"]
+to = ["scan_out"]
+reason = "a top scan chain ends on a request_wdata register, so its scan_out follows a clk_mgmt register; the pin carries nothing in function mode, where the constraints set a false path to it"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_mgmt_bridge.request_we", "u_mgmt_bridge.request_addr", "u_mgmt_bridge.request_wdata"]
@@ -102,12 +110,6 @@ scheme = "qualified"
 from = ["u_mgmt_bridge.answer"]
 to = ["mgmt_rdata"]
 reason = "the answer is loaded before ack rises and held while it is high; the clk_mgmt side loads it when the synchronized ack is seen"
-
-[[crossing]]
-scheme = "other"
-from = ["u_mgmt_bridge.request_wdata"]
-to = ["scan_out"]
-reason = "a top scan chain ends on a request_wdata register, so its scan_out follows a clk_mgmt register; the pin carries nothing in function mode, where the constraints set a false path to it"
 
 # Partition outputs without a clock in the views
 [[crossing]]

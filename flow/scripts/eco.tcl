@@ -26,6 +26,10 @@ proc pass_on {from to} {
   # then take the stage for out of date
   foreach copy [list $to.odb $to.spef] { file mtime $copy [clock seconds] }
 }
+# ECO_HOLD on make's command line holds the stage back for one build, with its reason
+if {[info exists ::env(FLOW_ECO_HOLD)] && [string trim $::env(FLOW_ECO_HOLD)] ne ""} {
+  set eco_hold_reason "held for this build (ECO_HOLD): [string trim $::env(FLOW_ECO_HOLD)]"
+}
 if {[info exists eco_hold_reason]} {
   report_line $report "eco held: $eco_hold_reason"
   pass_on $from $to
