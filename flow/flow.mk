@@ -118,7 +118,12 @@ $(FLOW_BUILD)/$(1)/route.stamp: $(FLOW_BUILD)/$(1)/8_groute.odb $(SCRIPTS)/route
 $(FLOW_BUILD)/$(1)/9_route.odb: $(FLOW_BUILD)/$(1)/route.stamp
 	$$(call run_stage,$(1),9_route,$(ROUTE_OPENROAD) $(SCRIPTS)/route.tcl)
 
-$(FLOW_BUILD)/$(1)/fill.stamp: $(FLOW_BUILD)/$(1)/9_route.odb $(SCRIPTS)/fill.tcl $(SCRIPTS)/fillers.tcl $(BACKEND) $(FLOW_DIR)/$(1)/level.tcl FORCE
+$(FLOW_BUILD)/$(1)/repair.stamp: $(FLOW_BUILD)/$(1)/9_route.odb $(SCRIPTS)/route_repair.tcl $(BACKEND) $(FLOW_DIR)/$(1)/level.tcl $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/$(1)/route.tcl $(wildcard $(FLOW_DIR)/$(1)/repair.tcl) FORCE
+	$$(stamp)
+$(FLOW_BUILD)/$(1)/9_repair.odb: $(FLOW_BUILD)/$(1)/repair.stamp
+	$$(call run_stage,$(1),9_repair,$(ROUTE_OPENROAD) $(SCRIPTS)/route_repair.tcl)
+
+$(FLOW_BUILD)/$(1)/fill.stamp: $(FLOW_BUILD)/$(1)/9_repair.odb $(SCRIPTS)/fill.tcl $(SCRIPTS)/fillers.tcl $(BACKEND) $(FLOW_DIR)/$(1)/level.tcl FORCE
 	$$(stamp)
 $(FLOW_BUILD)/$(1)/10_fill.odb: $(FLOW_BUILD)/$(1)/fill.stamp
 	$$(call run_stage,$(1),10_fill,$(OPENROAD) $(SCRIPTS)/fill.tcl)
@@ -217,7 +222,7 @@ synth-port: $(PORT)/1_synth.v
 place-port: $(PORT)/reports/place.done
 cts-port: $(PORT)/7_cts.odb
 groute-port: $(PORT)/8_groute.odb
-route-port: $(PORT)/9_route.odb
+route-port: $(PORT)/9_repair.odb
 final-port: $(PORT)/final.odb $(PORT)/reports/final.done
 gds-port: $(PORT)/final.gds
 views-port: $(PORT_VIEWS)
@@ -229,7 +234,7 @@ synth-top: $(TOP)/1_synth.v
 place-top: $(TOP)/reports/place.done
 cts-top: $(TOP)/7_cts.odb
 groute-top: $(TOP)/8_groute.odb
-route-top: $(TOP)/9_route.odb
+route-top: $(TOP)/9_repair.odb
 final-top: $(TOP)/final.odb $(TOP)/reports/final.done
 gds-top: $(TOP)/final.gds
 

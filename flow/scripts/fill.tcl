@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/scripts/common.tcl
 source $flow_dir/scripts/backend.tcl
 source $flow_dir/scripts/fillers.tcl
-read_db $level_dir/9_route.odb
+read_db $level_dir/9_repair.odb
 
 # Fill the rows with plain fillers
 # Decap cells carry M1 shapes of their own, which can break spacing to routed wires.
