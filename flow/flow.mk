@@ -113,12 +113,12 @@ $(FLOW_BUILD)/$(1)/8_groute.odb: $(FLOW_BUILD)/$(1)/groute.stamp
 	$$(call run_stage,$(1),8_groute,$(OPENROAD) $(SCRIPTS)/groute.tcl)
 	@grep -h "GRT-0096\|GRT-0303\|overflow" $(FLOW_BUILD)/$(1)/logs/8_groute.log > $(FLOW_BUILD)/$(1)/reports/groute_overflow.txt || true
 
-$(FLOW_BUILD)/$(1)/route.stamp: $(FLOW_BUILD)/$(1)/8_groute.odb $(SCRIPTS)/route.tcl $(SCRIPTS)/fillers.tcl $(BACKEND) $(FLOW_DIR)/$(1)/level.tcl $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/$(1)/route.tcl $(wildcard $(FLOW_DIR)/$(1)/droute.tcl) FORCE
+$(FLOW_BUILD)/$(1)/route.stamp: $(FLOW_BUILD)/$(1)/8_groute.odb $(SCRIPTS)/route.tcl $(SCRIPTS)/snapshots.tcl $(SCRIPTS)/fillers.tcl $(BACKEND) $(FLOW_DIR)/$(1)/level.tcl $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/$(1)/route.tcl $(wildcard $(FLOW_DIR)/$(1)/droute.tcl) FORCE
 	$$(stamp)
 $(FLOW_BUILD)/$(1)/9_route.odb: $(FLOW_BUILD)/$(1)/route.stamp
 	$$(call run_stage,$(1),9_route,$(ROUTE_OPENROAD) $(SCRIPTS)/route.tcl)
 
-$(FLOW_BUILD)/$(1)/repair.stamp: $(FLOW_BUILD)/$(1)/9_route.odb $(SCRIPTS)/route_repair.tcl $(BACKEND) $(FLOW_DIR)/$(1)/level.tcl $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/$(1)/route.tcl $(wildcard $(FLOW_DIR)/$(1)/repair.tcl) FORCE
+$(FLOW_BUILD)/$(1)/repair.stamp: $(FLOW_BUILD)/$(1)/9_route.odb $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/snapshots.tcl $(BACKEND) $(FLOW_DIR)/$(1)/level.tcl $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/$(1)/route.tcl $(wildcard $(FLOW_DIR)/$(1)/droute.tcl $(FLOW_DIR)/$(1)/repair.tcl) FORCE
 	$$(stamp)
 $(FLOW_BUILD)/$(1)/9_repair.odb: $(FLOW_BUILD)/$(1)/repair.stamp
 	$$(call run_stage,$(1),9_repair,$(ROUTE_OPENROAD) $(SCRIPTS)/route_repair.tcl)

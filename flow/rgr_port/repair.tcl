@@ -1,10 +1,8 @@
 # Partition route repair settings
 
-# Continue the capped route into the router's marker-repair passes, up to pass 8
-# The route stage stops after pass 2 (flow/rgr_port/droute.tcl), which is the last
-# of the router's three passes that rip up every net of the die; they took the
-# partition from 28,491 to 9,556 and 8,697 violations, in about two hours on ten
-# to twelve threads. From pass 3 on the router works only in windows that hold
-# violations, so each pass costs a share of a full one. Six such passes bound the
-# stage's time while the count they leave is measured (records in runs/).
-set repair_end_iteration 8
+# Continue the route into the router's marker-repair passes, to its default last
+# pass (64); the router stops as soon as a pass leaves no violation
+# The repair session counts its passes from zero again: its passes 0 to 2 check
+# the routed database and route only what is missing, and its passes from 3 on
+# follow the router's own schedule for windows with violations.
+set repair_end_iteration 64

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/scripts/common.tcl
 source $flow_dir/scripts/backend.tcl
+source $flow_dir/scripts/snapshots.tcl
 source $flow_dir/scripts/fillers.tcl
 source $flow_dir/$level/floorplan.tcl
 source $flow_dir/$level/route.tcl
@@ -17,7 +18,9 @@ set_routing_layers -signal [join $route_layers -] -clock [join [expr {[info exis
 set passes [expr {[info exists route_end_iteration] ? [list -droute_end_iter $route_end_iteration] : {}}]
 # A level may fill its rows with decap cells first (decap_fill)
 fill_before_route $report
-detailed_route -output_drc $level_dir/reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1 {*}$passes
+# A level may keep the router's database after each pass (route_snapshots)
+set report_step [keep_router_snapshots route_snapshots]
+detailed_route -output_drc $level_dir/reports/route_drc.rpt -drc_report_iter_step $report_step -verbose 1 {*}$passes
 
 # Repair antennas where the kit has rules, routing the repairs again
 for {set round 0} {$round < $antenna_iterations} {incr round} {

@@ -11,8 +11,10 @@
 
 source $::env(FLOW_DIR)/scripts/common.tcl
 source $flow_dir/scripts/backend.tcl
+source $flow_dir/scripts/snapshots.tcl
 source $flow_dir/$level/floorplan.tcl
 source $flow_dir/$level/route.tcl
+if {[file exists $flow_dir/$level/droute.tcl]} { source $flow_dir/$level/droute.tcl }
 if {[file exists $flow_dir/$level/repair.tcl]} { source $flow_dir/$level/repair.tcl }
 set report repair.txt
 file delete $level_dir/reports/$report $level_dir/reports/repair_drc.rpt
@@ -27,6 +29,7 @@ if {![info exists repair_end_iteration]} {
 
 read_db $level_dir/9_route.odb
 set_routing_layers -signal [join $route_layers -] -clock [join [expr {[info exists clock_route_layers] ? $clock_route_layers : $route_layers}] -]
+keep_router_snapshots repair_snapshots
 detailed_route -output_drc $level_dir/reports/repair_drc.rpt -drc_report_iter_step 1 -verbose 1 -droute_end_iter $repair_end_iteration
 
 # Count the router's markers; a missing report is a failure, not a zero

@@ -116,7 +116,7 @@ platform is read in place from `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make ci` | the checks that CI runs: reference-model tests, `signoff` on the lock, design, bench, mutants and coverage, the partition through global placement with its constraint, macro, supply and target checks, and `signoff --early` on the placed partition and the synthesized top; `.ci/run` installs what it needs and calls this |
 | `make place-port`, `make place-top` | each level from synthesis through placement, with reports and a picture under `build/flow/LEVEL/` |
-| `make cts-port`, `groute-port`, `route-port`, `final-port`, `gds-port` | the partition's stages after placement, each from the database of the one before (the same targets exist for the top) |
+| `make cts-port`, `groute-port`, `route-port`, `final-port`, `gds-port` | the partition's stages after placement, each from the database of the one before (the same targets exist for the top); `route-port` runs the detailed route and then the route repair stage, which continues the router into its marker-repair passes where the level sets `repair_end_iteration` |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, and the project's own sign-off scripts; it takes hours and runs outside CI |
 | `make signoff-checks` | the project's own scripts: paths between the clocks (requirement 7), flat timing across the hierarchy, the measured targets, the scan shift simulation of every chain, the divided-clock simulation and the four-state reset check; `make signoff-faults` shows each failing on a bad input |
 | `make check-divider`, `make check-xprop` | the divided-clock simulation of requirement 8, and the four-state check that no control output is unknown after reset (each has a `-fault` target) |
@@ -131,6 +131,10 @@ of 5 to 12 GB beside it; its process grew to 42.5 GB in `routing` and 45.9 GB in
 it: run nothing else with it (`make signoff` runs the steps one after another), and
 leave `routing` and `drc` to a run of their own. Its other checks, with `-j 2`, had run 6,200 s by the
 time `ir` and `macros` reported, with six checks still running (sixth pass).
+
+`ECO_HOLD="reason"` holds a level's timing ECO back for one build: the stage passes
+the filled database on and writes the reason into its report (`reports/eco.func.txt`);
+the setting is an input of the stage, so a build without it runs the ECO again.
 
 Set `THREADS` to pin the thread count of a flow run (default 4) and `ROUTE_THREADS`
 for detailed routing (default 6). `PORT_VIEW_DIR` gives the top's stages a fixed set of
