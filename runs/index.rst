@@ -300,6 +300,17 @@ overflow is the global router's.
      - -140.4 (``clk_half``, FF with both corners loaded); -5.2 after the tree (FF alone)
      - 0 at global route
      - not routed; decap fill 470,132 cells against 4,009,699 fillers
+   * - :doc:`eighth-pass`
+     - ``rgr_port``, rebuilt from synthesis
+     - detailed route (router passes 0 and 1), route repair (check passes 0 to 2)
+     - 
+     - 86.4 x 155.52
+     - 
+     - +21.9 (``clk_port``, global route)
+     - 0.0
+     - +10.9 (``clk_port``, FF, global route)
+     - 0 at global route
+     - 9,556 in the router's table after pass 1; 9,794 in the repair stage's check
 
 Cells after the tree stage count every instance, taps included; the final rows count
 cells without taps and fillers (``reports/cells.final.txt``).

@@ -66,6 +66,20 @@ and 13,590 hold buffers after it against 16,778 without, in a run of the tree st
 on the early views). The ECO stage
 and sign-off were not run in this pass, so the sixth pass's sign-off figures stand.
 
+The eighth pass ([eighth-pass](runs/eighth-pass.rst)) rebuilt both levels from
+synthesis on another new machine (the partition to its global route in 13 minutes,
+figure for figure as before) and worked on the partition's detailed route, whose
+stage had always stopped after the router's full rip-up passes: passes 0 and 1 took
+30 and 47 minutes on eleven threads and left 28,491 and 9,556 violations. The route
+stage now stops after pass 1, and a route repair stage continues the router's own
+schedule on the routed database to its pass 64; its first three passes, which on a routed
+database only check every window, took 78 minutes together and left the count at
+9,794, so the continuation saves no time as built, and its marker passes had only
+begun when this record was written. The top's route stage,
+started beside it on four threads, held about 27 GB at 10% of its first pass and was
+stopped: the two levels' detailed routes do not fit the machine together. No
+sign-off run was made in this pass, so the sixth pass's sign-off figures stand.
+
 **RTL freeze** is declared with the first full pass: the RTL of commit 27d93d9 placed
 within 1 ps of `clk_core` at the top and with positive slack in the partition, and
 the runs since called for one RTL change, recorded with its reason in
