@@ -156,7 +156,10 @@ checks once and then runs only the router's marker passes would need the router'
 step commands, which the flow does not use yet.
 
 The repair stage's pass 3, the first of the router's marker-repair passes, started
-at 01:06 UTC; its result is not in this record.
+at 01:06 UTC. Its progress lines read 8,622 violations at 40% of its windows (20
+minutes in), 7,354 at 70% and 6,117 at 90% (70 minutes in); the pass had not ended
+when this record was written, so its final count, the later passes and the stage's
+database are not in this record.
 
 The top's route
 ---------------

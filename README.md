@@ -74,8 +74,9 @@ stage had always stopped after the router's full rip-up passes: passes 0 and 1 t
 stage now stops after pass 1, and a route repair stage continues the router's own
 schedule on the routed database to its pass 64; its first three passes, which on a routed
 database only check every window, took 78 minutes together and left the count at
-9,794, so the continuation saves no time as built, and its marker passes had only
-begun when this record was written. The top's route stage,
+9,794, so the continuation saves no time as built, and its first marker pass had
+taken the count to 6,117 at 90% of its windows after 70 minutes when this record was
+written. The top's route stage,
 started beside it on four threads, held about 27 GB at 10% of its first pass and was
 stopped: the two levels' detailed routes do not fit the machine together. No
 sign-off run was made in this pass, so the sixth pass's sign-off figures stand.
