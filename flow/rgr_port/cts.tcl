@@ -1,9 +1,15 @@
 # Partition clock tree settings
 
 # Build both trees from LVT buffers, the flops' flavor
+# Roots and inner levels take BUFx8. With BUFx16f there (the tree builder's
+# default for inner levels is the root buffer), the 128 window entries' grant
+# gates, about 17 registers each, got three BUFx16f apiece; the tree put 1,081
+# BUFx16f beside the clock gates, which sit together at about (20-40, 100-130) um,
+# and took that area from about 58% before the tree to 92-104% in 5 um bins. The
+# router's pass 1 left about 4,000 of its 9,556 violations there.
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts_root_buffer BUFx16f_ASAP7_75t_L
-set cts_args {-sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -repair_clock_nets}
+set cts_root_buffer BUFx8_ASAP7_75t_L
+set cts_args {-sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -tree_buf BUFx8_ASAP7_75t_L -repair_clock_nets}
 
 # Balance clk_half to clk_port at their registers' mean arrival (ps)
 # Paths between the two clocks then carry no built-in hold offset.
@@ -24,8 +30,13 @@ set shift_hold_margin 3
 
 # Allow the kit's delay cells for hold alone
 # The stream inputs need about 370 ps of delay at FF each, which takes about
-# ten delay cells or 25 buffers.
-set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# ten delay cells or 25 buffers. Hold repair takes its buffers from the least
+# leaky flavor alone (RVT here), so the LVT delay cells were never used: up to
+# the eighth pass every one of the 5,949 hold buffers was a BUFx2 of RVT, 1,300 of
+# them in the 400 um2 beside the stream pins at 86-99% density. With the RVT delay
+# cells allowed, function mode takes 852 hold cells where it took 2,766, at the
+# same slack after the tree.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Stitch the chains again after the tree, latest-clocked flops first, in bins of
 # this many ps, so that shift hops need few hold buffers
