@@ -4,12 +4,18 @@
 # Roots and inner levels take BUFx8. With BUFx16f there (the tree builder's
 # default for inner levels is the root buffer), the 128 window entries' grant
 # gates, about 17 registers each, got three BUFx16f apiece; the tree put 1,081
-# BUFx16f beside the clock gates, which sit together at about (20-40, 100-130) um,
-# and took that area from about 58% before the tree to 92-104% in 5 um bins. The
-# router's pass 1 left about 4,000 of its 9,556 violations there.
+# BUFx16f in the partition, about 300 of them beside the clock gates, which sit
+# together at about (20-40, 100-130) um, and took that area from about 58% before
+# the tree to 92-104% in 5 um bins. The router's pass 1 left about 4,000 of its
+# 9,556 violations there.
+# No non-default rule on the clock nets (-apply_ndr none): the builder gave its
+# double spacing to 560 nets, the roots of every gated tree among them; 272 of
+# them have their driver in the window's clock-gate area (256 are the grant gates'
+# roots), and where clock nets made 40% of the nets named by the router's
+# markers after pass 1, with the smaller buffers.
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx8_ASAP7_75t_L
-set cts_args {-sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -tree_buf BUFx8_ASAP7_75t_L -repair_clock_nets}
+set cts_args {-sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -tree_buf BUFx8_ASAP7_75t_L -apply_ndr none -repair_clock_nets}
 
 # Balance clk_half to clk_port at their registers' mean arrival (ps)
 # Paths between the two clocks then carry no built-in hold offset.

@@ -8,6 +8,11 @@ set die_height 155.52
 set core_margin 1.08
 set macro_halo 2
 set route_layers {M2 M6}
+# Clock nets on M4 to M6, off the pin-access layers
+# In the ninth pass's first route, clock nets took 40% of the net references of the
+# router's markers in the window's clock-gate area after pass 1, mostly M2 and M3
+# spacing and end-of-line faults beside the gated trees' roots.
+set clock_route_layers {M4 M6}
 set pin_layers {M3 M5}
 
 # Targets held by the target checks
