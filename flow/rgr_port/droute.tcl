@@ -1,17 +1,13 @@
 # Partition detailed routing settings
 
-# Stop the route after the router's pass 4, its second marker-repair pass
+# Route in one session on the router's own schedule, to its default last pass (64)
 # The router counts its passes from zero; passes 0 to 2 rip up and route every net
 # of each window across the die, and its later passes route again only the windows
-# that hold violations, leaving as soon as a pass ends without one. A second
-# session on the routed database (the route repair stage, tried in the eighth
-# pass) spends its passes 0 to 2 checking every window again, 78 minutes on this
-# partition with the count unchanged, so the partition routes in one session. In
-# the ninth pass's first route on this outline, passes 0, 1 and 2 took 24, 41 and
-# 33 minutes on twelve threads and left 23,225, 5,178 and 4,311 violations; the
-# cap bounds the stage to about two hours, and whatever the last pass leaves is
-# listed in signoff/pending (records in runs/).
-set route_end_iteration 4
+# that hold violations, leaving as soon as a pass ends without one. With the clock
+# nets on M4 to M6 (floorplan.tcl) the router's passes 0 to 4 took 11 minutes on
+# fourteen threads and left 15,445, 2,671, 2,019, 70 and 7 violations, where the
+# same partition with its clock nets among the signals took 98 minutes for passes
+# 0 to 2 and left 4,311 after pass 2 (records in runs/).
 
 # Keep the router's database after each pass (route_snapshots/drt_iterN.odb)
 set route_snapshots 1

@@ -1,7 +1,7 @@
 # Partition ECO settings
 
-# Hold the timing ECO back
-# The routed database still carries the detailed router's violations (its passes
-# are capped in droute.tcl), and each ECO round would meet them again in a
-# detailed-route pass of half an hour or more.
-set eco_hold_reason "the capped routing passes left DRC violations, which an ECO's reroute would meet again"
+# The stage runs with the defaults: it passes the routed database on unchanged
+# when nothing fails at any loaded corner, and otherwise repairs and routes the
+# changes again. Up to the ninth pass it was held, since the capped routes still
+# carried the router's violations; with the clock nets on M4 to M6 the route
+# ends clean in about a quarter of an hour, so an ECO's reroute costs little.
