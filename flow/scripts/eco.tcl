@@ -95,7 +95,24 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
-repair_design
+# A level may free ports that its modes hold by case analysis for the slew and
+# capacitance repair (eco_free_ports), and give that repair its own arguments
+# (eco_design_args): the resizer leaves a net that case analysis holds constant
+# alone, while sign-off counts the slew on its pins, such as a scan enable's. The
+# ports take their values again before the timing repairs.
+set held {}
+if {[info exists eco_free_ports]} {
+  foreach port $eco_free_ports {
+    set value [sta::pin_case_logic_value [sta::get_port_pin [get_ports $port]]]
+    if {$value in {0 1}} {
+      lappend held $port $value
+      unset_case_analysis [get_ports $port]
+    }
+  }
+  report_line $report "eco freed for repair_design: $held"
+}
+repair_design {*}[expr {[info exists eco_design_args] ? $eco_design_args : {}}]
+foreach {port value} $held { set_case_analysis $value [get_ports $port] }
 count_added $report $cells_before "repair_design_added"
 repair_timing -setup {*}$eco_setup_args
 count_added $report $cells_before "setup_repair_added"
