@@ -135,7 +135,14 @@ if {![llength [info commands repair_timing_uncapped]]} {
     }
   }
 }
-set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# Allow the kit's delay cells for hold alone, in RVT as well
+# Hold repair takes its buffers from the least leaky flavor alone (RVT here), so
+# the LVT delay cells were never used: in the ninth pass's global route all 26,674
+# of the top's hold buffers were BUFx2 of RVT, and the top's densest 10 um bins
+# (81 to 91%, against 27% for the top's logic as a whole) held 20 to 290 of them
+# each, in bands at about y = 160 and 235 um. In the partition the RVT delay cells
+# took function mode from 2,777 hold cells to 853.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Find an instance by its name in the netlist
 proc top_instance {name} {
