@@ -311,6 +311,17 @@ overflow is the global router's.
      - +10.9 (``clk_port``, FF, global route)
      - 0 at global route
      - 9,556 in the router's table after pass 1; 9,794 in the repair stage's check
+   * - :doc:`ninth-pass`
+     - ``rgr_port``, clock nets on M4 to M6, delay cells for hold
+     - routed (router's own schedule), ECO, final and GDS
+     - 41,030
+     - 86.4 x 155.52
+     - 56.7%
+     - +76.4 (``clk_port``, final, flow's extraction)
+     - 0.0
+     - +7.1 (``clk_port``, FF, final); +1.8 (shift, FF)
+     - 0 at global route
+     - 0 in the router's table after pass 6 (9.5 minutes on 14 threads)
 
 Cells after the tree stage count every instance, taps included; the final rows count
 cells without taps and fillers (``reports/cells.final.txt``).

@@ -81,6 +81,29 @@ started beside it on four threads, held about 27 GB at 10% of its first pass and
 stopped: the two levels' detailed routes do not fit the machine together. No
 sign-off run was made in this pass, so the sixth pass's sign-off figures stand.
 
+The ninth pass ([ninth-pass](runs/ninth-pass.rst)) found the cause of the
+partition's slow route in the router's markers and the tree stage's cell density:
+the tree builder had put BUFx16f at every inner level of the 267 gated trees, given
+560 clock nets double spacing, and routed every clock net on M2 and M3 among the
+signals, and the hold repair had never used a delay cell (it takes buffers of the
+least leaky flavor alone, and the list named LVT delay cells only). With BUFx8 for
+the trees, RVT delay cells for hold, the clock gates' area at 70% in global
+placement, no clock non-default rule and the clock nets on M4 to M6, the
+partition's detailed route ends without violations after the router's pass 6 in
+9.5 minutes on fourteen threads (the router's passes 0 to 2 had taken 98 minutes
+and left 4,311). The ECO stage, held since the first full pass, now runs: it frees
+scan_en, which case analysis hid from the resizer, for its slew repair, and routes
+every net again after a repair. The partition's full `signoff` run on its final
+database ends **SIGNOFF OPEN** with 25 checks passing (routing, drc on the deck's
+36 sampled windows of 144, lvs, slack, electrical, gatesim, ir and the rest) and one open: clock slew at TT on 6 of 11,308
+register clock pins, 73.0 ps against 60 ps
+([rgr_port_signoff_ninth](runs/rgr_port_signoff_ninth.txt)). The top was not
+routed in this pass: its detailed route, started beside the partition's sign-off,
+was stopped for memory at 30% of its first pass (19,292 violations by then), and
+its hold buffers (26,674, all BUFx2 of RVT) crowd bands of 81 to 91% density, so
+the top now allows the RVT delay cells too; its sign-off figures are still the
+sixth pass's.
+
 **RTL freeze** is declared with the first full pass: the RTL of commit 27d93d9 placed
 within 1 ps of `clk_core` at the top and with positive slack in the partition, and
 the runs since called for one RTL change, recorded with its reason in
@@ -96,20 +119,20 @@ throughput goals and the third fetch of a requeued replay. The die outline that 
 | target | specification | measured | run |
 |---|---|---|---|
 | Clock, top | 941.18 ps at SS, within 5% at placement | placed at -0.8 ps on `clk_core`, `clk_half` and `clk_port` met; after the tree -267.3 ps; routed -307.4 ps on `clk_core` at SS (flow's timing), `clk_half` and `clk_port` met | [top-fourth](runs/top-fourth.rst), [first-pass](runs/first-pass.rst) |
-| Clock, partition | 3,764.7 ps and 1,882.4 ps at SS | second pass: after global route +21.9 ps (`clk_port`); on the capped route, in sign-off, -173.7 ps on `clk_port` (stream inputs through their hold chains), `clk_half` met | [second-pass](runs/second-pass.rst) |
+| Clock, partition | 3,764.7 ps and 1,882.4 ps at SS | ninth pass, routed without violations, in sign-off: met in every mode and corner (setup +56.2 ps, hold +1.8 ps; `slack` 30 of 30 items); flow's final reports: +76.4 ps on `clk_port` at SS, hold +7.1 ps at FF | [ninth-pass](runs/ninth-pass.rst) |
 | Throughput | 64 bytes per port cycle, every port | 57.47 (latency drawn per request, 20 to 350 core cycles); 59.44 after a stall, 58.48 after a re-phase; 64.00 on every port at a constant latency per port | bench `workload`, `rephase` |
 | Eviction to replay state | 16 core cycles at most | held by RTL assertions in all twelve bench runs; 15 at worst across a re-phase in the pipeline model | bench, [models](doc/models.rst) |
 | Coverage | 90% of lines and branches | top 98.3% and 97.5%, partition 98.0% and 97.0% | `signoff --only coverage` |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 18 of 20, partition 26 of 30 and 15 of 20 | [mutants](runs/mutants.rst) |
 | Partition size | about 27,000 cells | 35,238 synthesized (`WINDOW_DEPTH` = 128, second pass) | [synthesis](runs/synthesis.rst), [second-pass](runs/second-pass.rst) |
 | Top size | 40,000 cells planned, bar 60,000 | 72,177 synthesized and 66,770 routed, buffers and ties aside (fourth pass) | [synthesis](runs/synthesis.rst), [fourth-pass](runs/fourth-pass.rst) |
-| Partition utilization | 58% | 58.3% routed on 86.4 x 155.52 um (second pass, 43,335 cells); 67.6% routed on 79.92 x 144.72 um in the first pass | [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
+| Partition utilization | 58% | 56.7% routed on 86.4 x 155.52 um (ninth pass, 41,030 cells); 58.3% in the second pass (43,335 cells); 67.6% routed on 79.92 x 144.72 um in the first pass | [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
 | Top utilization | 52% | 25.1% placed on 767.88 x 369.09 um (second pass); 28.0% routed on 716.04 x 358.29 um in the first pass | [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
 | Outline | about 3:1, long edge south | 767.88 x 369.09 um, 2.1:1 (second pass, for the partitions at their derived outline); the targets give about 766 x 255 um | [outline](runs/outline.rst), [second-pass](runs/second-pass.rst) |
 | Channels between partitions | at most 12 um | 4 um | flow settings |
-| SLVT share | at most 28% at each level | 0.7% partition (routed, second pass), 4.4% top (routed, first pass), by cell count | `reports/cells.final.txt` |
-| Routing layers | M1-M6 partition, M1-M7 top | partition routed within its layers with three router passes, 8,697 violations left (second and fourth passes); top routed with one pass in the first pass (39,690 left) the fourth (47,581 left, clock nets on M4-M7) and the fifth (72,805 in the router's own table against 68,889 in the fourth pass's, clock nets routed first); global routes without overflow | [fifth-pass](runs/fifth-pass.rst), [fourth-pass](runs/fourth-pass.rst), [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
-| Insertion delay and skew | 350/420/710 ps, 80/100 ps | second pass, after the tree at SS: partition `clk_port` 357.0 ps mean, 58.7 ps skew, `clk_half` 364.5 ps; top `clk_core` 486.7 ps mean and about 130 ps spread apart from the divider's two root flops, the three clocks' means within 6 ps, SRAMs 442 to 467 ps | [second-pass](runs/second-pass.rst) |
+| SLVT share | at most 28% at each level | 0.8% partition (routed, ninth pass), 4.4% top (routed, first pass), by cell count | `reports/cells.final.txt` |
+| Routing layers | M1-M6 partition, M1-M7 top | partition routed within its layers without violations, clock nets on M4 to M6 (ninth pass; sign-off `routing` and `drc` pass); in the second and fourth passes three router passes left 8,697; top routed with one pass in the first pass (39,690 left) the fourth (47,581 left, clock nets on M4-M7) and the fifth (72,805 in the router's own table against 68,889 in the fourth pass's, clock nets routed first); global routes without overflow | [fifth-pass](runs/fifth-pass.rst), [fourth-pass](runs/fourth-pass.rst), [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
+| Insertion delay and skew | 350/420/710 ps, 80/100 ps | ninth pass, after the tree at SS: partition flops 351.1 to 417.4 ps (66.3 ps across all), means 382.4 ps (`clk_port`) and 386.2 ps (`clk_half`); second pass: partition `clk_port` 357.0 ps mean, 58.7 ps skew, `clk_half` 364.5 ps; top `clk_core` 486.7 ps mean and about 130 ps spread apart from the divider's two root flops, the three clocks' means within 6 ps, SRAMs 442 to 467 ps | [second-pass](runs/second-pass.rst) |
 | Hold at FF | no violation | fifth pass's routed top in sign-off (sixth pass, run `top6`): -35.4 ps on 1,251 endpoints, -31.6 ps in shift; flat across the hierarchy -49.5 ps inside `u_port7` (`clk_port`, 2,430 endpoints, not traced); fifth pass, top routed with its clock nets first (flow's extraction, FF alone): -35.4 ps on 1,127 endpoints, -149.2 ps in shift; fourth pass's routed top in sign-off -336.9 ps on 8,625; fourth pass, top after the tree at FF alone: -23.1 ps (`clk_port`) after 17,034 buffers, -90.4 ps in shift after 12,787; at the top's global route -466.3 ps (`clk_half`, both corners loaded); partition met after the tree in both modes (second pass); top after the tree, repaired at FF alone: -97.6 ps (`clk_port`) after 11,312 buffers and -124.7 ps in shift (second pass); on the first pass's routed top -264.7 ps and -429.2 ps in shift | [fifth-pass](runs/fifth-pass.rst), [fourth-pass](runs/fourth-pass.rst), [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
 | Static IR drop | 1% partition, 2% top | top: 3.12% on VDD and 3.06% on VSS in sign-off, at the metadata macro `u_alloc/u_meta_g1` (fifth pass's routed top, sixth pass, run `top6`); the grid at the SRAMs reworked in the seventh pass and not yet signed off (OpenROAD's analysis of the placed top, SRAM power as specified: 11.85 mV worst on the old grid, 6.06 mV on the new, an estimate); partition: sign-off's `ir` check passes (static, ideal supplies over its M6 pins); the shares by the project's script not yet run on the routed levels | [first-pass](runs/first-pass.rst) |
 
@@ -131,7 +154,7 @@ platform is read in place from `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make ci` | the checks that CI runs: reference-model tests, `signoff` on the lock, design, bench, mutants and coverage, the partition through global placement with its constraint, macro, supply and target checks, and `signoff --early` on the placed partition and the synthesized top; `.ci/run` installs what it needs and calls this |
 | `make place-port`, `make place-top` | each level from synthesis through placement, with reports and a picture under `build/flow/LEVEL/` |
-| `make cts-port`, `groute-port`, `route-port`, `final-port`, `gds-port` | the partition's stages after placement, each from the database of the one before (the same targets exist for the top); `route-port` runs the detailed route and then the route repair stage, which continues the router into its marker-repair passes where the level sets `repair_end_iteration` |
+| `make cts-port`, `groute-port`, `route-port`, `final-port`, `gds-port` | the partition's stages after placement, each from the database of the one before (the same targets exist for the top); `route-port` runs the detailed route and then the route repair stage, which continues the router into its marker-repair passes where a level sets `repair_end_iteration` (no level does now) and otherwise passes the database on |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, and the project's own sign-off scripts; it takes hours and runs outside CI |
 | `make signoff-checks` | the project's own scripts: paths between the clocks (requirement 7), flat timing across the hierarchy, the measured targets, the scan shift simulation of every chain, the divided-clock simulation and the four-state reset check; `make signoff-faults` shows each failing on a bad input |
 | `make check-divider`, `make check-xprop` | the divided-clock simulation of requirement 8, and the four-state check that no control output is unknown after reset (each has a `-fault` target) |
