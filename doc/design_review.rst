@@ -158,7 +158,13 @@ Serious findings
        run (partition's tree-stage views) it added 20 buffers and left every pair
        within 7.9 ps, where the ``clk_port`` pins had stood 9.6 to 87.9 ps early;
        the function repair after it added 13,590 hold buffers against 16,778
-       without the tuning; not yet routed; this finding is open at the top
+       without the tuning; not yet routed. Run ``ninth-pass``: in the partition,
+       after its tree stage with BUFx8 inner levels, ``clk_half`` and ``clk_port``
+       means lie 3.8 ps apart (386.2 and 382.4 ps at SS) and hold at FF is met
+       with 853 and 2,077 hold cells (RVT delay cells allowed); the routed
+       partition after its ECO reads hold at FF of +7.1 ps on ``clk_port`` and
+       +1.8 ps in shift (flow's extraction), and sign-off's worst hold slack is
+       +1.8 ps; this finding is open at the top
 
 Second reading
 --------------

@@ -355,8 +355,23 @@ fillers, decaps and partitions left out) shows where a first pass may struggle: 
 bins over 70% and 15 over 85%, in bands at about y = 160 and 235 um, holding 20 to
 290 hold buffers each; all 26,674 of the top's hold buffers are BUFx2 of RVT, since
 the top's delay-cell list, like the partition's, named LVT cells only. The top now
-allows the RVT delay cells as well (``flow/rgr_top/cts.tcl``), and its rebuild on the
-partition's final views started at the end of this pass.
+allows the RVT delay cells as well (``flow/rgr_top/cts.tcl``).
+
+``make groute-top THREADS=4`` then rebuilt the top from its floorplan on the
+partition's final views (written again after the ECO). Its tree stage, with the
+delay cells, took 7,485 hold cells in function mode and 7,582 in shift, against
+13,595 and 13,079, and 128,619 cells against 140,298; hold at FF after it (fast
+corner alone, placement estimate) reads -1.3 ps on ``clk_core``, +3.2 ps on
+``clk_half`` and +4.9 ps on ``clk_port`` in function mode, and +9.6 ps in shift,
+where the eighth pass's tree stage had left shift hold at -158.8 ps.
+
+CI
+--
+
+``make ci THREADS=6`` passed at the end of the pass (reference-model tests; lock,
+design, bench, mutants and coverage through ``signoff``; the partition's placement
+and target checks, with the floorplan database failing them as it must; and
+``signoff --early`` on the placed partition and the synthesized top).
 
 What this pass did not run
 --------------------------
