@@ -84,7 +84,7 @@ sign-off run was made in this pass, so the sixth pass's sign-off figures stand.
 The ninth pass ([ninth-pass](runs/ninth-pass.rst)) found the cause of the
 partition's slow route in the router's markers and the tree stage's cell density:
 the tree builder had put 1,081 BUFx16f at the roots and inner levels of its trees,
-given 560 clock nets double spacing, and routed every clock net on M2 and M3 among the
+given 560 clock nets double spacing, and routed the clock nets on M2 to M6 among the
 signals, and the hold repair had never used a delay cell (it takes buffers of the
 least leaky flavor alone, and the list named LVT delay cells only). With BUFx8 for
 the trees, RVT delay cells for hold, the clock gates' area at 70% in global
