@@ -365,6 +365,19 @@ corner alone, placement estimate) reads -1.3 ps on ``clk_core``, +3.2 ps on
 ``clk_half`` and +4.9 ps on ``clk_port`` in function mode, and +9.6 ps in shift,
 where the eighth pass's tree stage had left shift hold at -158.8 ps.
 
+The global route then read setup at SS, with both corners loaded, of -645.7 ps on
+``clk_core`` and -689.8 ps on ``clk_half`` (-271.6 and -81.3 ps on the tree-stage
+views with buffers). A session with SS alone on the global routes found the worst
+path, ``u_deliver0/head[0]`` into ``u_buffer/g_command[2].u_bank0/u_flop`` at
+-662.2 ps, through six HB4 delay cells of 98 to 150 ps each at SS: the top repairs
+hold with the fast corner alone (the divided clocks read about 100 ps late at FF
+with both corners loaded), so the repair does not see what its delay cells cost at
+SS. The top's delay-cell list is back to the LVT cells alone
+(``flow/rgr_top/cts.tcl``, with this reason), and the top's detailed route, started
+on this database alone on fourteen threads, was stopped in its pin access, since
+the database no longer follows from the committed settings. The top's build folder
+holds this database until the top is built again.
+
 CI
 --
 
@@ -377,7 +390,8 @@ What this pass did not run
 --------------------------
 
 - the top's detailed route, fill, ECO, final stage, GDS and sign-off on the
-  partition's final views;
+  partition's final views (the top's tree stage and global route on them ran once,
+  with the delay cells that were then taken back);
 - flat timing, the measured targets, the top's scan chains, the divided-clock
   simulation and the four-state check on final databases (``make signoff-checks``);
 - a repair of the partition's six clock pins over the clock slew limit.

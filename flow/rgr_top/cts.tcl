@@ -135,14 +135,18 @@ if {![llength [info commands repair_timing_uncapped]]} {
     }
   }
 }
-# Allow the kit's delay cells for hold alone, in RVT as well
+# Allow the kit's LVT delay cells for hold alone, not the RVT ones
 # Hold repair takes its buffers from the least leaky flavor alone (RVT here), so
-# the LVT delay cells were never used: in the ninth pass's global route all 26,674
-# of the top's hold buffers were BUFx2 of RVT, and the top's densest 10 um bins
-# (81 to 91%, against 27% for the top's logic as a whole) held 20 to 290 of them
-# each, in bands at about y = 160 and 235 um. In the partition the RVT delay cells
-# took function mode from 2,777 hold cells to 853.
-set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# the LVT delay cells are never used and every hold buffer is a BUFx2 of RVT (26,674
+# at global route in the ninth pass, 20 to 290 in each of the densest 10 um bins).
+# With the RVT delay cells allowed, as in the partition, the tree stage took 7,485
+# and 7,582 hold cells against 13,595 and 13,079, but the top repairs hold with the
+# fast corner alone, which does not see setup at SS: the delay cells went onto
+# paths with little setup margin there, and setup at SS at global route fell to
+# -645.7 ps (clk_core) and -689.8 ps (clk_half), against -271.6 and -81.3 ps with
+# buffers; the worst path, u_deliver0/head[0] into a bank's command flop (-662.2 ps
+# with SS alone loaded), passed six HB4 cells of 98 to 150 ps each at SS.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Find an instance by its name in the netlist
 proc top_instance {name} {
