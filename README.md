@@ -100,9 +100,11 @@ register clock pins, 73.0 ps against 60 ps
 ([rgr_port_signoff_ninth](runs/rgr_port_signoff_ninth.txt)). The top was not
 routed in this pass: its detailed route, started beside the partition's sign-off,
 was stopped for memory at 30% of its first pass (19,292 violations by then), and
-its hold buffers (26,674, all BUFx2 of RVT) crowd bands of 81 to 91% density, so
-the top now allows the RVT delay cells too; its sign-off figures are still the
-sixth pass's.
+its hold buffers (26,674, all BUFx2 of RVT) crowd bands of 81 to 91% density. The
+RVT delay cells halved them at the top too, but cost up to 150 ps each at SS on
+paths that the top's hold repair, run with the fast corner alone, cannot see (setup
+at SS at global route -689.8 ps), so the top keeps its buffers; its sign-off figures
+are still the sixth pass's.
 
 **RTL freeze** is declared with the first full pass: the RTL of commit 27d93d9 placed
 within 1 ps of `clk_core` at the top and with positive slack in the partition, and
