@@ -529,8 +529,9 @@ module rgr_alloc
   // Three entries let grants continue while the request on the pins waits
   // one cycle for fab_req_ready: a register that drives the pins, and a ring
   // of two behind it. fab_req_ready reaches only the register's clock gate
-  // and the ring's pointers. The queue takes the synchronizer's reset
-  // directly, so that fab_req_valid falls at the first edge of rst_n.
+  // and the ring's pointers. The queue takes the synchronizer's reset, which
+  // clears out_valid at the next edge, and the synchronizer's output also
+  // masks the pin, so that fab_req_valid is 0 from the fall of rst_n.
   assign grant1_request = {pick_addr, epoch, grant1_slot, grant1_port, pick_index};
   assign out_pop = out_valid && fab_req_ready;
   assign out_load = (!out_valid || fab_req_ready) && (ring_count != '0 || grant1_valid);
@@ -586,7 +587,7 @@ module rgr_alloc
     out_data <= (ring_count != '0) ? ring_data[ring_read_pointer] : grant1_request;
   end
 
-  assign fab_req_valid = out_valid;
+  assign fab_req_valid = out_valid & core_rst_n;
   assign {fab_req_addr, fab_req_tag} = out_data;
 
   // Count the returns still to come

@@ -41,6 +41,7 @@ module rgr_mgmt_bridge (
   logic [15:0] request_addr;
   logic [31:0] request_wdata;
   logic        ack_synced;
+  logic        answered;
 
   core_state_t core_state;
   logic        request_synced;
@@ -76,7 +77,7 @@ module rgr_mgmt_bridge (
     if (!mgmt_rst_n) begin
       mgmt_state <= MGMT_IDLE;
       request <= 1'b0;
-      mgmt_ack <= 1'b0;
+      answered <= 1'b0;
       mgmt_rdata <= '0;
     end else begin
       case (mgmt_state)
@@ -89,14 +90,14 @@ module rgr_mgmt_bridge (
         MGMT_WAIT: begin
           if (ack_synced) begin
             request <= 1'b0;
-            mgmt_ack <= 1'b1;
+            answered <= 1'b1;
             mgmt_rdata <= answer;
             mgmt_state <= MGMT_RESPOND;
           end
         end
         MGMT_RESPOND: begin
           if (!mgmt_req) begin
-            mgmt_ack <= 1'b0;
+            answered <= 1'b0;
             mgmt_rdata <= '0;
             mgmt_state <= MGMT_IDLE;
           end
@@ -107,6 +108,10 @@ module rgr_mgmt_bridge (
       endcase
     end
   end
+
+  // Drive mgmt_ack from the answer flop and the synchronizer's output, so
+  // that it is 0 from the fall of rst_mgmt_n and not from the next edge
+  assign mgmt_ack = answered & mgmt_rst_n;
 
   // Hold the request fields for the core side
   // They are left out of reset, so they stay stable while a request that

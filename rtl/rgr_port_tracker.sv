@@ -158,6 +158,7 @@ module rgr_port_tracker
   logic [IW-1:0]         restart_index;
   logic [COUNT_BITS-1:0] reissue_count;
   logic [IW-1:0]         reissue_index [DQ_CREDITS];
+  logic [DQ_CREDITS-1:0] reissue_fetched;
   logic [2:0]            replay_count;
   logic [IW-1:0]         replay_index [REPLAY_DEPTH];
   logic                  pick_restart;
@@ -197,6 +198,7 @@ module rgr_port_tracker
   logic [COUNT_BITS-1:0] rewind_count;
   logic [DQ_CREDITS-1:0] requeue_valid;
   logic [IW-1:0]         requeue_index [DQ_CREDITS];
+  logic [DQ_CREDITS-1:0] requeue_fetched;
   logic [COUNT_BITS-1:0] requeue_position [DQ_CREDITS+1];
   logic                  evict_now;
   logic                  flush_new;
@@ -359,13 +361,18 @@ module rgr_port_tracker
     end
   end
 
+  // A replay that was fetched again keeps the slot and generation of that fetch's
+  // grant, which its window entry holds by the time it is reissued (the restart
+  // goes first and waits for a later grant), so it skips the slot-bit check.
   for (genvar position = 1; position < DQ_CREDITS; position++) begin : g_requeue
     assign requeue_valid[position-1] = follower[position] & (request_kind[position] == KIND_REPLAY);
     assign requeue_index[position-1] = request_index[position];
+    assign requeue_fetched[position-1] = !request_buffer[position];
   end
 
   assign requeue_valid[DQ_CREDITS-1] = flush_replay;
   assign requeue_index[DQ_CREDITS-1] = item_index;
+  assign requeue_fetched[DQ_CREDITS-1] = item_refetched;
 
   // Check credits and the commit window
   assign fq_room = (fq_credit != '0) | grant_valid_q[0];
@@ -456,6 +463,10 @@ module rgr_port_tracker
       load_kind = KIND_RESTART;
       load_state = ITEM_FETCH;
       load_age = 2'd0;
+    end else if (pick_reissue & reissue_fetched[0]) begin
+      load_kind = KIND_REPLAY;
+      load_state = new_age[1] ? ITEM_FETCH : ITEM_READY;
+      load_age = new_age;
     end else if (pick_reissue | pick_replay) begin
       load_kind = KIND_REPLAY;
       load_state = new_age[1] ? ITEM_FETCH : ITEM_CHECK;
@@ -618,10 +629,12 @@ module rgr_port_tracker
         for (int entry = 0; entry < DQ_CREDITS; entry++) begin
           if (requeue_valid[entry] & (requeue_position[entry] == COUNT_BITS'(position))) begin
             reissue_index[position] <= requeue_index[entry];
+            reissue_fetched[position] <= requeue_fetched[entry];
           end
         end
       end else if (item_load & pick_reissue & (position < DQ_CREDITS - 1)) begin
         reissue_index[position] <= reissue_index[position + 1];
+        reissue_fetched[position] <= reissue_fetched[position + 1];
       end
     end
   end

@@ -48,6 +48,7 @@ module rgr_regs (
   logic [7:0]    soft_reset;
   logic [7:0]    draining;
   logic [7:0]    reset_status;
+  logic [7:0]    reset_request;
   logic [7:0]    port_reset_held;
   logic [31:0]   grants;
   logic [31:0]   evictions;
@@ -224,18 +225,24 @@ module rgr_regs (
   end
 
   assign reset_status = soft_reset | draining;
-  assign port_reset = reset_status | {8{~core_rst_n}};
+  assign reset_request = reset_status | {8{~core_rst_n}};
 
-  // Hold the port resets across the falling edge of clk_port
-  // The copy does not change at the edge that ends phase 2, for the same
-  // reason as launch.
+  // Hold each port reset until the partition has taken it
+  // A reset request sets the copy, and the copy stays set until a falling edge
+  // of clk_port has launched part_rst_n low, so that a core reset shorter than
+  // a port cycle still reaches the partition. The copy does not change at the
+  // edge that ends phase 2, for the same reason as launch. The top's own
+  // per-port logic stays in reset while the copy is set or part_rst_n is low,
+  // so that it leaves reset with the partition and not before it.
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       port_reset_held <= '1;
     end else if (phase != 2'd2) begin
-      port_reset_held <= port_reset;
+      port_reset_held <= reset_request | (port_reset_held & part_rst_n);
     end
   end
+
+  assign port_reset = reset_request | port_reset_held | ~part_rst_n;
 
   // Count the datapath events
   always_ff @(posedge clk_core) begin

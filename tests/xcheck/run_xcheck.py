@@ -12,9 +12,9 @@ ROOT = Path(__file__).resolve().parents[2]
 BENCH = Path(__file__).resolve().parent / "xcheck_bench.sv"
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog"
 
-# The fault run removes the reset value of mgmt_ack
+# The fault run removes the reset value of the flop that drives mgmt_ack
 FAULT_FILE = "rgr_mgmt_bridge.sv"
-FAULT_PATTERN = re.compile(r"(request <= 1'b0;\s*)mgmt_ack <= 1'b0;\s*")
+FAULT_PATTERN = re.compile(r"(request <= 1'b0;\s*)answered <= 1'b0;\s*")
 
 # Icarus notes that do not change the result, counted instead of printed
 NOTES = ("sorry: ifnone with an edge-sensitive path is not supported",
@@ -90,7 +90,7 @@ def main():
         if count != 1:
             stop(f"fault pattern not found once in {FAULT_FILE}")
         target.write_text(text)
-        print(f"xcheck: fault run, mgmt_ack has no reset value in {target}")
+        print(f"xcheck: fault run, the flop behind mgmt_ack has no reset value in {target}")
 
     # Find the models of the instantiated cells and macros
     rtl_text = "\n".join(path.read_text() for path in copies.glob("*.sv"))
