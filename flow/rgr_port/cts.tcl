@@ -50,3 +50,66 @@ set scan_order_bin 10
 
 # A level may also define the procedures before_clock_tree and after_clock_tree,
 # which the tree stage calls around clock_tree_synthesis.
+
+# Split the leaf nets whose register clock pins see more than this slew (ps at SS,
+# placement estimate)
+# Sign-off limits clock slew at the registers to 60 ps at TT, which the tree builder
+# does not know. In the ninth pass's routed partition 6 pins read 73.0 ps at TT on
+# one leaf whose 20 sinks spanned 94 um; on this RTL's tree stage the worst leaf
+# read 64.0 ps at SS and 53.0 ps at TT before routing. A larger driver takes off
+# only 5 to 8 ps, since the wire dominates, so the far half of such a leaf's sinks
+# moves to a copy of its buffer on the same parent net, which keeps the level and
+# the insertion delay.
+set leaf_split_slew 45
+
+proc after_clock_tree {} {
+  global block leaf_split_slew
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set split 0
+  foreach net [$block getNets] {
+    if {![string match clknet* [$net getName]]} continue
+    set sinks {}
+    set worst 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lappend sinks $iterm
+      set inst [$iterm getInst]
+      if {[string match clkbuf* [$inst getName]]} continue
+      set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {$worst <= $leaf_split_slew || [llength $sinks] < 2} continue
+
+    # Cut the sinks at the median across the net's longer side
+    set points [lmap iterm $sinks {lassign [$iterm getAvgXY] found x y; list $iterm $x $y}]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$height > $width ? 2 : 1}]
+    set points [lsort -integer -index $axis $points]
+    set moved [lrange $points [expr {[llength $points] / 2}] end]
+
+    # Drive the far half from a copy of the buffer at its centre
+    set driver [[$net getFirstOutput] getInst]
+    set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split"]
+    set output [odb::dbNet_create $block "[$net getName]_split"]
+    $output setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $output
+    set x 0
+    set y 0
+    foreach point $moved {
+      [lindex $point 0] disconnect
+      [lindex $point 0] connect $output
+      set x [expr {$x + [lindex $point 1]}]
+      set y [expr {$y + [lindex $point 2]}]
+    }
+    $copy setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+    $copy setPlacementStatus PLACED
+    puts [format "Leaf split: %s at %.1f ps, %d of %d sinks moved" [$net getName] $worst [llength $moved] [llength $sinks]]
+    incr split
+  }
+  puts "Leaf split: $split nets"
+}
