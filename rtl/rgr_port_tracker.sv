@@ -363,7 +363,8 @@ module rgr_port_tracker
 
   // A replay that was fetched again keeps the slot and generation of that fetch's
   // grant, which its window entry holds by the time it is reissued (the restart
-  // goes first and waits for a later grant), so it skips the slot-bit check.
+  // goes first and waits for a later grant), so it skips the slot-bit check and
+  // stays counted as a refetch.
   for (genvar position = 1; position < DQ_CREDITS; position++) begin : g_requeue
     assign requeue_valid[position-1] = follower[position] & (request_kind[position] == KIND_REPLAY);
     assign requeue_index[position-1] = request_index[position];
@@ -505,7 +506,7 @@ module rgr_port_tracker
     if (item_load) begin
       item_index <= read_index;
       item_kind <= load_kind;
-      item_refetched <= 1'b0;
+      item_refetched <= pick_reissue & reissue_fetched[0];
       item_age <= load_age;
     end else begin
       item_refetched <= item_refetched | fetch_post;
