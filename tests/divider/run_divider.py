@@ -15,9 +15,11 @@ BENCH = Path(__file__).resolve().parent / "divider_bench.sv"
 DIVIDER_FILES = ["rgr_clock_div.sv", "rgr_clock_buffer.sv", "rgr_clock_mux.sv", "rgr_copy_flop.sv"]
 
 # The fault run restarts the count on every div_sync instead of letting it
-# run down to 0, which shortens a phase when the pulse is out of phase.
-FAULT_FROM = "case (count)"
-FAULT_TO = "case ((reference_next == 2'd3) ? 2'd0 : count)"
+# run down to 0, which shortens a phase when the pulse is out of phase. It
+# breaks the next-state logic, so count_next carries it to the counter flops
+# that launch the divided clocks and to the count's copy alike.
+FAULT_FROM = "case (count_copy)"
+FAULT_TO = "case ((reference_next == 2'd3) ? 2'd0 : count_copy)"
 
 PASS, FAIL, BROKEN = 0, 1, 2
 

@@ -115,12 +115,22 @@ check-measured-fault:
 	  exit 1; \
 	fi
 
-# Each script on its bad input
-signoff-faults: check-crossings-fault check-flat-fault check-measured-fault
-
 # The project's own scripts, each run even when one before it fails
 # The scan shift simulation runs on the databases of the same stage.
 SIGNOFF_SCAN_STAGE := $(if $(filter placed,$(CHECK_STAGE)),6_place,final)
+
+# Each script on its bad input, each run even when one before it fails
+# Take the scan database as it stands (-o), so that the fault runs never
+# start the flow. A missing database fails the scan fault run.
+signoff-faults:
+	@status=0; \
+	for target in check-crossings-fault check-flat-fault check-measured-fault check-scan-fault check-divider-fault check-xprop-fault; do \
+	  echo "signoff-faults: $$target"; \
+	  $(MAKE) --no-print-directory $$target SCAN_STAGE=$(SIGNOFF_SCAN_STAGE) -o $(PORT)/$(SIGNOFF_SCAN_STAGE).odb \
+	    || { status=1; echo "signoff-faults: $$target failed"; }; \
+	done; \
+	exit $$status
+
 signoff-checks:
 	@mkdir -p $(SIGNOFF_CHECKS_BUILD)
 	@rm -f $(SIGNOFF_CHECKS_BUILD)/crossings/*.summary $(SIGNOFF_CHECKS_BUILD)/flat/flat.summary $(SIGNOFF_CHECKS_BUILD)/targets/targets.summary
