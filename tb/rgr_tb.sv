@@ -675,6 +675,16 @@ module rgr_tb;
     return value;
   endfunction
 
+  // Fabric latency range of a rate run, from +lat_min and +lat_max
+  function automatic void latency_plusargs();
+    int latency;
+    if ($value$plusargs("lat_min=%d", latency))
+      fabric_knobs.lat_min = latency;
+    if ($value$plusargs("lat_max=%d", latency))
+      fabric_knobs.lat_max = latency;
+    info($sformatf("fabric latency %0d to %0d core cycles", fabric_knobs.lat_min, fabric_knobs.lat_max));
+  endfunction
+
   function automatic int total_beats();
     int sum;
     sum = 0;
@@ -912,6 +922,7 @@ module rgr_tb;
     // Latencies are drawn up to 350 so that, after waiting for the one return
     // per cycle and for the port's earlier lines, they stay within 20 to 380.
     fabric_knobs = fabric_setting(1, 20, 350, 0);
+    latency_plusargs();
     for (int p = 0; p < 8; p++)
       knobs[p] = full_knobs();
     bring_up();
@@ -1813,8 +1824,14 @@ module rgr_tb;
   // notice bursts
   task automatic test_rephase();
     real rate;
+    int rate_delay;
     cycle_limit = 14000;
     fabric_knobs = fabric_setting(1, 90, 110, 0);
+    latency_plusargs();
+
+    // port cycles from the end of the stall, and from the pulse, to the window
+    if (!$value$plusargs("rate_delay=%d", rate_delay))
+      rate_delay = 30;
     for (int p = 0; p < 8; p++)
       knobs[p] = full_knobs();
     bring_up();
@@ -1826,7 +1843,7 @@ module rgr_tb;
     wait_ticks(100);
     for (int p = 0; p < 8; p++)
       knobs[p].rsp_hold = 0;
-    wait_ticks(30);
+    wait_ticks(rate_delay);
     measure_rate(200, rate);
     info($sformatf("rate after a 100 port-cycle stall: %0.4f", rate));
 
@@ -1837,7 +1854,7 @@ module rgr_tb;
 
     // re-phase in traffic, then in phase and the other offsets
     pulse_div_sync(2'd1);
-    wait_ticks(30);
+    wait_ticks(rate_delay);
     measure_rate(200, rate);
     info($sformatf("rate after a re-phase: %0.4f", rate));
     $display("FIGURE rate_after_rephase %0.4f", rate);
