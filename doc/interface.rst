@@ -62,10 +62,11 @@ stays at 0 while the reference's next value is not 3. As a result:
   phase of both clocks and never shortens a phase, and both clocks rise at edge ``k+5``
   and every fourth edge after it.
 
-A low phase of ``clk_port`` is therefore at most five core cycles long, and one port
-cycle at most seven. While the counter waits at 0 (the divider is *held*), the top
-issues no grants and its delivery engines start no new work. When a pulse finds the
-divider out of phase, grants stop already from edge ``k+1``, so that the grants in
+After a ``div_sync`` pulse that finds the divider out of phase, give no other pulse for
+20 port cycles. A low phase of ``clk_port`` is therefore at most five core cycles long,
+and one port cycle at most seven. While the counter waits at 0 (the divider is *held*),
+the top issues no grants and its delivery engines start no new work. When a pulse finds
+the divider out of phase, grants stop already from edge ``k+1``, so that the grants in
 flight reach the eviction lanes before the hold stretches the port cycle.
 
 ``rst_n`` does not reset the divider, so the clocks run through every reset. Before the
@@ -100,12 +101,13 @@ Resets
      - the other seven ports, the allocator and the buffer contents
 
 Both pins assert asynchronously and are released through synchronizers, so a release
-takes effect two or three cycles of each domain's clock later. Each block of the core
-domain takes a registered copy of the synchronizer's output, so the core domain leaves
-reset one ``clk_core`` cycle later again. ``rst_n`` reaches the
-partitions through the top's reset register on the falling edge of ``clk_port``, so a
-port may still complete a transfer at the first two ``clk_port`` rising edges after
-``rst_n`` falls, and completes none from the third edge until the release.
+takes effect two or three cycles of each domain's clock later. Hold ``rst_n`` low for at
+least one ``clk_core`` cycle. Each block of the core domain takes a registered copy of
+the synchronizer's output, so the core domain leaves reset one ``clk_core`` cycle later
+again. ``rst_n`` reaches the partitions through the top's reset register on the falling
+edge of ``clk_port``, so a port may still complete a transfer at the first two
+``clk_port`` rising edges after ``rst_n`` falls, and completes none from the third edge
+until the release.
 
 While the logic behind a port is in reset, that port accepts no transfer:
 ``p<N>_get_ready`` is 0, ``p<N>_rsp_valid`` and ``p<N>_ack_valid`` are 0,
@@ -256,11 +258,12 @@ Fabric tag
    * - 6:0
      - PSN index (PSN modulo ``W``, with ``W`` = 128)
 
-The fabric treats the tag as opaque. It must return each
-request exactly once, in any order, at most one return per core cycle, no earlier than
-the cycle after the request was taken. A return whose epoch is not the current one, or
-that arrives while ``rst_n`` is asserted, is dropped and not written. Returns dropped
-for their epoch after the release are counted in ``STALE_DROPS``.
+The fabric treats the tag as opaque. It must return each request exactly once, in any
+order, at most one return per core cycle, no earlier than the cycle after the request
+was taken. Every request must be returned before ``rst_n`` has been asserted eight times
+after it was taken. A return whose epoch is not the current one, or that arrives while
+``rst_n`` is asserted, is dropped and not written. Returns dropped for their epoch after
+the release are counted in ``STALE_DROPS``.
 
 Port behaviour
 --------------
@@ -290,6 +293,16 @@ Each taken get is classified, against ``E`` at the time it is classified, by
      - any other PSN, and a malformed header
      - dropped; counted in ``DROPS``
 
+The intake holds two taken gets, and ``get_ready`` is 0 while both wait. It classifies
+them in order, at most one per port cycle. A get is classified at the first ``clk_port``
+rise after the one at which it was taken, or at which the get ahead of it was
+classified, at which its action can start. A get that is dropped never waits. A new get
+waits while ``F`` lines beyond the next line to send are already fetched (``F`` is
+given under Throughput), while two fabric requests of the port wait for a slot, while
+the port has a line to fetch again that it has not yet requested, and while a replay of
+PSN ``E`` - ``W`` has not left. A duplicate that is to be replayed waits while four
+earlier duplicates of the port wait for their replays to start.
+
 Duplicates:
 
 * A duplicate whose PSN's first response has not left yet (its last beat has not been
@@ -311,11 +324,13 @@ Response order
 ~~~~~~~~~~~~~~
 
 * Responses to new gets leave in PSN order, each exactly once.
-* The two beats of a response are consecutive on ``rsp``; the first has ``rsp_last``
-  = 0 and carries bytes 0 to 63, the second has ``rsp_last`` = 1 and carries bytes 64
-  to 127.
+* The two beats of a response are consecutive transfers on ``rsp``. The first has
+  ``rsp_last`` = 0 and carries bytes 0 to 63, the second has ``rsp_last`` = 1 and
+  carries bytes 64 to 127. ``rsp_valid`` stays 1 from a response's first beat until its
+  second is transferred, unless a reset of the port cuts the response.
 * A replay leaves before the response of every new get taken after its duplicate.
   Among the responses to new gets taken before its duplicate, its place is free.
+* Replays of different PSNs leave in any order.
 * A line whose slot is lost before it is sent (see Replay buffer) is fetched again.
   This costs time and never changes the order above.
 
@@ -324,11 +339,12 @@ Acknowledgements
 
 The coalescer counts new gets since the last ACK. It queues a cumulative ACK when the
 count reaches ``ack_count``, or when ``ack_timer`` port cycles have passed since the
-first of them was taken, whichever comes first. A queued ACK is sent as soon as the
+first of them was classified, whichever comes first. A queued ACK is sent as soon as the
 ``ack`` channel is free, and carries the highest in-order PSN taken at the moment it is
 put on the channel (``E`` - 1), so several queued ACKs merge into one. A NAK goes ahead
-of a queued ACK. ACK PSNs never decrease. With ``ack_timer`` at 0 only the count
-applies, and with ``ack_count`` at 0 only the timer.
+of a queued ACK. A NAK that waits for the ``ack`` channel takes the ``E`` of each later
+get ahead of a gap, so one NAK is sent for all of them. ACK PSNs never decrease. With
+``ack_timer`` at 0 only the count applies, and with ``ack_count`` at 0 only the timer.
 
 Throughput
 ~~~~~~~~~~
@@ -619,4 +635,12 @@ the falling edge of the clock that captures it in the partition (``clk_port``, o
 Lanes of one kind are filled from lane 0 upward, in event order, and each bundle holds
 the events that the top collected in the port cycle before its launch. Grant notices
 come in the order of that port's fabric requests, verdicts in the order of its delivery
-requests. The partition applies a bundle's verdicts before its evictions.
+requests. The partition applies a bundle's verdicts before its evictions. A served
+line's link beats may reach the partition before or after the bundle that carries its
+verdict.
+
+The partition registers ``rst_n`` once, so ``get_ready``, ``rsp_valid`` and
+``ack_valid`` fall after the first ``clk_port`` rise at which ``rst_n`` is 0, and
+``fq_valid`` and ``dq_valid`` after the second. The top holds ``rst_n`` low for at
+least one port cycle, sends no ``rg_valid`` while it is 0, and none before the second
+``clk_port`` rise at which it is 1.

@@ -149,7 +149,7 @@ reason = "the partition's only writable register, CONFIG, has ack_count in bits 
 [[allow]]
 what = "unread_input"
 names = ["scan_mode"]
-reason = "in scan mode the top bypasses the divided clocks at its divider and holds the partition's rst_n, so nothing inside the partition needs the pin; it stays for the plan's port list"
+reason = "every reset inside the partition is synchronous and the partition has no clock mux, so no logic in it needs scan_mode; the pin stays for the plan's port list"
 
 # The credit count's low bit
 [[allow]]
