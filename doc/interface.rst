@@ -351,14 +351,54 @@ Throughput
 
 With every port offered a get in every port cycle, ``rsp_ready`` held at 1 and the
 fabric returning each port's lines in request order at a constant latency between 20
-and 380 core cycles (each port may have its own), every port returns 64 bytes per port
+and 380 core cycles, the same for every port, every port returns 64 bytes per port
 cycle once the pipeline has filled. When the latency changes from one request to the
 next, returns bunch up behind slow ones, most lines then go through the banks instead
-of the bypass, and the rate is lower: about 57 bytes per port cycle with latency drawn
-per request between 20 and 350 core cycles, and about 59 after a 100-port-cycle stall
-of every port (both measured by the testbench, runs ``workload`` and ``rephase``).
-This falls short of the 64 that the block is required to give, and is listed as open.
-Other return orders are handled correctly at a lower rate.
+of the bypass, and the rate is lower. This falls short of the 64 that the block is
+required to give, and is listed as open. Other return orders are handled correctly at a
+lower rate.
+
+The table gives the rates that the testbench measures with such latency, averaged over
+the eight ports. Each is the lowest of eight seeds, rounded down. Every port is offered a get in every port cycle. The fabric model draws a latency
+for each request, returns each port's lines in request order and at most one line per
+core cycle, and sends the return that was due earliest first when several are due (the
+older request first on a tie). A stall holds ``rsp_ready`` at 0 on every port for 100
+port cycles, and a re-phase is one ``div_sync`` pulse that finds the divider out of
+phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - fabric latency, drawn per request
+     - window
+     - bytes per port cycle
+     - testbench run
+   * - sustained load
+     - 20 to 350 core cycles
+     - 480 port cycles, from 201 after the ``rst_n`` release
+     - 56.5
+     - ``workload``
+   * - recovery from a stall
+     - 90 to 110 core cycles
+     - 200 port cycles, from 31 after the stall
+     - 58.5
+     - ``rephase``
+   * - recovery from a stall
+     - 20 to 350 core cycles
+     - 200 port cycles, from 1 after the stall
+     - 48.0
+     - ``rephase`` with ``+lat_min=20 +lat_max=350 +rate_delay=0``
+   * - recovery from a re-phase
+     - 90 to 110 core cycles
+     - 200 port cycles, from 31 after the pulse
+     - 57.5
+     - ``rephase``
+   * - recovery from a re-phase
+     - 20 to 350 core cycles
+     - 200 port cycles, from 1 after the pulse
+     - 49.5
+     - ``rephase`` with ``+lat_min=20 +lat_max=350 +rate_delay=0``
 
 Each port fetches ahead by at most ``F`` lines beyond the next line it must send, with
 ``F`` = min(56, ceil(``L`` / 2) + 6) and ``L`` the last measured time, in port cycles,

@@ -104,12 +104,14 @@ This leaves no spare capacity. The engines share one load register, the banks gi
 and one read of a line per core cycle, and eight ports at full rate need exactly one
 load per core cycle. A return that misses the bypass costs a bank read later, and that
 read can only use a cycle in which no other line is loaded, so a port that falls behind
-into the banks stays there while the load lasts. With a constant latency per port the
-bypass holds and every port gives 64 bytes per port cycle. With latency that changes
-from request to request, which the stated latency range allows, returns bunch up and
-the measured rate is about 57 bytes per port cycle (about 59 after a stall of every
-port). Closing this gap needs more load and bank bandwidth or deeper staging, which
-the current plan does not have.
+into the banks stays there while the load lasts. With one constant latency for every
+port the bypass holds and every port gives 64 bytes per port cycle. With latency that
+changes from request to request, which the stated latency range allows, returns bunch
+up. With latency drawn per request from 20 to 350 core cycles the testbench measures
+at least 56.5 bytes per port cycle in every seed, and the interface page gives this
+rate and the rates after a stall and after a re-phase with their conditions. Closing
+this gap needs more load and bank bandwidth or deeper staging, which the current plan
+does not have.
 
 With a fixed fetch-ahead of 48 lines, returns at 100 core cycles of latency would arrive
 about 35 lines early, every line would need a bank read, and the banks would run at 100%

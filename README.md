@@ -122,7 +122,7 @@ throughput goals and the third fetch of a requeued replay. The die outline that 
 |---|---|---|---|
 | Clock, top | 941.18 ps at SS, within 5% at placement | placed at -0.8 ps on `clk_core`, `clk_half` and `clk_port` met; after the tree -267.3 ps; routed -307.4 ps on `clk_core` at SS (flow's timing), `clk_half` and `clk_port` met | [top-fourth](runs/top-fourth.rst), [first-pass](runs/first-pass.rst) |
 | Clock, partition | 3,764.7 ps and 1,882.4 ps at SS | ninth pass, routed without violations, in sign-off: met in every mode and corner (setup +56.2 ps, hold +1.8 ps; `slack` 30 of 30 items); flow's final reports: +76.4 ps on `clk_port` at SS, hold +7.1 ps at FF | [ninth-pass](runs/ninth-pass.rst) |
-| Throughput | 64 bytes per port cycle, every port | 57.47 (latency drawn per request, 20 to 350 core cycles); 59.44 after a stall, 58.48 after a re-phase; 64.00 on every port at a constant latency per port | bench `workload`, `rephase` |
+| Throughput | 64 bytes per port cycle, every port | lowest of eight seeds, each port's returns in request order and the earliest due first: 56.5 sustained (latency drawn per request, 20 to 350 core cycles, 480 port cycles from 201 after the release); after `rsp_ready` held at 0 on every port for 100 port cycles, 58.5 at 90 to 110 core cycles over 200 port cycles from 31 after the stall, 48.0 at 20 to 350 from 1 after it; after an out-of-phase `div_sync`, 57.5 and 49.5 under the same conditions; 64.00 on every port at one constant latency for all ports | bench `workload`, `rephase` |
 | Eviction to replay state | 16 core cycles at most | held by RTL assertions in all twelve bench runs; 15 at worst across a re-phase in the pipeline model | bench, [models](doc/models.rst) |
 | Coverage | 90% of lines and branches | top 98.3% and 97.5%, partition 98.0% and 97.0% | `signoff --only coverage` |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 18 of 20, partition 26 of 30 and 15 of 20 | [mutants](runs/mutants.rst) |
