@@ -1962,7 +1962,8 @@ module rgr_tb;
 
     // Port 0 alone fills the ring, then every port runs, so that the ring takes
     // one of port 0's slots in nearly every core cycle. Re-phases land in that
-    // stream of eviction notices while port 0 repeats recent PSNs.
+    // stream of eviction notices while port 0 repeats recent PSNs. Each pulse
+    // is out of phase, so the next one waits 20 port cycles, the least allowed.
     fabric_knobs = fabric_setting(1, 90, 110, 0);
     start = fabric_status.requests;
     waited = 0;
@@ -1977,7 +1978,7 @@ module rgr_tb;
     knobs[0].dup_old_pm = 150;
     knobs[0].dup_recent_pm = 50;
     for (int i = 0; i < 6; i++) begin
-      wait_ticks(9 + 3 * i);
+      wait_ticks((i == 0) ? 9 : 20);
       pulse_div_sync(2'(i % 3 + 1));
     end
     wait_ticks(60);
