@@ -1654,6 +1654,57 @@ module rgr_tb;
     expect_register(REG_STALE_DROPS, 32'(fabric_status.stale_after), "STALE_DROPS after the epoch wrap");
     check_grants(1);
     check_port_counters(3, READ_GETS | READ_EXPECTED);
+    reset_held_request();
+  endtask
+
+  // A fabric request held by fab_req_ready at 0 when rst_n falls between
+  // edges: fab_req_valid must be 0 at the first edge and at every later one
+  task automatic reset_held_request();
+    int port;
+    int waited;
+    int hold;
+    real offset;
+    cycle_limit = core_cycle + 8000;
+    for (int round = 0; round < 6; round++) begin
+      port = (3 * round + 2) % 8;
+      fabric_knobs.ready_low_pct = 100;
+      knobs[port] = idle_knobs();
+      knobs[port].offer = 1;
+      knobs[port].budget = port_status[port].offered + 2;
+      waited = 0;
+      while (!fab_req_valid && waited < 400) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      wait_core(1 + round % 5);
+      knobs[port].offer = 0;
+      if (!fab_req_valid) begin
+        fail($sformatf("no fabric request held for port %0d with fab_req_ready at 0", port));
+        continue;
+      end
+
+      // assert rst_n at its own point of the core cycle in each round
+      offset = 0.15 + 0.14 * round;
+      hold = 8 + (5 * round) % 13;
+      @(posedge clk_core);
+      #(period_ns * offset);
+      rst_n = 0;
+      for (int p = 0; p < 8; p++)
+        default_config(p);
+      info($sformatf("rst_n asserted %0.2f of a core cycle after an edge, with a request of port %0d held", offset,
+                     port));
+      for (int edge_count = 1; edge_count <= hold; edge_count++) begin
+        @(posedge clk_core);
+        if (fab_req_valid)
+          fail($sformatf("fab_req_valid 1 at clk_core edge %0d after rst_n fell", edge_count));
+      end
+      #(period_ns * 0.3);
+      rst_n = 1;
+      wait_core(4);
+      fabric_knobs.ready_low_pct = 0;
+      wait_ticks(24);
+    end
+    info("no fabric request offered at any edge while rst_n was low");
   endtask
 
   // Raise a request, then assert rst_mgmt_n a number of half clk_mgmt cycles later

@@ -459,8 +459,10 @@ module rgr_tb_fabric
 
     // requests
     event_next = '0;
-    if (judge && rst_low_q && !rst_n && fab_req_valid)
-      fail("fab_req_valid while rst_n is asserted");
+    // no request at any edge while rst_n is low, the first one included
+    if (judge && !rst_n && fab_req_valid)
+      fail(rst_low_q ? "fab_req_valid while rst_n is asserted" :
+           $sformatf("fab_req_valid at the first clk_core edge after rst_n fell (fab_req_ready %0d)", fab_req_ready));
     if (judge && rst_n && rst_low_q == 0) begin
       if (request_wait && (!fab_req_valid || fab_req_addr != request_address_q || fab_req_tag != request_tag_q))
         fail("fabric request changed or withdrawn before fab_req_ready");
