@@ -435,8 +435,9 @@ module rgr_tb;
       if (!mgmt_ack && mgmt_ack_q && mgmt_req_q)
         fail("mgmt_ack fell while mgmt_req was held");
     end
-    if (judge && !rst_mgmt_n && mgmt_reset_q && mgmt_ack)
-      fail("mgmt_ack while rst_mgmt_n is asserted");
+    if (judge && !rst_mgmt_n && mgmt_ack)
+      fail(mgmt_reset_q ? "mgmt_ack while rst_mgmt_n is asserted" :
+           "mgmt_ack at the first clk_mgmt edge after rst_mgmt_n fell");
     mgmt_ack_q <= mgmt_ack;
     mgmt_req_q <= mgmt_req;
     mgmt_reset_q <= !rst_mgmt_n;
@@ -1798,9 +1799,64 @@ module rgr_tb;
       previous = first;
     end
     expect_register(port_register(2, CONFIG), previous, "port 2 CONFIG after the cut accesses");
+    cut_acknowledged_accesses();
     wait_quiet(400);
     check_port_counters(6, READ_GETS);
     check_port_counters(2, READ_GETS);
+  endtask
+
+  // rst_mgmt_n while mgmt_ack is 1, at eight points of a clk_mgmt cycle:
+  // mgmt_ack must be 0 at the next clk_mgmt edge, and the next access
+  // completes normally
+  task automatic cut_acknowledged_accesses();
+    logic [31:0] value;
+    logic [31:0] data;
+    bit write;
+    real offset;
+    int waited;
+    for (int round = 0; round < 8; round++) begin
+      write = (round % 2 == 1);
+      data = 32'h0ACE_0000 | 32'(round);
+      @(negedge clk_mgmt);
+      mgmt_req = 1;
+      mgmt_we = write;
+      mgmt_addr = write ? REG_SCRATCH : REG_ID;
+      mgmt_wdata = write ? data : 32'h0;
+      waited = 0;
+      do begin
+        @(negedge clk_mgmt);
+        waited++;
+      end while (!mgmt_ack && waited < 400);
+      if (!mgmt_ack) begin
+        fail($sformatf("no mgmt_ack within 400 clk_mgmt cycles for the access to be cut, round %0d", round));
+        mgmt_req = 0;
+        continue;
+      end
+
+      // assert rst_mgmt_n from 0.7 to 9.1 ns after a rising edge
+      offset = 0.7 + 1.2 * real'(round);
+      @(posedge clk_mgmt);
+      #(offset);
+      rst_mgmt_n = 0;
+      mgmt_req = 0;
+      @(posedge clk_mgmt);
+      if (mgmt_ack)
+        fail($sformatf("mgmt_ack 1 at the clk_mgmt edge after rst_mgmt_n fell %0.1f ns into the cycle", offset));
+      repeat (1 + round % 4) @(posedge clk_mgmt);
+      #(3.3);
+      rst_mgmt_n = 1;
+
+      // the next access: the write was acknowledged, so it was performed
+      if (write) begin
+        register_read(REG_SCRATCH, value);
+        if (value != data)
+          fail($sformatf("SCRATCH reads %08h after an acknowledged write of %08h cut by rst_mgmt_n", value, data));
+        info($sformatf("rst_mgmt_n %0.1f ns into a clk_mgmt cycle with mgmt_ack 1 on a write", offset));
+      end else begin
+        expect_register(REG_ID, ID_VALUE, "ID after a read cut by rst_mgmt_n");
+        info($sformatf("rst_mgmt_n %0.1f ns into a clk_mgmt cycle with mgmt_ack 1 on a read", offset));
+      end
+    end
   endtask
 
   // Soft reset of one port with returns outstanding, and one cut mid-line
