@@ -1656,6 +1656,7 @@ module rgr_tb;
     check_grants(1);
     check_port_counters(3, READ_GETS | READ_EXPECTED);
     reset_held_request();
+    short_rst_n_pulses();
   endtask
 
   // A fabric request held by fab_req_ready at 0 when rst_n falls between
@@ -1706,6 +1707,86 @@ module rgr_tb;
       wait_ticks(24);
     end
     info("no fabric request offered at any edge while rst_n was low");
+  endtask
+
+  // Draw a point of the core cycle, from 0.1 to 0.4 or 0.6 to 0.9 of it
+  function automatic real cycle_point(logic [15:0] draw);
+    real point;
+    point = 0.1 + 0.6 * real'(draw) / 65535.0;
+    if (point > 0.4)
+      point = point + 0.2;
+    return point;
+  endfunction
+
+  // rst_n pulses of one to four core cycles, each falling and rising at a
+  // drawn point of a core cycle, with all eight ports in traffic. Every pulse
+  // resets the partitions too, so each port starts again from PSN 0 and no
+  // request of the earlier life reaches the fabric.
+  task automatic short_rst_n_pulses();
+    logic [63:0] draw;
+    real fall;
+    real rise;
+    real width;
+    int waited;
+    bit behind;
+    cycle_limit = core_cycle + 24000;
+    fabric_knobs = fabric_setting(0, 5, 200, 5);
+    for (int p = 0; p < 8; p++) begin
+      knobs[p] = full_knobs();
+      knobs[p].idle_pct = 10;
+      knobs[p].dup_recent_pm = 30;
+      knobs[p].rsp_low_pct = 15;
+      knobs[p].ack_low_pct = 15;
+    end
+    wait_ticks(60);
+    for (int pulse = 0; pulse < 12; pulse++) begin
+      draw = mix64(seed ^ 64'(1000 + pulse));
+      fall = cycle_point(draw[15:0]);
+      rise = cycle_point(draw[31:16]);
+      width = real'(1 + pulse % 4) + rise - fall;
+      if (width < 1.0)
+        width = width + 1.0;
+      if (width > 4.0)
+        width = width - 1.0;
+
+      // every fourth pulse lasts one core cycle and at most 5% more
+      if (pulse % 4 == 0)
+        width = 1.0 + 0.05 * real'(draw[47:40]) / 255.0;
+
+      // assert rst_n between edges; stale returns wait until the core leaves reset
+      @(posedge clk_core);
+      #(period_ns * fall);
+      fabric_knobs.stale_guard = 1;
+      rst_n = 0;
+      for (int p = 0; p < 8; p++)
+        default_config(p);
+      #(period_ns * width);
+      rst_n = 1;
+      info($sformatf("rst_n pulse %0d of %0.2f core cycles, asserted %0.2f of a cycle after an edge", pulse, width,
+                     fall));
+      wait_core(12);
+      fabric_knobs.stale_guard = 0;
+
+      // every port answers its first eight new gets of the new life
+      waited = 0;
+      do begin
+        wait_ticks(1);
+        waited++;
+        behind = 0;
+        for (int p = 0; p < 8; p++)
+          if (port_status[p].next_rsp < 8)
+            behind = 1;
+      end while (behind && waited < 200);
+      for (int p = 0; p < 8; p++)
+        if (port_status[p].next_rsp < 8)
+          fail($sformatf("port %0d answered %0d new gets from PSN 0 within 200 port cycles of rst_n pulse %0d", p,
+                         port_status[p].next_rsp, pulse));
+      wait_ticks(10 + int'(draw[39:35]));
+    end
+    wait_quiet(500);
+    expect_register(REG_STALE_DROPS, 32'(fabric_status.stale_after), "STALE_DROPS after the short pulses");
+    check_grants(1);
+    check_every_port(READ_GETS | READ_EXPECTED);
   endtask
 
   // Raise a request, then assert rst_mgmt_n a number of half clk_mgmt cycles later

@@ -831,6 +831,7 @@ module rgr_tb_port
 
   // Per-edge checks and model steps
   int reset_edges = 0;
+  int fall_edges = 3;
 
   always @(posedge clk_core) begin
     logic [52:0] watch_now;
@@ -888,7 +889,13 @@ module rgr_tb_port
     if (reset_serial != seen_reset_serial) begin
       seen_reset_serial = reset_serial;
       restart(HELD_RESET);
+      fall_edges = 0;
     end
+
+    // The port may still complete transfers at the first two clk_port edges
+    // after rst_n falls, which a short pulse can put after its release.
+    if (tick && fall_edges < 3)
+      fall_edges++;
     if (soft_serial != seen_soft_serial) begin
       seen_soft_serial = soft_serial;
       restart(HELD_SOFT);
@@ -917,7 +924,7 @@ module rgr_tb_port
       ack_ready_run = ack_ready ? ack_ready_run + 1 : 0;
 
       // held after rst_n: get_ready must come within 16 port cycles and the synchronizer
-      if (state == HELD_RESET && rst_n && rst_low_q == 0) begin
+      if (state == HELD_RESET && rst_n && rst_low_q == 0 && fall_edges >= 3) begin
         if (held_since < 0)
           held_since = port_cycle;
         if (rsp_valid || ack_valid)
