@@ -2155,6 +2155,75 @@ module rgr_tb;
     wait_quiet(600);
     check_grants(1);
     check_port_counters(0, READ_DUPLICATES | READ_DUP_DROPS | READ_REPLAYS);
+    requeued_replays();
+  endtask
+
+  // Port 4 holds rsp_ready at 0 behind a few new gets and three duplicates of
+  // lines whose slots were granted again, while the other ports lap the ring.
+  // A waiting line that the ring evicts cancels the replays behind it, and a
+  // cancelled replay that was already fetched again keeps its new slot, so
+  // the fabric model fails any further fetch of it before that slot is
+  // granted again.
+  task automatic requeued_replays();
+    logic [63:0] draw;
+    int fresh;
+    int hold;
+    int start;
+    int dups;
+    int waited;
+    int lost_sent;
+    cycle_limit = core_cycle + 40000;
+    fabric_knobs = fabric_setting(1, 20, 120, 0);
+    for (int p = 0; p < 8; p++)
+      knobs[p] = full_knobs();
+    knobs[4] = idle_knobs();
+    knobs[4].offer = 1;
+    knobs[4].lost_serial = u_port4.lost_seen;
+    knobs[4].budget = port_status[4].offered + 40;
+    wait_for_gets(4, port_status[4].gets + 40, 200);
+    wait_ticks(200);
+    lost_sent = 0;
+    for (int round = 0; round < 24; round++) begin
+      draw = mix64(seed ^ 64'(2000 + round));
+      fresh = 2 + int'(draw[7:0]) % 9;
+      hold = 60 + int'(draw[23:8]) % 201;
+      knobs[4].rsp_hold = 1;
+      start = port_cycle;
+      knobs[4].budget = port_status[4].offered + fresh;
+      wait_for_gets(4, port_status[4].gets + fresh, 60);
+      dups = port_status[4].dups;
+      knobs[4].lost_serial += 3;
+      knobs[4].budget += 3;
+      waited = 0;
+      while (port_status[4].dups < dups + 3 && waited < 60) begin
+        wait_ticks(1);
+        waited++;
+      end
+      if (port_status[4].dups < dups + 3)
+        fail($sformatf("port 4 took %0d duplicates of lines whose slots were granted again, expected 3",
+                       port_status[4].dups - dups));
+      lost_sent += port_status[4].dups - dups;
+      knobs[4].lost_serial = u_port4.lost_seen;
+      while (port_cycle < start + hold)
+        wait_ticks(1);
+      knobs[4].rsp_hold = 0;
+
+      // port 4 answers everything before the next round
+      waited = 0;
+      while ((port_status[4].next_rsp != port_status[4].expected || port_status[4].records != 0) && waited < 600) begin
+        wait_ticks(1);
+        waited++;
+      end
+      info($sformatf("round %0d: %0d new gets, rsp_ready low for %0d port cycles; port 4 lines fetched again: %0d waiting, %0d sent",
+                     round, fresh, hold, u_port4.waiting_refetches, u_port4.sent_refetches));
+    end
+    wait_quiet(600);
+    if (u_port4.waiting_refetches == 0)
+      fail("no waiting line of port 4 was evicted during its stalls, so no replay was cancelled behind one");
+    if (u_port4.sent_refetches < lost_sent)
+      fail($sformatf("port 4 fetched %0d sent lines again for %0d duplicates of lines whose slots were granted again",
+                     u_port4.sent_refetches, lost_sent));
+    check_port_counters(4, READ_DUPLICATES | READ_DUP_DROPS | READ_REPLAYS);
   endtask
 
   // Run selection

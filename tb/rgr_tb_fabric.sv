@@ -32,6 +32,10 @@ module rgr_tb_fabric
   localparam int NEVER = -1000000;
   localparam int HISTORY = 4096;
 
+  // The age rules fetch a line again only after 8,192 port cycles, and a
+  // port cycle is at least four core cycles.
+  localparam int AGE_CYCLES = 4 * 8192;
+
   logic [63:0] rng;
   bit seeded = 0;
   int errors = 0;
@@ -110,6 +114,8 @@ module rgr_tb_fabric
   int line_slot [8][HISTORY];
   bit line_lost [8][HISTORY];
   int line_grant [8][HISTORY];
+  int line_grant_cycle [8][HISTORY];
+  int line_fetches [8][HISTORY];
   int refetch_reports = 0;
 
   // request-to-return time of each port's latest return, in core cycles
@@ -156,22 +162,37 @@ module rgr_tb_fabric
     end
   endfunction
 
+  function automatic string ordinal(int number);
+    if (number % 100 >= 11 && number % 100 <= 13)
+      return "th";
+    case (number % 10)
+      1: return "st";
+      2: return "nd";
+      3: return "rd";
+      default: return "th";
+    endcase
+  endfunction
+
   // A line is fetched again only after the slot of its previous fetch was
-  // granted again: a duplicate is replayed while its slot holds the line, and
-  // a delivery is evicted only by a later grant of its slot.
+  // granted again, or once an age rule may apply: a duplicate is replayed
+  // while its slot holds the line, a delivery is evicted only by a later
+  // grant of its slot, and a cancelled request keeps its slot.
   function automatic void track_line(int port, int line_phase, int psn, int slot);
     int h;
     int old;
     h = psn % HISTORY;
     if (line_seen[port][h] && line_epoch[port][h] == line_phase) begin
-      if (!line_lost[port][h]) begin
+      line_fetches[port][h]++;
+      if (!line_lost[port][h] && core_cycle - line_grant_cycle[port][h] < AGE_CYCLES) begin
         refetch_reports++;
         if (refetch_reports <= 3)
-          fail($sformatf("port %0d PSN %0d fetched again although slot %0d of its last fetch was not granted again",
-                         port, psn, line_slot[port][h]));
+          fail($sformatf("port %0d PSN %0d fetched for the %0d%s time although slot %0d of its last fetch (cycle %0d) was not granted again",
+                         port, psn, line_fetches[port][h], ordinal(line_fetches[port][h]), line_slot[port][h],
+                         line_grant_cycle[port][h]));
       end
       event_next.refetch = 1;
-    end
+    end else
+      line_fetches[port][h] = 1;
     event_next.fetch = 1;
     event_next.port = port;
     event_next.psn = psn;
@@ -198,6 +219,7 @@ module rgr_tb_fabric
     line_epoch[port][h] = line_phase;
     line_slot[port][h] = slot;
     line_grant[port][h] = requests;
+    line_grant_cycle[port][h] = core_cycle;
     line_lost[port][h] = 0;
   endfunction
 

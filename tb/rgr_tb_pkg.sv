@@ -28,6 +28,7 @@ package rgr_tb_pkg;
     int offer_period;
     int extra_serial;
     int pair_sweep;
+    int lost_serial;
   } port_knobs_t;
 
   // per-port model state seen by the sequence

@@ -98,6 +98,11 @@ module rgr_tb_port
   bit sweep_on = 0;
   int sweep_next = 0;
 
+  // duplicates of lost lines sent, and fetches again before and after a first response left
+  int lost_seen = 0;
+  int waiting_refetches = 0;
+  int sent_refetches = 0;
+
   // duplicates waiting for their outcome, in the order taken
   int rec_n = 0;
   int rec_next_id = 0;
@@ -264,6 +269,29 @@ module rgr_tb_port
     set_header(KIND_NEW, expected_psn, 0);
   endfunction
 
+  // A sent PSN well inside the window whose slot was granted again after its
+  // latest fetch, at least 16 core cycles ago, so that it must be fetched again
+  function automatic int lost_line();
+    int low;
+    int span;
+    int start;
+    int psn;
+    low = expected_psn - ((depth > 0) ? depth : 256) + 8;
+    if (low < 0)
+      low = 0;
+    span = next_rsp - low;
+    if (span <= 0 || rec_n >= RECORDS - 4)
+      return -1;
+    start = below(span);
+    for (int i = 0; i < span; i++) begin
+      psn = low + (start + i) % span;
+      if (left_pc[history(psn)] >= 0 && port_cycle >= left_pc[history(psn)] + 2 && lost_core[history(psn)] >= 0 &&
+          core_cycle > lost_core[history(psn)] + 16 && !has_record(psn))
+        return psn;
+    end
+    return -1;
+  endfunction
+
   function automatic void duplicate_header(int range);
     int psn;
     int span;
@@ -311,6 +339,17 @@ module rgr_tb_port
       forced_kind[0] = forced_kind[1];
       forced_psn[0] = forced_psn[1];
       forced_n--;
+      return;
+    end
+
+    // one duplicate of a lost line for each step of lost_serial, and nothing
+    // else while one is owed
+    if (lost_seen != knobs.lost_serial) begin
+      psn = lost_line();
+      if (psn >= 0) begin
+        set_header(KIND_DUP, psn, salt_value());
+        lost_seen++;
+      end
       return;
     end
 
@@ -852,6 +891,10 @@ module rgr_tb_port
 
     // fetches and slot losses of this port's lines
     if (line_event.fetch && line_event.port == PORT && line_event.phase == phase) begin
+      if (line_event.refetch && line_event.psn < next_rsp)
+        sent_refetches++;
+      else if (line_event.refetch)
+        waiting_refetches++;
       fetch_core[history(line_event.psn)] = line_event.cycle;
       lost_core[history(line_event.psn)] = -1;
     end
