@@ -435,8 +435,9 @@ module rgr_tb;
       if (!mgmt_ack && mgmt_ack_q && mgmt_req_q)
         fail("mgmt_ack fell while mgmt_req was held");
     end
-    if (judge && !rst_mgmt_n && mgmt_reset_q && mgmt_ack)
-      fail("mgmt_ack while rst_mgmt_n is asserted");
+    if (judge && !rst_mgmt_n && mgmt_ack)
+      fail(mgmt_reset_q ? "mgmt_ack while rst_mgmt_n is asserted" :
+           "mgmt_ack at the first clk_mgmt edge after rst_mgmt_n fell");
     mgmt_ack_q <= mgmt_ack;
     mgmt_req_q <= mgmt_req;
     mgmt_reset_q <= !rst_mgmt_n;
@@ -1665,6 +1666,138 @@ module rgr_tb;
     expect_register(REG_STALE_DROPS, 32'(fabric_status.stale_after), "STALE_DROPS after the epoch wrap");
     check_grants(1);
     check_port_counters(3, READ_GETS | READ_EXPECTED);
+    reset_held_request();
+    short_rst_n_pulses();
+  endtask
+
+  // A fabric request held by fab_req_ready at 0 when rst_n falls between
+  // edges: fab_req_valid must be 0 at the first edge and at every later one
+  task automatic reset_held_request();
+    int port;
+    int waited;
+    int hold;
+    real offset;
+    cycle_limit = core_cycle + 8000;
+    for (int round = 0; round < 6; round++) begin
+      port = (3 * round + 2) % 8;
+      fabric_knobs.ready_low_pct = 100;
+      knobs[port] = idle_knobs();
+      knobs[port].offer = 1;
+      knobs[port].budget = port_status[port].offered + 2;
+      waited = 0;
+      while (!fab_req_valid && waited < 400) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      wait_core(1 + round % 5);
+      knobs[port].offer = 0;
+      if (!fab_req_valid) begin
+        fail($sformatf("no fabric request held for port %0d with fab_req_ready at 0", port));
+        continue;
+      end
+
+      // assert rst_n at its own point of the core cycle in each round
+      offset = 0.15 + 0.14 * round;
+      hold = 8 + (5 * round) % 13;
+      @(posedge clk_core);
+      #(period_ns * offset);
+      rst_n = 0;
+      for (int p = 0; p < 8; p++)
+        default_config(p);
+      info($sformatf("rst_n asserted %0.2f of a core cycle after an edge, with a request of port %0d held", offset,
+                     port));
+      for (int edge_count = 1; edge_count <= hold; edge_count++) begin
+        @(posedge clk_core);
+        if (fab_req_valid)
+          fail($sformatf("fab_req_valid 1 at clk_core edge %0d after rst_n fell", edge_count));
+      end
+      #(period_ns * 0.3);
+      rst_n = 1;
+      wait_core(4);
+      fabric_knobs.ready_low_pct = 0;
+      wait_ticks(24);
+    end
+    info("no fabric request offered at any edge while rst_n was low");
+  endtask
+
+  // Draw a point of the core cycle, from 0.1 to 0.4 or 0.6 to 0.9 of it
+  function automatic real cycle_point(logic [15:0] draw);
+    real point;
+    point = 0.1 + 0.6 * real'(draw) / 65535.0;
+    if (point > 0.4)
+      point = point + 0.2;
+    return point;
+  endfunction
+
+  // rst_n pulses of one to four core cycles, each falling and rising at a
+  // drawn point of a core cycle, with all eight ports in traffic. Every pulse
+  // resets the partitions too, so each port starts again from PSN 0 and no
+  // request of the earlier life reaches the fabric.
+  task automatic short_rst_n_pulses();
+    logic [63:0] draw;
+    real fall;
+    real rise;
+    real width;
+    int waited;
+    bit behind;
+    cycle_limit = core_cycle + 24000;
+    fabric_knobs = fabric_setting(0, 5, 200, 5);
+    for (int p = 0; p < 8; p++) begin
+      knobs[p] = full_knobs();
+      knobs[p].idle_pct = 10;
+      knobs[p].dup_recent_pm = 30;
+      knobs[p].rsp_low_pct = 15;
+      knobs[p].ack_low_pct = 15;
+    end
+    wait_ticks(60);
+    for (int pulse = 0; pulse < 12; pulse++) begin
+      draw = mix64(seed ^ 64'(1000 + pulse));
+      fall = cycle_point(draw[15:0]);
+      rise = cycle_point(draw[31:16]);
+      width = real'(1 + pulse % 4) + rise - fall;
+      if (width < 1.0)
+        width = width + 1.0;
+      if (width > 4.0)
+        width = width - 1.0;
+
+      // every fourth pulse lasts one core cycle and at most 5% more
+      if (pulse % 4 == 0)
+        width = 1.0 + 0.05 * real'(draw[47:40]) / 255.0;
+
+      // assert rst_n between edges; stale returns wait until the core leaves reset
+      @(posedge clk_core);
+      #(period_ns * fall);
+      fabric_knobs.stale_guard = 1;
+      rst_n = 0;
+      for (int p = 0; p < 8; p++)
+        default_config(p);
+      #(period_ns * width);
+      rst_n = 1;
+      info($sformatf("rst_n pulse %0d of %0.2f core cycles, asserted %0.2f of a cycle after an edge", pulse, width,
+                     fall));
+      wait_core(12);
+      fabric_knobs.stale_guard = 0;
+
+      // every port answers its first eight new gets of the new life
+      waited = 0;
+      do begin
+        wait_ticks(1);
+        waited++;
+        behind = 0;
+        for (int p = 0; p < 8; p++)
+          if (port_status[p].next_rsp < 8)
+            behind = 1;
+      end while (behind && waited < 200);
+      for (int p = 0; p < 8; p++)
+        if (port_status[p].next_rsp < 8)
+          fail($sformatf("port %0d answered %0d new gets from PSN 0 within 200 port cycles of rst_n pulse %0d", p,
+                         port_status[p].next_rsp, pulse));
+      wait_ticks(10 + int'(draw[39:35]));
+    end
+    wait_quiet(500);
+    expect_register(REG_STALE_DROPS, 32'(fabric_status.stale_after), "STALE_DROPS after the short pulses");
+    check_grants(1);
+    check_every_port(READ_GETS | READ_EXPECTED);
   endtask
 
   // Raise a request, then assert rst_mgmt_n a number of half clk_mgmt cycles later
@@ -1758,9 +1891,64 @@ module rgr_tb;
       previous = first;
     end
     expect_register(port_register(2, CONFIG), previous, "port 2 CONFIG after the cut accesses");
+    cut_acknowledged_accesses();
     wait_quiet(400);
     check_port_counters(6, READ_GETS);
     check_port_counters(2, READ_GETS);
+  endtask
+
+  // rst_mgmt_n while mgmt_ack is 1, at eight points of a clk_mgmt cycle:
+  // mgmt_ack must be 0 at the next clk_mgmt edge, and the next access
+  // completes normally
+  task automatic cut_acknowledged_accesses();
+    logic [31:0] value;
+    logic [31:0] data;
+    bit write;
+    real offset;
+    int waited;
+    for (int round = 0; round < 8; round++) begin
+      write = (round % 2 == 1);
+      data = 32'h0ACE_0000 | 32'(round);
+      @(negedge clk_mgmt);
+      mgmt_req = 1;
+      mgmt_we = write;
+      mgmt_addr = write ? REG_SCRATCH : REG_ID;
+      mgmt_wdata = write ? data : 32'h0;
+      waited = 0;
+      do begin
+        @(negedge clk_mgmt);
+        waited++;
+      end while (!mgmt_ack && waited < 400);
+      if (!mgmt_ack) begin
+        fail($sformatf("no mgmt_ack within 400 clk_mgmt cycles for the access to be cut, round %0d", round));
+        mgmt_req = 0;
+        continue;
+      end
+
+      // assert rst_mgmt_n from 0.7 to 9.1 ns after a rising edge
+      offset = 0.7 + 1.2 * real'(round);
+      @(posedge clk_mgmt);
+      #(offset);
+      rst_mgmt_n = 0;
+      mgmt_req = 0;
+      @(posedge clk_mgmt);
+      if (mgmt_ack)
+        fail($sformatf("mgmt_ack 1 at the clk_mgmt edge after rst_mgmt_n fell %0.1f ns into the cycle", offset));
+      repeat (1 + round % 4) @(posedge clk_mgmt);
+      #(3.3);
+      rst_mgmt_n = 1;
+
+      // the next access: the write was acknowledged, so it was performed
+      if (write) begin
+        register_read(REG_SCRATCH, value);
+        if (value != data)
+          fail($sformatf("SCRATCH reads %08h after an acknowledged write of %08h cut by rst_mgmt_n", value, data));
+        info($sformatf("rst_mgmt_n %0.1f ns into a clk_mgmt cycle with mgmt_ack 1 on a write", offset));
+      end else begin
+        expect_register(REG_ID, ID_VALUE, "ID after a read cut by rst_mgmt_n");
+        info($sformatf("rst_mgmt_n %0.1f ns into a clk_mgmt cycle with mgmt_ack 1 on a read", offset));
+      end
+    end
   endtask
 
   // Soft reset of one port with returns outstanding, and one cut mid-line
@@ -1985,6 +2173,75 @@ module rgr_tb;
     wait_quiet(600);
     check_grants(1);
     check_port_counters(0, READ_DUPLICATES | READ_DUP_DROPS | READ_REPLAYS);
+    requeued_replays();
+  endtask
+
+  // Port 4 holds rsp_ready at 0 behind a few new gets and three duplicates of
+  // lines whose slots were granted again, while the other ports lap the ring.
+  // A waiting line that the ring evicts cancels the replays behind it, and a
+  // cancelled replay that was already fetched again keeps its new slot, so
+  // the fabric model fails any further fetch of it before that slot is
+  // granted again.
+  task automatic requeued_replays();
+    logic [63:0] draw;
+    int fresh;
+    int hold;
+    int start;
+    int dups;
+    int waited;
+    int lost_sent;
+    cycle_limit = core_cycle + 40000;
+    fabric_knobs = fabric_setting(1, 20, 120, 0);
+    for (int p = 0; p < 8; p++)
+      knobs[p] = full_knobs();
+    knobs[4] = idle_knobs();
+    knobs[4].offer = 1;
+    knobs[4].lost_serial = u_port4.lost_seen;
+    knobs[4].budget = port_status[4].offered + 40;
+    wait_for_gets(4, port_status[4].gets + 40, 200);
+    wait_ticks(200);
+    lost_sent = 0;
+    for (int round = 0; round < 24; round++) begin
+      draw = mix64(seed ^ 64'(2000 + round));
+      fresh = 2 + int'(draw[7:0]) % 9;
+      hold = 60 + int'(draw[23:8]) % 201;
+      knobs[4].rsp_hold = 1;
+      start = port_cycle;
+      knobs[4].budget = port_status[4].offered + fresh;
+      wait_for_gets(4, port_status[4].gets + fresh, 60);
+      dups = port_status[4].dups;
+      knobs[4].lost_serial += 3;
+      knobs[4].budget += 3;
+      waited = 0;
+      while (port_status[4].dups < dups + 3 && waited < 60) begin
+        wait_ticks(1);
+        waited++;
+      end
+      if (port_status[4].dups < dups + 3)
+        fail($sformatf("port 4 took %0d duplicates of lines whose slots were granted again, expected 3",
+                       port_status[4].dups - dups));
+      lost_sent += port_status[4].dups - dups;
+      knobs[4].lost_serial = u_port4.lost_seen;
+      while (port_cycle < start + hold)
+        wait_ticks(1);
+      knobs[4].rsp_hold = 0;
+
+      // port 4 answers everything before the next round
+      waited = 0;
+      while ((port_status[4].next_rsp != port_status[4].expected || port_status[4].records != 0) && waited < 600) begin
+        wait_ticks(1);
+        waited++;
+      end
+      info($sformatf("round %0d: %0d new gets, rsp_ready low for %0d port cycles; port 4 lines fetched again: %0d waiting, %0d sent",
+                     round, fresh, hold, u_port4.waiting_refetches, u_port4.sent_refetches));
+    end
+    wait_quiet(600);
+    if (u_port4.waiting_refetches == 0)
+      fail("no waiting line of port 4 was evicted during its stalls, so no replay was cancelled behind one");
+    if (u_port4.sent_refetches < lost_sent)
+      fail($sformatf("port 4 fetched %0d sent lines again for %0d duplicates of lines whose slots were granted again",
+                     u_port4.sent_refetches, lost_sent));
+    check_port_counters(4, READ_DUPLICATES | READ_DUP_DROPS | READ_REPLAYS);
   endtask
 
   // Run selection
