@@ -55,3 +55,58 @@ loads the same next state on the same edge. A new check holds ``count_copy`` equ
 to the counter after the divider's warm-up; the flow's tree stage no longer finds an
 inverter or logic loads on the counter's net and takes the scan chain on from the
 counter's own buffer.
+
+Resets at the first edge, short rst_n pulses and the third fetch
+-----------------------------------------------------------------
+
+Reason: four defects, each shown by a check that the testbench now makes and that
+fails on the RTL of commit 73c62d6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - defect
+     - testbench run and check
+     - failure on 73c62d6
+   * - ``fab_req_valid`` still 1 at the first ``clk_core`` edge after ``rst_n`` falls
+     - ``rst_n``: the fabric model judges every edge while ``rst_n`` is low
+     - "fab_req_valid 1 at clk_core edge 1 after rst_n fell" in all six held-request
+       resets, and a request taken at that edge in 8 of the 10 older pulses
+   * - ``mgmt_ack`` still 1 at the first ``clk_mgmt`` edge after ``rst_mgmt_n`` falls
+     - ``mgmt_reset``: eight accesses cut while ``mgmt_ack`` is 1
+     - "mgmt_ack 1 at the clk_mgmt edge after rst_mgmt_n fell 0.7 ns into the
+       cycle", in 7 of the 8
+   * - an ``rst_n`` pulse of a few core cycles resets the top but not the partitions
+     - ``rst_n``: twelve pulses of 1.0 to 3.8 core cycles in traffic on all ports
+     - the credit assertion of ``rgr_deliver`` at the first pulse (1.05 cycles), and
+       with the assertions continuing, requests and beats of the old life
+   * - a replay that an eviction requeues after it was fetched again is fetched a
+       third time
+     - ``evictions``: 24 rounds on port 4 with duplicates of lines whose slots were
+       granted again, and the fabric model's refetch check
+     - "port 4 PSN 295 fetched for the 3rd time although slot 277 of its last fetch
+       (cycle 17007) was not granted again"
+
+Change:
+
+- ``rgr_alloc`` drives ``fab_req_valid`` with ``out_valid`` and the core reset
+  synchronizer's output, so the pin is 0 from the fall of ``rst_n``.
+- ``rgr_mgmt_bridge`` drives ``mgmt_ack`` with its answer flop and the ``rst_mgmt_n``
+  synchronizer's output.
+- ``rgr_regs`` keeps each port's reset copy set until ``part_rst_n`` has been launched
+  low, and holds the top's per-port logic (``port_reset``) in reset while the copy is
+  set or ``part_rst_n`` is low, so that a core reset of one ``clk_core`` cycle or
+  longer reaches the partition and the top's per-port blocks leave reset with it.
+- ``rgr_port_tracker`` marks a replay that it requeues after its fetch again, and
+  reissues it with its window entry's slot and generation (the grant of that fetch,
+  which has arrived by then since the restart goes first and waits for a later grant)
+  instead of the slot-bit check; it stays counted in ``REFETCHES`` and not in
+  ``REPLAYS``. The specification's slot-bit paragraph says so.
+
+The first form of the tracker change counted such a replay in ``REPLAYS`` as well,
+which the ``evictions`` run's counter check caught ("port 4 REPLAYS 3, but 2 of its 83
+replayed duplicates were sent without a fetch"); it was mended before the layout.
+
+Effect: every run of the bench passes on the mended RTL (see the tenth pass's record
+for the sign-off runs); both levels were laid out again from synthesis in the tenth
+pass (:doc:`tenth-pass`).

@@ -108,12 +108,14 @@ are still the sixth pass's.
 
 **RTL freeze** is declared with the first full pass: the RTL of commit 27d93d9 placed
 within 1 ps of `clk_core` at the top and with positive slack in the partition, and
-the runs since called for one RTL change, recorded with its reason in
-[rtl-after-freeze](runs/rtl-after-freeze.rst): the RTL checks wait until the reset has
-acted once, so that gate-level runs from random states do not judge the start state.
-A later RTL change needs a reason from a report, a review or a failing test, and is
-recorded in `runs/`. The open items that may give one are the top's size, the
-throughput goals and the third fetch of a requeued replay. The die outline that the utilization targets give is derived in
+the RTL changes since, each with its reason from a report or a failing test, are
+recorded in [rtl-after-freeze](runs/rtl-after-freeze.rst): the RTL checks wait until
+the reset has acted once, the divider's counter drives the clocks alone, and the
+tenth pass mends four defects that the testbench now shows (the fabric request and
+register acknowledgement fall with their resets, a short `rst_n` pulse resets the
+partitions, and a requeued replay that was fetched again is not fetched a third
+time). The open items that may give another are the top's size and the throughput
+goals. The die outline that the utilization targets give is derived in
 [outline](runs/outline.rst).
 
 ## Targets and results
@@ -137,10 +139,6 @@ throughput goals and the third fetch of a requeued replay. The die outline that 
 | Insertion delay and skew | 350/420/710 ps, 80/100 ps | ninth pass, after the tree at SS: partition flops 351.1 to 417.4 ps (66.3 ps across all), means 382.4 ps (`clk_port`) and 386.2 ps (`clk_half`); second pass: partition `clk_port` 357.0 ps mean, 58.7 ps skew, `clk_half` 364.5 ps; top `clk_core` 486.7 ps mean and about 130 ps spread apart from the divider's two root flops, the three clocks' means within 6 ps, SRAMs 442 to 467 ps | [second-pass](runs/second-pass.rst) |
 | Hold at FF | no violation | fifth pass's routed top in sign-off (sixth pass, run `top6`): -35.4 ps on 1,251 endpoints, -31.6 ps in shift; flat across the hierarchy -49.5 ps inside `u_port7` (`clk_port`, 2,430 endpoints, not traced); fifth pass, top routed with its clock nets first (flow's extraction, FF alone): -35.4 ps on 1,127 endpoints, -149.2 ps in shift; fourth pass's routed top in sign-off -336.9 ps on 8,625; fourth pass, top after the tree at FF alone: -23.1 ps (`clk_port`) after 17,034 buffers, -90.4 ps in shift after 12,787; at the top's global route -466.3 ps (`clk_half`, both corners loaded); partition met after the tree in both modes (second pass); top after the tree, repaired at FF alone: -97.6 ps (`clk_port`) after 11,312 buffers and -124.7 ps in shift (second pass); on the first pass's routed top -264.7 ps and -429.2 ps in shift | [fifth-pass](runs/fifth-pass.rst), [fourth-pass](runs/fourth-pass.rst), [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
 | Static IR drop | 1% partition, 2% top | top: 3.12% on VDD and 3.06% on VSS in sign-off, at the metadata macro `u_alloc/u_meta_g1` (fifth pass's routed top, sixth pass, run `top6`); the grid at the SRAMs reworked in the seventh pass and not yet signed off (OpenROAD's analysis of the placed top, SRAM power as specified: 11.85 mV worst on the old grid, 6.06 mV on the new, an estimate); partition: sign-off's `ir` check passes (static, ideal supplies over its M6 pins); the shares by the project's script not yet run on the routed levels | [first-pass](runs/first-pass.rst) |
-
-A replay that an eviction requeues after it was already fetched again can be fetched
-a third time; the interface's replay rule forbids it, and it is listed in
-`signoff/pending`.
 
 ## What you need
 
