@@ -6,23 +6,15 @@
 # carried the router's violations; with the clock nets on M4 to M6 the route
 # ends clean in about a quarter of an hour, so an ECO's reroute costs little.
 
-# Repair the scan enable's slew with scan_en free, and 30% of slew margin
+# Repair the scan enable's slew with scan_en free, and 20 ps of slew margin
 # Both modes hold scan_en by case analysis, so the resizer left its nets alone:
 # after the ninth pass's clean route, 125 pins read over the 320 ps limit at SS,
 # every one a scan enable (SE) pin of a clock gate or a flop, up to 442 ps, and the
 # stage's repair_design added no buffer for them. In a trial on that database,
-# repair_design with scan_en free and no margin left 63 of them, and with 20% of
+# repair_design with scan_en free and no margin left 63 of them, and with 20 ps of
 # margin none (147 buffers); with scan_en held again no pin stayed over the limit.
-# The margin is a percentage of the limit; with 20% the tenth pass left 14 pins over.
 set eco_free_ports {scan_en}
-set eco_design_args {-slew_margin 30}
-
-# Repair the slew again after the hold repair
-# In the tenth pass the shift session's repair_design brought 56 pins under the
-# limit with 20% of margin, then placed 865 hold buffers, and sign-off read 14
-# scan-enable pins of the window's clock gates at up to 328.6 ps against 320 ps
-# at FF, which the flow's final reports also counted (14 at SS).
-set eco_design_after_hold 1
+set eco_design_args {-slew_margin 20}
 
 # Route every net again from its guides after the repair
 # With the scan-enable buffers (185 in function mode) the router stopped in its

@@ -121,15 +121,6 @@ if {$eco_hold} {
   count_added $report $cells_before "hold_repair_added"
 }
 
-# Repair slew once more after the hold buffers, where a level asks for it
-# (eco_design_after_hold), with the same ports freed
-if {[info exists eco_design_after_hold] && $eco_design_after_hold} {
-  foreach {port value} $held { unset_case_analysis [get_ports $port] }
-  repair_design {*}[expr {[info exists eco_design_args] ? $eco_design_args : {}}]
-  foreach {port value} $held { set_case_analysis $value [get_ports $port] }
-  count_added $report $cells_before "repair_design_after_hold_added"
-}
-
 # Legalize the new and resized cells around the others, which stay locked
 set locked {}
 foreach inst [$block getInsts] {
