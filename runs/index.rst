@@ -322,6 +322,17 @@ overflow is the global router's.
      - +7.1 (``clk_port``, FF, final); +1.8 (shift, FF)
      - 0 at global route
      - 0 in the router's table after pass 6 (9.5 minutes on 14 threads)
+   * - :doc:`tenth-pass`
+     - ``rgr_port``, mended RTL, clock leaves split
+     - routed (router's own schedule), ECO, final and GDS
+     - 43,028
+     - 86.4 x 155.52
+     - 58.9%
+     - +50.1 (``clk_port``, final, flow's extraction); +50.0 in sign-off
+     - 0.0
+     - +9.7 (``clk_port``, FF, final); +0.5 (shift, FF); +0.5 in sign-off
+     - 0 at global route
+     - 0 in the router's table after pass 6 (20.1 minutes on 12 threads)
 
 Cells after the tree stage count every instance, taps included; the final rows count
 cells without taps and fillers (``reports/cells.final.txt``).

@@ -98,4 +98,48 @@ ROUTE_THREADS=12``, on the RTL of commit 3e206e2:
      - stopped
      - hold -20.8 ps, 57 slew pins; 41 slew and 906 hold cells
 
-.. The final stage's figures and the sign-off run follow.
+The final stage's reports, on the flow's own extraction, one corner a session
+(``reports/timing.final_*.txt``; ps)::
+
+                       setup SS   hold SS   hold TT   hold FF
+    clk_port             +50.1     +12.7     +13.4      +9.7
+    clk_half            +161.6     +82.0     +56.6     +37.9
+    scan_clk (shift)   +3698.8      +2.7                +0.5
+
+    slew pins over the limit: 14 at SS, 10 at TT, 13 at FF; capacitance 0
+
+and ``reports/cells.final.txt``: 43,028 cells without taps and fillers, 7,556.8 um2,
+58.9% of the core, 0.8% SLVT. The layout picture is
+``runs/rgr_port_route_tenth.png``.
+
+Partition sign-off
+------------------
+
+``signoff run signoff/rgr_port.toml -j 6 --record --out build/signoff/port`` (32
+minutes, beside the top's stages) ended **SIGNOFF FAIL** with 24 checks passing and
+two failing (excerpt in ``runs/rgr_port_signoff_tenth.txt``). The run was made with
+the ninth pass's clock-slew row taken out of ``signoff/pending``, since the split was
+meant to close it; both failures are listed there again with this pass's figures.
+
+- ``clocks``: clock slew at TT 90.0 ps against 60 ps on 20 of 11,312 register clock
+  pins, worst ``u_owned/owned[45]``. Its leaf, ``clknet_leaf_5_clk_port_regs``, was
+  split once at the tree stage (75.6 ps at SS), and the 10 sinks left on the
+  original BUFx8 still span 23 x 53 um with the buffer at their top end. The split
+  cuts each net once, judges the slew before any split, and leaves the original
+  buffer where the tree builder put it; splitting again until every leaf is under
+  the threshold, with each buffer moved to the centre of its sinks, is the next
+  change to try.
+- ``electrical``: 14 scan-enable pins of the window's clock gates over the 320 ps
+  limit, worst 328.6 ps at FF (``u_window/g_entry[68].u_address_gate/u_gate/SE``).
+  The ECO's shift session repaired 56 such pins with 20% of margin and then placed
+  865 hold buffers. A second slew repair after the hold repair, with 30% of margin,
+  was started on a copy of the build folder and stopped in its first route, since
+  its two ECO sessions and a sign-off run after them could not end within the pass;
+  the flow does not carry it.
+
+Every other check passed: slack in every mode and corner (setup +50.0 ps, hold
++0.5 ps; 30 of 30 items), routing, drc on the deck's 36 sampled windows of 144, lvs
+(metal traced to the cells' pins, since the kit has no LVS deck), gate-level
+simulation (24 of 24 runs), bench (16 of 16 items, with the new checks), coverage,
+equivalence, crossings, ir, power and the rest. Sign-off's own figures: 24,241 timed
+endpoints, 7,556.8 um2 of cells, 458,073 um of wire and 2.55 mW.
