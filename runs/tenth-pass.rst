@@ -143,3 +143,11 @@ Every other check passed: slack in every mode and corner (setup +50.0 ps, hold
 simulation (24 of 24 runs), bench (16 of 16 items, with the new checks), coverage,
 equivalence, crossings, ir, power and the rest. Sign-off's own figures: 24,241 timed
 endpoints, 7,556.8 um2 of cells, 458,073 um of wire and 2.55 mW.
+
+The project's own scripts on the partition's final database: ``make check-scan-port
+SCAN_STAGE=final`` passed on both chains (81 bits out after exactly 5,656 shifts on
+chain 1), and its fault run caught the cut chain; ``tests/signoff/crossings.py
+--level rgr_port`` on sign-off's database and parasitics passed (4 groups, 2,277
+endpoints, worst setup 173.7 ps and hold 25.7 ps, none unclassified). On the RTL,
+``make check-divider``, ``check-xprop`` and their fault runs passed (the divider's
+fault run now shortens a low phase of ``clk_port`` to one core cycle and is caught).
