@@ -151,3 +151,32 @@ chain 1), and its fault run caught the cut chain; ``tests/signoff/crossings.py
 endpoints, worst setup 173.7 ps and hold 25.7 ps, none unclassified). On the RTL,
 ``make check-divider``, ``check-xprop`` and their fault runs passed (the divider's
 fault run now shortens a low phase of ``clk_port`` to one core cycle and is caught).
+
+The top
+-------
+
+The top was taken through its global route on the mended RTL, on the partition's
+tree-stage views (``make views-port-early``, then ``make
+PORT_VIEW_DIR=build/flow/views_cts groute-top THREADS=6``, 102 minutes beside the
+partition's route, ECO and sign-off), since the partition's final views came too late
+in the pass for the top's stages and a detailed route after them:
+
+- tree stage: 3,084 tree buffers; 1,398 setup cells and 15,252 hold buffers in
+  function mode, 12,675 hold buffers in shift; hold at FF after it (fast corner alone,
+  placement estimate) +4.0 ps on ``clk_core``, -0.1 ps on ``clk_half`` and +2.2 ps on
+  ``clk_port``, and -136.6 ps in shift, where the eighth pass's tree stage had left
+  -158.8 ps;
+- global route: no overflow (M6 at 23.5% of its tracks, the busiest), 2,971,670 um
+  of wire; with both corners loaded and the repairs held as before, setup at SS
+  -222.0 ps on ``clk_core`` and -230.0 ps on ``clk_half`` (-271.6 and -81.3 ps in the
+  ninth pass on that pass's tree-stage views).
+
+What this pass did not run
+--------------------------
+
+- the top's detailed route, fill, ECO, final stage, GDS and sign-off, on this RTL or
+  on the partition's final views, so the top's sign-off figures are still the sixth
+  pass's;
+- flat timing, the measured targets and the top's scan chains on final databases
+  (``make signoff-checks``), and R9 to R11 on a routed top;
+- the partition's two slew repairs named above.
