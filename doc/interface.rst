@@ -359,12 +359,12 @@ required to give, and is listed as open. Other return orders are handled correct
 lower rate.
 
 The table gives the rates that the testbench measures with such latency, averaged over
-the eight ports. Each is the lowest of eight seeds, rounded down. Every port is offered a get in every port cycle. The fabric model draws a latency
-for each request, returns each port's lines in request order and at most one line per
-core cycle, and sends the return that was due earliest first when several are due (the
-older request first on a tie). A stall holds ``rsp_ready`` at 0 on every port for 100
-port cycles, and a re-phase is one ``div_sync`` pulse that finds the divider out of
-phase.
+the eight ports. Each is the lowest of eight seeds, rounded down. Every port is offered
+a get in every port cycle. The fabric model draws a latency for each request, returns
+each port's lines in request order and at most one line per core cycle, and sends the
+return that was due earliest first when several are due (the older request first on a
+tie). A stall holds ``rsp_ready`` at 0 on every port for 100 port cycles, and a re-phase
+is one ``div_sync`` pulse that finds the divider out of phase.
 
 .. list-table::
    :header-rows: 1
