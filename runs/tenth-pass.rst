@@ -24,7 +24,8 @@ verdict counted it in ``REPLAYS`` as well as ``REFETCHES``. The reissue now load
 flag from the reissue queue (commit 3e206e2); the ``evictions`` run passes at seeds 1
 to 8, and that layout was stopped in its ECO stage and started again from synthesis.
 
-On the final RTL and testbench, ``make ci THREADS=4`` passed: bench 17 of 17 items,
+On the final RTL and testbench, ``make ci THREADS=4`` passed, and again with
+``THREADS=12`` at the end of the pass (17 minutes): bench 17 of 17 items,
 coverage 98.4% of lines and 97.4% of branches, mutants 26 of 30 and 18 of 20 in
 control (the same survivors as before), the partition's placement and target checks,
 and ``signoff --early`` on the placed partition and the synthesized top.
