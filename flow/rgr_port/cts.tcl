@@ -52,64 +52,106 @@ set scan_order_bin 10
 # which the tree stage calls around clock_tree_synthesis.
 
 # Split the leaf nets whose register clock pins see more than this slew (ps at SS,
-# placement estimate)
+# placement estimate), in as many rounds as set here
 # Sign-off limits clock slew at the registers to 60 ps at TT, which the tree builder
-# does not know. In the ninth pass's routed partition 6 pins read 73.0 ps at TT on
-# one leaf whose 20 sinks spanned 94 um; on this RTL's tree stage the worst leaf
-# read 64.0 ps at SS and 53.0 ps at TT before routing. A larger driver takes off
-# only 5 to 8 ps, since the wire dominates, so the far half of such a leaf's sinks
-# moves to a copy of its buffer on the same parent net, which keeps the level and
-# the insertion delay.
+# does not know. A larger driver takes off only 5 to 8 ps, since the wire dominates,
+# so the far half of such a leaf's sinks moves to a copy of its buffer on the same
+# parent net, which keeps the level and the insertion delay, and each of the two
+# buffers then stands at the centre of its own sinks. The tenth pass cut each leaf
+# once at 45 ps and left the original buffer where the tree builder put it: on its
+# routed partition two such leaves, 10 sinks each over 21-23 x 53-59 um with the
+# buffer at one end, read 62.3 and 61.4 ps at TT on the placement estimate and 90.0
+# and 82.8 ps routed, the 20 pins that sign-off failed. Over that partition's 1,333
+# leaf nets the routed slew was 1.09 times the estimate at the median and 1.25 at
+# the ninetieth percentile (flow extraction, TT). Six rounds at 42 ps on this RTL's
+# tree made it worse: 371, 655, 1,211, 1,135 and 95 nets over from round to round
+# and 5,406 tree buffers, skew 125 ps on clk_port and 174.5 ps on clk_half, since
+# every copy loads the same parent net and the leaves' slew then comes from their
+# buffers' input; a half of 10 sinks read 49.0 ps in each of three rounds. So the
+# partition splits once.
 set leaf_split_slew 45
+set leaf_split_rounds 1
+
+# Worst register clock slew of a leaf net, and its input pins
+proc leaf_net_slew {net} {
+  set sinks {}
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend sinks $iterm
+    set inst [$iterm getInst]
+    if {[string match clkbuf* [$inst getName]]} continue
+    set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+    set worst [expr {max($worst, $slew)}]
+  }
+  return [list $worst $sinks]
+}
+
+# Mean location of a list of {iterm x y} points
+proc points_centre {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 1]}]
+    set y [expr {$y + [lindex $point 2]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
 
 proc after_clock_tree {} {
-  global block leaf_split_slew
+  global block leaf_split_slew leaf_split_rounds
   set_propagated_clock [all_clocks]
+  set total 0
+  for {set round 1} {$round <= $leaf_split_rounds} {incr round} {
+    estimate_parasitics -placement
+    set over {}
+    foreach net [$block getNets] {
+      if {![string match clknet* [$net getName]]} continue
+      lassign [leaf_net_slew $net] worst sinks
+      if {$worst > $leaf_split_slew && [llength $sinks] >= 2} { lappend over [list $net $worst $sinks] }
+    }
+    report_line cts.txt "leaf_split round $round over [llength $over]"
+    if {![llength $over]} break
+    foreach item $over {
+      lassign $item net worst sinks
+      # Cut the sinks at the median across the net's longer side
+      set points [lmap iterm $sinks {lassign [$iterm getAvgXY] found x y; list $iterm $x $y}]
+      set xs [lmap point $points {lindex $point 1}]
+      set ys [lmap point $points {lindex $point 2}]
+      set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+      set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      set axis [expr {$height > $width ? 2 : 1}]
+      set points [lsort -integer -index $axis $points]
+      set half [expr {[llength $points] / 2}]
+      set kept [lrange $points 0 [expr {$half - 1}]]
+      set moved [lrange $points $half end]
+
+      # Drive the far half from a copy of the buffer on the same parent net
+      set driver [[$net getFirstOutput] getInst]
+      incr total
+      set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split$total"]
+      set output [odb::dbNet_create $block "[$net getName]_split$total"]
+      $output setSigType CLOCK
+      [$copy findITerm A] connect [[$driver findITerm A] getNet]
+      [$copy findITerm Y] connect $output
+      foreach point $moved {
+        [lindex $point 0] disconnect
+        [lindex $point 0] connect $output
+      }
+
+      # Stand each buffer at the centre of its sinks; legalization follows
+      $copy setLocation {*}[points_centre $moved]
+      $copy setPlacementStatus PLACED
+      $driver setLocation {*}[points_centre $kept]
+      $driver setPlacementStatus PLACED
+      puts [format "Leaf split: %s at %.1f ps, %d of %d sinks moved" [$net getName] $worst [llength $moved] [llength $sinks]]
+    }
+  }
   estimate_parasitics -placement
-  set split 0
+  set left 0
   foreach net [$block getNets] {
     if {![string match clknet* [$net getName]]} continue
-    set sinks {}
-    set worst 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      lappend sinks $iterm
-      set inst [$iterm getInst]
-      if {[string match clkbuf* [$inst getName]]} continue
-      set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
-      set worst [expr {max($worst, $slew)}]
-    }
-    if {$worst <= $leaf_split_slew || [llength $sinks] < 2} continue
-
-    # Cut the sinks at the median across the net's longer side
-    set points [lmap iterm $sinks {lassign [$iterm getAvgXY] found x y; list $iterm $x $y}]
-    set xs [lmap point $points {lindex $point 1}]
-    set ys [lmap point $points {lindex $point 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set axis [expr {$height > $width ? 2 : 1}]
-    set points [lsort -integer -index $axis $points]
-    set moved [lrange $points [expr {[llength $points] / 2}] end]
-
-    # Drive the far half from a copy of the buffer at its centre
-    set driver [[$net getFirstOutput] getInst]
-    set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split"]
-    set output [odb::dbNet_create $block "[$net getName]_split"]
-    $output setSigType CLOCK
-    [$copy findITerm A] connect [[$driver findITerm A] getNet]
-    [$copy findITerm Y] connect $output
-    set x 0
-    set y 0
-    foreach point $moved {
-      [lindex $point 0] disconnect
-      [lindex $point 0] connect $output
-      set x [expr {$x + [lindex $point 1]}]
-      set y [expr {$y + [lindex $point 2]}]
-    }
-    $copy setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
-    $copy setPlacementStatus PLACED
-    puts [format "Leaf split: %s at %.1f ps, %d of %d sinks moved" [$net getName] $worst [llength $moved] [llength $sinks]]
-    incr split
+    if {[lindex [leaf_net_slew $net] 0] > $leaf_split_slew} { incr left }
   }
-  puts "Leaf split: $split nets"
+  report_line cts.txt "leaf_split splits $total rounds [expr {min($round, $leaf_split_rounds)}] still_over $left"
 }

@@ -100,25 +100,34 @@ set cells_before [llength [$block getInsts]]
 # (eco_design_args): the resizer leaves a net that case analysis holds constant
 # alone, while sign-off counts the slew on its pins, such as a scan enable's. The
 # ports take their values again before the timing repairs.
-set held {}
-if {[info exists eco_free_ports]} {
-  foreach port $eco_free_ports {
-    set value [sta::pin_case_logic_value [sta::get_port_pin [get_ports $port]]]
-    if {$value in {0 1}} {
-      lappend held $port $value
-      unset_case_analysis [get_ports $port]
+proc repair_design_freed {label} {
+  global eco_free_ports eco_design_args report cells_before
+  set held {}
+  if {[info exists eco_free_ports]} {
+    foreach port $eco_free_ports {
+      set value [sta::pin_case_logic_value [sta::get_port_pin [get_ports $port]]]
+      if {$value in {0 1}} {
+        lappend held $port $value
+        unset_case_analysis [get_ports $port]
+      }
     }
+    report_line $report "eco freed for repair_design: $held"
   }
-  report_line $report "eco freed for repair_design: $held"
+  repair_design {*}[expr {[info exists eco_design_args] ? $eco_design_args : {}}]
+  foreach {port value} $held { set_case_analysis $value [get_ports $port] }
+  count_added $report $cells_before $label
 }
-repair_design {*}[expr {[info exists eco_design_args] ? $eco_design_args : {}}]
-foreach {port value} $held { set_case_analysis $value [get_ports $port] }
-count_added $report $cells_before "repair_design_added"
+repair_design_freed repair_design_added
 repair_timing -setup {*}$eco_setup_args
 count_added $report $cells_before "setup_repair_added"
 if {$eco_hold} {
   repair_hold
   count_added $report $cells_before "hold_repair_added"
+}
+# A level may repair slew and capacitance once more after the hold repair
+# (eco_design_after_hold), whose buffers load the nets again
+if {[info exists eco_design_after_hold] && $eco_design_after_hold} {
+  repair_design_freed repair_design_after_hold_added
 }
 
 # Legalize the new and resized cells around the others, which stay locked
