@@ -29,3 +29,49 @@ set eco_design_after_hold 1
 # u_window/g_entry[28].entry_address[8] SI), with 239 violations left; the whole
 # route takes about ten minutes on fourteen threads.
 set eco_reroute_all 1
+
+# Split again, on the routed parasitics, the clock leaves whose register clock
+# pins read over this slew (ps at SS), in the func session
+# Sign-off limits clock slew at the registers to 60 ps at TT, about 72 ps at SS.
+# The tree stage splits on the placement estimate, which reads some leaves at
+# half their routed slew (the window's gated leaves, in the clock gates' crowded
+# area) and others 10 to 30 ps low; on the tenth pass's partition the global
+# route's estimate stood within 0.90 to 1.07 of the routed slew for 80% of the
+# 1,333 leaves, and the routed slew is what this stage reads. On this pass's
+# global route (TT) two leaves read 76.5 and 63.6 ps and two more 57.7 and 57.0 ps;
+# 60 ps at SS is about 50 ps at TT.
+set eco_leaf_split_slew 60
+proc eco_before_repair {} {
+  global block eco_leaf_split_slew report mode
+  if {$mode ne "func"} return
+  set split 0
+  foreach net [$block getNets] {
+    if {![string match clknet* [$net getName]]} continue
+    lassign [leaf_net_slew $net] worst sinks
+    if {$worst <= $eco_leaf_split_slew || [llength $sinks] < 2} continue
+    # The far half of the sinks across the longer side goes to a copy of the
+    # buffer, and each buffer stands at the centre of its sinks
+    set points [lmap iterm $sinks {lassign [$iterm getAvgXY] found x y; list $iterm $x $y}]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] ? 2 : 1}]
+    set points [lsort -integer -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    set driver [[$net getFirstOutput] getInst]
+    incr split
+    set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_eco_split$split"]
+    set output [odb::dbNet_create $block "[$net getName]_eco_split$split"]
+    $output setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $output
+    foreach point [lrange $points $half end] {
+      [lindex $point 0] disconnect
+      [lindex $point 0] connect $output
+    }
+    $copy setLocation {*}[points_centre [lrange $points $half end]]
+    $copy setPlacementStatus PLACED
+    $driver setLocation {*}[points_centre [lrange $points 0 [expr {$half - 1}]]]
+    report_line $report [format "eco leaf split %s at %.1f ps, %d sinks" [$net getName] $worst [llength $sinks]]
+  }
+  report_line $report "eco leaf splits $split"
+}

@@ -100,6 +100,8 @@ set cells_before [llength [$block getInsts]]
 # (eco_design_args): the resizer leaves a net that case analysis holds constant
 # alone, while sign-off counts the slew on its pins, such as a scan enable's. The
 # ports take their values again before the timing repairs.
+# A level may change the database ahead of the repairs (eco_before_repair)
+if {[llength [info procs eco_before_repair]]} { eco_before_repair }
 proc repair_design_freed {label} {
   global eco_free_ports eco_design_args report cells_before
   set held {}
@@ -130,12 +132,13 @@ if {[info exists eco_design_after_hold] && $eco_design_after_hold} {
   repair_design_freed repair_design_after_hold_added
 }
 
-# Legalize the new and resized cells around the others, which stay locked
+# Legalize the new, resized and moved cells around the others, which stay locked
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  lassign [dict get $before $name] master location
+  if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} continue
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
