@@ -128,6 +128,10 @@ $(FLOW_BUILD)/$(1)/fill.stamp: $(FLOW_BUILD)/$(1)/9_repair.odb $(SCRIPTS)/fill.t
 $(FLOW_BUILD)/$(1)/10_fill.odb: $(FLOW_BUILD)/$(1)/fill.stamp
 	$$(call run_stage,$(1),10_fill,$(OPENROAD) $(SCRIPTS)/fill.tcl)
 
+# The ECO runs three sessions, each a repair and a detailed route: function mode,
+# shift mode, and a last one in shift mode that mends what the two left (the level
+# may route fewer nets again in it) and passes the database on unchanged when
+# nothing fails.
 # ECO_HOLD="reason" holds the level's timing ECO back for one build (the stage then
 # passes the filled database on, and its report gives the reason); the setting is
 # an input of the stage, so changing it runs the stage again
@@ -142,8 +146,10 @@ $(FLOW_BUILD)/$(1)/eco.stamp: $(FLOW_BUILD)/$(1)/10_fill.odb $(FLOW_BUILD)/$(1)/
 $(FLOW_BUILD)/$(1)/11_eco.odb: $(FLOW_BUILD)/$(1)/eco.stamp
 	$$(call run_stage,$(1),11_eco_func,FLOW_ECO_HOLD='$$(ECO_HOLD)' FLOW_MODE=func FLOW_FROM=10_fill FLOW_TO=11_eco_func $(OPENROAD) $(SCRIPTS)/eco.tcl)
 	$$(call run_stage,$(1),11_eco_func_route,FLOW_MODE=func FLOW_TO=11_eco_func $(ROUTE_OPENROAD) $(SCRIPTS)/eco_route.tcl)
-	$$(call run_stage,$(1),11_eco_shift,FLOW_ECO_HOLD='$$(ECO_HOLD)' FLOW_MODE=shift FLOW_FROM=11_eco_func FLOW_TO=11_eco $(OPENROAD) $(SCRIPTS)/eco.tcl)
-	$$(call run_stage,$(1),11_eco_shift_route,FLOW_MODE=shift FLOW_TO=11_eco $(ROUTE_OPENROAD) $(SCRIPTS)/eco_route.tcl)
+	$$(call run_stage,$(1),11_eco_shift,FLOW_ECO_HOLD='$$(ECO_HOLD)' FLOW_MODE=shift FLOW_FROM=11_eco_func FLOW_TO=11_eco_shift $(OPENROAD) $(SCRIPTS)/eco.tcl)
+	$$(call run_stage,$(1),11_eco_shift_route,FLOW_MODE=shift FLOW_TO=11_eco_shift $(ROUTE_OPENROAD) $(SCRIPTS)/eco_route.tcl)
+	$$(call run_stage,$(1),11_eco_last,FLOW_ECO_HOLD='$$(ECO_HOLD)' FLOW_ECO_LAST=1 FLOW_MODE=shift FLOW_FROM=11_eco_shift FLOW_TO=11_eco $(OPENROAD) $(SCRIPTS)/eco.tcl)
+	$$(call run_stage,$(1),11_eco_last_route,FLOW_ECO_LAST=1 FLOW_MODE=shift FLOW_TO=11_eco $(ROUTE_OPENROAD) $(SCRIPTS)/eco_route.tcl)
 
 $(FLOW_BUILD)/$(1)/final.stamp: $(FLOW_BUILD)/$(1)/11_eco.odb $(SCRIPTS)/final.tcl $(SCRIPTS)/fillers.tcl $(BACKEND) $(FLOW_DIR)/$(1)/level.tcl FORCE
 	$$(stamp)

@@ -13,8 +13,11 @@ set mode $::env(FLOW_MODE)
 if {$mode eq "shift" && [info exists shift_hold_margin]} { set hold_margin $shift_hold_margin }
 set from $level_dir/$::env(FLOW_FROM)
 set to $level_dir/$::env(FLOW_TO)
-set report eco.$mode.txt
-file delete $level_dir/reports/$report $level_dir/reports/eco_start.$mode.txt $to.groute.odb
+# A last session (FLOW_ECO_LAST) mends what the earlier ones left, under a report
+# of its own
+set session [expr {[info exists ::env(FLOW_ECO_LAST)] ? "${mode}_last" : $mode}]
+set report eco.$session.txt
+file delete $level_dir/reports/$report $level_dir/reports/eco_start.$session.txt $to.groute.odb
 
 # Copy the database on unchanged where the level holds its ECO back
 # The final stage's reports time it; loading the timing here first took the
@@ -75,7 +78,7 @@ proc violations {label} {
     $label $setup $hold $slew $capacitance]
   return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0}]
 }
-report_slack eco_start.$mode.txt $eco_corners
+report_slack eco_start.$session.txt $eco_corners
 set pending [violations start]
 
 # Pass the database on unchanged when nothing fails
@@ -148,10 +151,13 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # Drop the wires of every net on a new, resized or moved cell, then route them again
 set changed {}
+set changed_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  set box [$inst getBBox]
+  lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -167,12 +173,51 @@ if {[info exists eco_reroute_all] && $eco_reroute_all} {
     dict set changed [$net getName] $net
   }
 }
+# Or it may route again, beside the changed nets, the nets of every cell within
+# eco_reroute_radius um of a changed cell, whose pins the changes may crowd, and
+# keep every other wire as it is
+if {[info exists eco_reroute_radius] && !([info exists eco_reroute_all] && $eco_reroute_all)} {
+  set reach [expr {round($eco_reroute_radius * [$block getDbUnitsPerMicron])}]
+  # Bucket the changed cells' boxes in tiles of 10 um
+  set tile [expr {10 * [$block getDbUnitsPerMicron]}]
+  set buckets {}
+  foreach box $changed_boxes {
+    lassign $box x0 y0 x1 y1
+    for {set tx [expr {($x0 - $reach) / $tile - 1}]} {$tx <= ($x1 + $reach) / $tile} {incr tx} {
+      for {set ty [expr {($y0 - $reach) / $tile - 1}]} {$ty <= ($y1 + $reach) / $tile} {incr ty} {
+        dict lappend buckets "$tx,$ty" $box
+      }
+    }
+  }
+  set neighbours 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set key "[expr {[$box xMin] / $tile}],[expr {[$box yMin] / $tile}]"
+    if {![dict exists $buckets $key]} continue
+    set near 0
+    foreach other [dict get $buckets $key] {
+      lassign $other x0 y0 x1 y1
+      if {[$box xMax] >= $x0 - $reach && [$box xMin] <= $x1 + $reach && [$box yMax] >= $y0 - $reach && [$box yMin] <= $y1 + $reach} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {![dict exists $changed [$net getName]]} { incr neighbours }
+      dict set changed [$net getName] $net
+    }
+  }
+  report_line $report "neighbour_nets $neighbours within $eco_reroute_radius um"
+}
 dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 report_line $report "rerouted_nets [dict size $changed]"
-global_route -end_incremental -congestion_report_file $level_dir/reports/congestion_eco.$mode.rpt
+global_route -end_incremental -congestion_report_file $level_dir/reports/congestion_eco.$session.rpt
 # A level may mend the guides after the global route (eco_after_global_route)
 if {[llength [info procs eco_after_global_route]]} { eco_after_global_route }
 

@@ -15,7 +15,8 @@ if {[file exists $flow_dir/$level/eco.tcl]} { source $flow_dir/$level/eco.tcl }
 if {![info exists eco_corners]} { set eco_corners $repair_corners }
 set mode $::env(FLOW_MODE)
 set to $level_dir/$::env(FLOW_TO)
-set report eco.$mode.txt
+set session [expr {[info exists ::env(FLOW_ECO_LAST)] ? "${mode}_last" : $mode}]
+set report eco.$session.txt
 
 if {![file exists $to.groute.odb]} {
   report_line $report "eco route: nothing to route"
@@ -54,12 +55,12 @@ set passes [expr {[info exists route_end_iteration] ? [list -droute_end_iter $ro
 # The repair session took the fillers out; a level that fills with decap cells
 # puts them back before the detailed route
 fill_before_route $report
-detailed_route -output_drc $level_dir/reports/eco_drc.$mode.rpt -verbose 1 {*}$passes
+detailed_route -output_drc $level_dir/reports/eco_drc.$session.rpt -verbose 1 {*}$passes
 
 # Count the router's markers
 set markers 0
-if {[file exists $level_dir/reports/eco_drc.$mode.rpt]} {
-  set channel [open $level_dir/reports/eco_drc.$mode.rpt]
+if {[file exists $level_dir/reports/eco_drc.$session.rpt]} {
+  set channel [open $level_dir/reports/eco_drc.$session.rpt]
   foreach line [split [read $channel] "\n"] {
     if {[string match "violation type*" $line]} { incr markers }
   }
