@@ -76,15 +76,9 @@ proc eco_before_repair {} {
   report_line $report "eco leaf splits $split"
 }
 
-# In the last session, route again only the changed nets and those of cells within
-# 2 um of a changed cell, and keep every other wire
-# The tenth and eleventh passes routed every net again in each session, and each
-# route moved nets that the repair had left alone: the eleventh pass's func session
-# ended with 121 slew pins over the limit where its repair had left none it could
-# see (a scan-enable net of 74 loads read 524 ps after its route), and the shift
-# session with 20 and shift hold at -1.6 ps. Cells within reach of a changed cell
-# are the ones whose pins the change may leave without an access point (DRT-1231).
-if {[info exists ::env(FLOW_ECO_LAST)]} {
-  set eco_reroute_all 0
-  set eco_reroute_radius 2
-}
+# The last session routes every net again, as the others do
+# With only the changed nets and those of cells within 2 um of a changed cell
+# routed again (eco_reroute_radius 2; 13,878 of the partition's 43,000 nets in the
+# eleventh pass), the router stopped in its pass 2 on two pins of untouched flops
+# without an access point (DRT-1231: an SI and an SE pin), so the radius stays an
+# option of the stage that the partition does not use.
