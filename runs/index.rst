@@ -333,6 +333,17 @@ overflow is the global router's.
      - +9.7 (``clk_port``, FF, final); +0.5 (shift, FF); +0.5 in sign-off
      - 0 at global route
      - 0 in the router's table after pass 6 (20.1 minutes on 12 threads)
+   * - :doc:`eleventh-pass`
+     - ``rgr_port``, buffers at their sinks' centre, ECO leaf split, three ECO sessions
+     - routed (router's own schedule), ECO, final and GDS
+     - 43,917
+     - 86.4 x 155.52
+     - 59.8%
+     - +81.5 (``clk_port``, final, flow's extraction); +86.7 in sign-off
+     - 0.0
+     - +8.0 (``clk_port``, FF, final); -0.6 (shift, FF); -0.58 in sign-off
+     - 0 at global route
+     - 0 in the router's table after pass 6 (about 33 minutes on 8 threads)
 
 Cells after the tree stage count every instance, taps included; the final rows count
 cells without taps and fillers (``reports/cells.final.txt``).

@@ -119,6 +119,24 @@ tall) and slew on 14 scan-enable pins of the window's clock gates (328.6 ps agai
 320 ps). The top was taken through its global route on the partition's tree-stage
 views and not routed; its sign-off figures are still the sixth pass's.
 
+The eleventh pass ([eleventh-pass](runs/eleventh-pass.rst)) laid the partition out
+again from its tree stage with each split clock leaf's buffers at the centre of their
+sinks, a second split of the worst leaves in the ECO on the routed extraction, a 35%
+slew margin and a third, last ECO session. Its full `signoff` run ends **SIGNOFF
+FAIL** with 23 checks passing
+([rgr_port_signoff_eleventh](runs/rgr_port_signoff_eleventh.txt)): shift hold at FF
+-0.58 ps on 2 of 11,312 endpoints (`slack`), 1 register clock pin at 96.2 ps at TT
+against 60 ps (`clocks`, 20 pins in the tenth pass) and 25 pins over the 320 ps slew
+limit (`electrical`); each ECO session routes every net again and each route leaves
+new slew misses. The last ECO session, the final stage, the GDS and the views of that
+layout were run by hand with the recipe's commands, since `make` would have run the
+whole ECO again for a script change that its first two sessions do not use. The top
+was taken through its global route on the tenth pass's final partition views (setup
+at SS -266.1 ps with both corners loaded and no repair); in a trial of that stage with
+the slow corner alone and its repair on, setup came to -40.2 ps before the
+incremental route after the repair stopped with congestion. The top's sign-off
+figures are still the sixth pass's.
+
 **RTL freeze** is declared with the first full pass: the RTL of commit 27d93d9 placed
 within 1 ps of `clk_core` at the top and with positive slack in the partition, and
 the RTL changes since, each with its reason from a report or a failing test, are
@@ -136,20 +154,20 @@ goals. The die outline that the utilization targets give is derived in
 | target | specification | measured | run |
 |---|---|---|---|
 | Clock, top | 941.18 ps at SS, within 5% at placement | placed at -0.8 ps on `clk_core`, `clk_half` and `clk_port` met; after the tree -267.3 ps; routed -307.4 ps on `clk_core` at SS (flow's timing), `clk_half` and `clk_port` met | [top-fourth](runs/top-fourth.rst), [first-pass](runs/first-pass.rst) |
-| Clock, partition | 3,764.7 ps and 1,882.4 ps at SS | tenth pass, routed without violations, in sign-off: met in every mode and corner (setup +50.0 ps, hold +0.5 ps; `slack` 30 of 30 items); flow's final reports: +50.1 ps on `clk_port` at SS, hold +9.7 ps at FF, +0.5 ps in shift | [tenth-pass](runs/tenth-pass.rst) |
+| Clock, partition | 3,764.7 ps and 1,882.4 ps at SS | eleventh pass, routed without violations, in sign-off: setup met in every mode and corner (+86.7 ps), hold -0.58 ps in shift at FF on 2 endpoints (`slack` 29 of 30 items); flow's final reports: +81.5 ps on `clk_port` at SS, hold +8.0 ps at FF, -0.6 ps in shift; tenth pass in sign-off: setup +50.0 ps, hold +0.5 ps | [eleventh-pass](runs/eleventh-pass.rst), [tenth-pass](runs/tenth-pass.rst) |
 | Throughput | 64 bytes per port cycle, every port | lowest of eight seeds, each port's returns in request order and the earliest due first: 56.5 sustained (latency drawn per request, 20 to 350 core cycles, 480 port cycles from 201 after the release); after `rsp_ready` held at 0 on every port for 100 port cycles, 58.5 at 90 to 110 core cycles over 200 port cycles from 31 after the stall, 48.0 at 20 to 350 from 1 after it; after an out-of-phase `div_sync`, 57.5 and 49.5 under the same conditions; 64.00 on every port at one constant latency for all ports | bench `workload`, `rephase` |
 | Eviction to replay state | 16 core cycles at most | held by RTL assertions in all twelve bench runs; 15 at worst across a re-phase in the pipeline model | bench, [models](doc/models.rst) |
 | Coverage | 90% of lines and branches | top 98.3% and 97.5%, partition 98.0% and 97.0% | `signoff --only coverage` |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 18 of 20, partition 26 of 30 and 15 of 20 | [mutants](runs/mutants.rst) |
 | Partition size | about 27,000 cells | 35,238 synthesized (`WINDOW_DEPTH` = 128, second pass) | [synthesis](runs/synthesis.rst), [second-pass](runs/second-pass.rst) |
 | Top size | 40,000 cells planned, bar 60,000 | 72,177 synthesized and 66,770 routed, buffers and ties aside (fourth pass) | [synthesis](runs/synthesis.rst), [fourth-pass](runs/fourth-pass.rst) |
-| Partition utilization | 58% | 58.9% routed on 86.4 x 155.52 um (tenth pass, 43,028 cells); 56.7% in the ninth pass (41,030 cells); 58.3% in the second pass (43,335 cells); 67.6% routed on 79.92 x 144.72 um in the first pass | [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
+| Partition utilization | 58% | 59.8% routed on 86.4 x 155.52 um (eleventh pass, 43,917 cells); 58.9% in the tenth pass (43,028 cells); 56.7% in the ninth pass (41,030 cells); 58.3% in the second pass (43,335 cells); 67.6% routed on 79.92 x 144.72 um in the first pass | [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
 | Top utilization | 52% | 25.1% placed on 767.88 x 369.09 um (second pass); 28.0% routed on 716.04 x 358.29 um in the first pass | [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
 | Outline | about 3:1, long edge south | 767.88 x 369.09 um, 2.1:1 (second pass, for the partitions at their derived outline); the targets give about 766 x 255 um | [outline](runs/outline.rst), [second-pass](runs/second-pass.rst) |
 | Channels between partitions | at most 12 um | 4 um | flow settings |
-| SLVT share | at most 28% at each level | 0.8% partition (routed, tenth pass), 4.4% top (routed, first pass), by cell count | `reports/cells.final.txt` |
+| SLVT share | at most 28% at each level | 1.0% partition (routed, eleventh pass), 4.4% top (routed, first pass), by cell count | `reports/cells.final.txt` |
 | Routing layers | M1-M6 partition, M1-M7 top | partition routed within its layers without violations, clock nets on M4 to M6 (ninth and tenth passes; sign-off `routing` and `drc` pass); in the second and fourth passes three router passes left 8,697; top routed with one pass in the first pass (39,690 left) the fourth (47,581 left, clock nets on M4-M7) and the fifth (72,805 in the router's own table against 68,889 in the fourth pass's, clock nets routed first); global routes without overflow | [fifth-pass](runs/fifth-pass.rst), [fourth-pass](runs/fourth-pass.rst), [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
-| Insertion delay and skew | 350/420/710 ps, 80/100 ps | tenth pass, after the tree at SS: partition `clk_port` 331.4 to 408.4 ps (77.0 ps), mean 370.7 ps, `clk_half` 347.3 to 411.4 ps (64.1 ps), mean 375.5 ps; ninth pass, after the tree at SS: partition flops 351.1 to 417.4 ps (66.3 ps across all), means 382.4 ps (`clk_port`) and 386.2 ps (`clk_half`); second pass: partition `clk_port` 357.0 ps mean, 58.7 ps skew, `clk_half` 364.5 ps; top `clk_core` 486.7 ps mean and about 130 ps spread apart from the divider's two root flops, the three clocks' means within 6 ps, SRAMs 442 to 467 ps | [second-pass](runs/second-pass.rst) |
+| Insertion delay and skew | 350/420/710 ps, 80/100 ps | eleventh pass, after the tree at SS: partition `clk_port` 329.3 to 417.0 ps (87.7 ps), mean 367.3 ps, `clk_half` 346.9 to 412.1 ps after balancing; tenth pass, after the tree at SS: partition `clk_port` 331.4 to 408.4 ps (77.0 ps), mean 370.7 ps, `clk_half` 347.3 to 411.4 ps (64.1 ps), mean 375.5 ps; ninth pass, after the tree at SS: partition flops 351.1 to 417.4 ps (66.3 ps across all), means 382.4 ps (`clk_port`) and 386.2 ps (`clk_half`); second pass: partition `clk_port` 357.0 ps mean, 58.7 ps skew, `clk_half` 364.5 ps; top `clk_core` 486.7 ps mean and about 130 ps spread apart from the divider's two root flops, the three clocks' means within 6 ps, SRAMs 442 to 467 ps | [second-pass](runs/second-pass.rst) |
 | Hold at FF | no violation | fifth pass's routed top in sign-off (sixth pass, run `top6`): -35.4 ps on 1,251 endpoints, -31.6 ps in shift; flat across the hierarchy -49.5 ps inside `u_port7` (`clk_port`, 2,430 endpoints, not traced); fifth pass, top routed with its clock nets first (flow's extraction, FF alone): -35.4 ps on 1,127 endpoints, -149.2 ps in shift; fourth pass's routed top in sign-off -336.9 ps on 8,625; fourth pass, top after the tree at FF alone: -23.1 ps (`clk_port`) after 17,034 buffers, -90.4 ps in shift after 12,787; at the top's global route -466.3 ps (`clk_half`, both corners loaded); partition met after the tree in both modes (second pass); top after the tree, repaired at FF alone: -97.6 ps (`clk_port`) after 11,312 buffers and -124.7 ps in shift (second pass); on the first pass's routed top -264.7 ps and -429.2 ps in shift | [fifth-pass](runs/fifth-pass.rst), [fourth-pass](runs/fourth-pass.rst), [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
 | Static IR drop | 1% partition, 2% top | top: 3.12% on VDD and 3.06% on VSS in sign-off, at the metadata macro `u_alloc/u_meta_g1` (fifth pass's routed top, sixth pass, run `top6`); the grid at the SRAMs reworked in the seventh pass and not yet signed off (OpenROAD's analysis of the placed top, SRAM power as specified: 11.85 mV worst on the old grid, 6.06 mV on the new, an estimate); partition: sign-off's `ir` check passes (static, ideal supplies over its M6 pins); the shares by the project's script not yet run on the routed levels | [first-pass](runs/first-pass.rst) |
 
