@@ -98,6 +98,40 @@ proc points_centre {points} {
   return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 
+# Split one leaf net: the far half of its sinks, cut at the median across the
+# net's longer side, moves to a copy of its buffer on the same parent net, and
+# each of the two buffers stands at the centre of its own sinks (legalization
+# follows); suffix names the copy and its net. Returns the number of sinks moved.
+proc split_leaf_net {net sinks suffix} {
+  global block
+  set points [lmap iterm $sinks {lassign [$iterm getAvgXY] found x y; list $iterm $x $y}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$height > $width ? 2 : 1}]
+  set points [lsort -integer -index $axis $points]
+  set half [expr {[llength $points] / 2}]
+  set kept [lrange $points 0 [expr {$half - 1}]]
+  set moved [lrange $points $half end]
+
+  set driver [[$net getFirstOutput] getInst]
+  set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_$suffix"]
+  set output [odb::dbNet_create $block "[$net getName]_$suffix"]
+  $output setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $output
+  foreach point $moved {
+    [lindex $point 0] disconnect
+    [lindex $point 0] connect $output
+  }
+  $copy setLocation {*}[points_centre $moved]
+  $copy setPlacementStatus PLACED
+  $driver setLocation {*}[points_centre $kept]
+  $driver setPlacementStatus PLACED
+  return [llength $moved]
+}
+
 proc after_clock_tree {} {
   global block leaf_split_slew leaf_split_rounds
   set_propagated_clock [all_clocks]
@@ -114,37 +148,9 @@ proc after_clock_tree {} {
     if {![llength $over]} break
     foreach item $over {
       lassign $item net worst sinks
-      # Cut the sinks at the median across the net's longer side
-      set points [lmap iterm $sinks {lassign [$iterm getAvgXY] found x y; list $iterm $x $y}]
-      set xs [lmap point $points {lindex $point 1}]
-      set ys [lmap point $points {lindex $point 2}]
-      set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-      set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-      set axis [expr {$height > $width ? 2 : 1}]
-      set points [lsort -integer -index $axis $points]
-      set half [expr {[llength $points] / 2}]
-      set kept [lrange $points 0 [expr {$half - 1}]]
-      set moved [lrange $points $half end]
-
-      # Drive the far half from a copy of the buffer on the same parent net
-      set driver [[$net getFirstOutput] getInst]
       incr total
-      set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split$total"]
-      set output [odb::dbNet_create $block "[$net getName]_split$total"]
-      $output setSigType CLOCK
-      [$copy findITerm A] connect [[$driver findITerm A] getNet]
-      [$copy findITerm Y] connect $output
-      foreach point $moved {
-        [lindex $point 0] disconnect
-        [lindex $point 0] connect $output
-      }
-
-      # Stand each buffer at the centre of its sinks; legalization follows
-      $copy setLocation {*}[points_centre $moved]
-      $copy setPlacementStatus PLACED
-      $driver setLocation {*}[points_centre $kept]
-      $driver setPlacementStatus PLACED
-      puts [format "Leaf split: %s at %.1f ps, %d of %d sinks moved" [$net getName] $worst [llength $moved] [llength $sinks]]
+      set moved [split_leaf_net $net $sinks split$total]
+      puts [format "Leaf split: %s at %.1f ps, %d of %d sinks moved" [$net getName] $worst $moved [llength $sinks]]
     }
   }
   estimate_parasitics -placement

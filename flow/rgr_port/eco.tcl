@@ -49,28 +49,9 @@ proc eco_before_repair {} {
     if {![string match clknet* [$net getName]]} continue
     lassign [leaf_net_slew $net] worst sinks
     if {$worst <= $eco_leaf_split_slew || [llength $sinks] < 2} continue
-    # The far half of the sinks across the longer side goes to a copy of the
-    # buffer, and each buffer stands at the centre of its sinks
-    set points [lmap iterm $sinks {lassign [$iterm getAvgXY] found x y; list $iterm $x $y}]
-    set xs [lmap point $points {lindex $point 1}]
-    set ys [lmap point $points {lindex $point 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] ? 2 : 1}]
-    set points [lsort -integer -index $axis $points]
-    set half [expr {[llength $points] / 2}]
-    set driver [[$net getFirstOutput] getInst]
+    # As the tree stage does (flow/rgr_port/cts.tcl)
     incr split
-    set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_eco_split$split"]
-    set output [odb::dbNet_create $block "[$net getName]_eco_split$split"]
-    $output setSigType CLOCK
-    [$copy findITerm A] connect [[$driver findITerm A] getNet]
-    [$copy findITerm Y] connect $output
-    foreach point [lrange $points $half end] {
-      [lindex $point 0] disconnect
-      [lindex $point 0] connect $output
-    }
-    $copy setLocation {*}[points_centre [lrange $points $half end]]
-    $copy setPlacementStatus PLACED
-    $driver setLocation {*}[points_centre [lrange $points 0 [expr {$half - 1}]]]
+    split_leaf_net $net $sinks eco_split$split
     report_line $report [format "eco leaf split %s at %.1f ps, %d sinks" [$net getName] $worst [llength $sinks]]
   }
   report_line $report "eco leaf splits $split"
