@@ -197,6 +197,15 @@ repairs at the slow corner alone; the incremental route after the repair needs t
 congestion allowance that the stage's first route has. The committed flow still holds
 that repair, and the top was not routed in detail in this pass.
 
+CI
+--
+
+``make ci`` passed in fresh clones with empty build folders: ``THREADS=6`` at commit
+7f79834 (about 32 minutes) and ``THREADS=12`` at commit 989253b, which shares the
+leaf-split procedure between the tree stage and the ECO (about 27 minutes). CI
+takes the partition only through global placement, so neither run exercises the
+changed tree and ECO scripts.
+
 What this pass did not run
 --------------------------
 
