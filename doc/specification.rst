@@ -144,14 +144,16 @@ and for each slot a bit that says the slot still holds a line that this port was
 The bit is set on a served verdict and cleared by an eviction notice for that slot. A
 duplicate of a sent PSN whose slot bit is set asks for a replay with {slot, generation};
 one whose bit is clear is fetched again at once. The tracker also fetches a line again
-on an evicted verdict. A replay that a cancellation sends back after it was fetched
-again is asked for again with the slot and generation of that fetch's grant, without the
-slot-bit check, so it is fetched once more only if that slot has been granted again (the
-engine then answers evicted) or an age rule below applies. A line that waited more than
-one tick of an 8,192 port cycle timer between its grant and its delivery turn is fetched
-again without asking, which keeps every delivery request far inside the 256 laps after
-which the 8-bit generation would repeat. For the same reason, a duplicate of a PSN whose
-first grant lies more than two ticks back is fetched again rather than replayed.
+on an evicted verdict. A line that a cancellation sends back keeps its slot and is
+requested again in order, with the slot and generation of its latest grant. A new line,
+or a replay that was fetched again, skips the slot-bit check, so it is fetched once more
+only if that slot has been granted again (the engine then answers evicted) or the age
+rule below applies. A replay sent back before any fetch goes through the slot-bit check
+again. A line that waited more than one tick of an 8,192 port cycle timer between its
+latest grant and its delivery turn is fetched again without asking, which keeps every
+delivery request far inside the 256 laps after which the 8-bit generation would repeat.
+For the same reason, a duplicate of a PSN whose first grant lies more than two ticks back
+is fetched again rather than replayed.
 
 An eviction reaches the port's slot bit within 16 core cycles of the grant:
 

@@ -96,6 +96,11 @@ module rgr_port_tracker
   localparam logic [2:0] ITEM_GRANT = 3'd3;
   localparam logic [2:0] ITEM_READY = 3'd4;
 
+  // Ages count ticks and stop at 2, which asks for a fetch again
+  function automatic logic [1:0] aged(logic [1:0] age, logic step);
+    return (step & !age[1]) ? age + 2'd1 : age;
+  endfunction
+
   // captured notices
   logic [FQ_CREDITS-1:0] grant_valid_q;
   logic [IW-1:0]         grant_index_q [FQ_CREDITS];
@@ -159,12 +164,16 @@ module rgr_port_tracker
   logic [COUNT_BITS-1:0] reissue_count;
   logic [IW-1:0]         reissue_index [DQ_CREDITS];
   logic [DQ_CREDITS-1:0] reissue_fetched;
+  logic [1:0]            reissue_age [DQ_CREDITS];
+  logic [COUNT_BITS-1:0] rewound_count;
+  logic [1:0]            rewound_age [DQ_CREDITS];
   logic [2:0]            replay_count;
   logic [IW-1:0]         replay_index [REPLAY_DEPTH];
   logic                  pick_restart;
   logic                  pick_reissue;
   logic                  pick_replay;
   logic                  pick_new;
+  logic                  pick_rewound;
   logic                  new_waiting;
 
   // new-line pointers and age marks
@@ -188,6 +197,7 @@ module rgr_port_tracker
   logic [IW-1:0]         request_index [DQ_CREDITS];
   logic [SLOT_BITS-1:0]  request_slot [DQ_CREDITS];
   logic [1:0]            request_kind [DQ_CREDITS];
+  logic [1:0]            request_age [DQ_CREDITS];
   logic [DQ_CREDITS-1:0] request_buffer;
   logic [DQ_CREDITS-1:0] request_doomed;
   logic [DQ_CREDITS-1:0] served;
@@ -199,7 +209,12 @@ module rgr_port_tracker
   logic [DQ_CREDITS-1:0] requeue_valid;
   logic [IW-1:0]         requeue_index [DQ_CREDITS];
   logic [DQ_CREDITS-1:0] requeue_fetched;
+  logic [1:0]            requeue_age [DQ_CREDITS];
   logic [COUNT_BITS-1:0] requeue_position [DQ_CREDITS+1];
+  logic [DQ_CREDITS-1:0] rewind_valid;
+  logic [1:0]            rewind_age [DQ_CREDITS];
+  logic [COUNT_BITS-1:0] rewind_position [DQ_CREDITS+1];
+  logic [1:0]            flush_age;
   logic                  evict_now;
   logic                  flush_new;
   logic                  flush_replay;
@@ -361,6 +376,11 @@ module rgr_port_tracker
     end
   end
 
+  // A line sent back keeps its age, counted from its latest grant. A fetch that was
+  // posted but not yet granted will be granted before the restart, so its line comes
+  // back with age 0 and its window entry holding that grant.
+  assign flush_age = (item_state == ITEM_GRANT) ? 2'd0 : aged(item_age, tick);
+
   // A replay that was fetched again keeps the slot and generation of that fetch's
   // grant, which its window entry holds by the time it is reissued (the restart
   // goes first and waits for a later grant), so it skips the slot-bit check and
@@ -369,11 +389,17 @@ module rgr_port_tracker
     assign requeue_valid[position-1] = follower[position] & (request_kind[position] == KIND_REPLAY);
     assign requeue_index[position-1] = request_index[position];
     assign requeue_fetched[position-1] = !request_buffer[position];
+    assign requeue_age[position-1] = aged(request_age[position], tick);
+    assign rewind_valid[position-1] = follower[position] & (request_kind[position] == KIND_NEW);
+    assign rewind_age[position-1] = aged(request_age[position], tick);
   end
 
   assign requeue_valid[DQ_CREDITS-1] = flush_replay;
   assign requeue_index[DQ_CREDITS-1] = item_index;
   assign requeue_fetched[DQ_CREDITS-1] = item_refetched;
+  assign requeue_age[DQ_CREDITS-1] = flush_age;
+  assign rewind_valid[DQ_CREDITS-1] = flush_new;
+  assign rewind_age[DQ_CREDITS-1] = flush_age;
 
   // Check credits and the commit window
   assign fq_room = (fq_credit != '0) | grant_valid_q[0];
@@ -422,6 +448,7 @@ module rgr_port_tracker
   assign pick_reissue = !restart_valid & (reissue_count != '0);
   assign pick_replay = !restart_valid & (reissue_count == '0) & (replay_count != '0);
   assign pick_new = !restart_valid & (reissue_count == '0) & (replay_count == '0) & new_waiting;
+  assign pick_rewound = pick_new & (rewound_count != '0);
   assign item_free = (item_state == ITEM_IDLE) | issue;
   assign item_load = item_free & !evict_now & (pick_restart | pick_reissue | pick_replay | pick_new);
 
@@ -437,11 +464,12 @@ module rgr_port_tracker
     end
   end
 
-  // Age a line by the ticks seen since its first grant. A new line or a replay
-  // granted before the tick before last is fetched again, so that no generation
-  // check comes near the 256 laps after which the 8-bit generation repeats. A
-  // replay's PSN is rebuilt from its index, since it lies in the W PSNs below the
-  // grant pointer while its entry is busy.
+  // Age a line loaded for the first time by the ticks seen since its grant, and a
+  // line sent back by the age it carried. A line granted before the tick before
+  // last is fetched again, so that no generation check comes near the 256 laps
+  // after which the 8-bit generation repeats. A replay's PSN is rebuilt from its
+  // index, since it lies in the W PSNs below the grant pointer while its entry is
+  // busy.
   assign granted_last = granted_psn - 1'b1;
   assign replay_high = granted_last[MARK_BITS-1:IW] - (MARK_BITS-IW)'(read_index > granted_last[IW-1:0]);
   assign replay_psn = {replay_high, read_index};
@@ -466,12 +494,20 @@ module rgr_port_tracker
       load_age = 2'd0;
     end else if (pick_reissue & reissue_fetched[0]) begin
       load_kind = KIND_REPLAY;
-      load_state = new_age[1] ? ITEM_FETCH : ITEM_READY;
-      load_age = new_age;
-    end else if (pick_reissue | pick_replay) begin
+      load_age = aged(reissue_age[0], tick);
+      load_state = load_age[1] ? ITEM_FETCH : ITEM_READY;
+    end else if (pick_reissue) begin
+      load_kind = KIND_REPLAY;
+      load_age = aged(reissue_age[0], tick);
+      load_state = load_age[1] ? ITEM_FETCH : ITEM_CHECK;
+    end else if (pick_replay) begin
       load_kind = KIND_REPLAY;
       load_state = new_age[1] ? ITEM_FETCH : ITEM_CHECK;
       load_age = new_age;
+    end else if (pick_rewound) begin
+      load_kind = KIND_NEW;
+      load_age = aged(rewound_age[0], tick);
+      load_state = load_age[1] ? ITEM_FETCH : ITEM_READY;
     end else begin
       load_kind = KIND_NEW;
       load_state = new_age[1] ? ITEM_FETCH : ITEM_READY;
@@ -578,12 +614,14 @@ module rgr_port_tracker
         request_index[position] <= item_index;
         request_slot[position] <= item_slot;
         request_kind[position] <= item_kind;
+        request_age[position] <= aged(item_age, tick);
         request_buffer[position] <= (item_kind == KIND_REPLAY) & !item_refetched;
         request_doomed[position] <= 1'b0;
       end else if (position + int'(verdict_count) < DQ_CREDITS) begin
         request_index[position] <= request_index[position + int'(verdict_count)];
         request_slot[position] <= request_slot[position + int'(verdict_count)];
         request_kind[position] <= request_kind[position + int'(verdict_count)];
+        request_age[position] <= aged(request_age[position + int'(verdict_count)], tick);
         request_buffer[position] <= request_buffer[position + int'(verdict_count)];
         request_doomed[position] <= request_doomed[position + int'(verdict_count)] | evict_now;
       end
@@ -627,15 +665,61 @@ module rgr_port_tracker
   always_ff @(posedge clk) begin
     for (int position = 0; position < DQ_CREDITS; position++) begin
       if (evict_now) begin
+        reissue_age[position] <= aged(reissue_age[position], tick);
         for (int entry = 0; entry < DQ_CREDITS; entry++) begin
           if (requeue_valid[entry] & (requeue_position[entry] == COUNT_BITS'(position))) begin
             reissue_index[position] <= requeue_index[entry];
             reissue_fetched[position] <= requeue_fetched[entry];
+            reissue_age[position] <= requeue_age[entry];
           end
         end
       end else if (item_load & pick_reissue & (position < DQ_CREDITS - 1)) begin
         reissue_index[position] <= reissue_index[position + 1];
         reissue_fetched[position] <= reissue_fetched[position + 1];
+        reissue_age[position] <= aged(reissue_age[position + 1], tick);
+      end else begin
+        reissue_age[position] <= aged(reissue_age[position], tick);
+      end
+    end
+  end
+
+  // Keep the ages of rewound new lines in PSN order, ahead of any still waiting
+  assign rewind_position[0] = '0;
+
+  for (genvar entry = 1; entry <= DQ_CREDITS; entry++) begin : g_rewind_position
+    assign rewind_position[entry] = rewind_position[entry-1] + COUNT_BITS'(rewind_valid[entry-1]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rewound_count <= '0;
+    end else if (evict_now) begin
+      rewound_count <= rewound_count + rewind_count;
+    end else if (item_load & pick_rewound) begin
+      rewound_count <= rewound_count - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int position = 0; position < DQ_CREDITS; position++) begin
+      if (evict_now) begin
+        for (int shift = 1; shift <= position; shift++) begin
+          if (rewind_count == COUNT_BITS'(shift)) begin
+            rewound_age[position] <= aged(rewound_age[position - shift], tick);
+          end
+        end
+        if (rewind_count == '0) begin
+          rewound_age[position] <= aged(rewound_age[position], tick);
+        end
+        for (int entry = 0; entry < DQ_CREDITS; entry++) begin
+          if (rewind_valid[entry] & (rewind_position[entry] == COUNT_BITS'(position))) begin
+            rewound_age[position] <= rewind_age[entry];
+          end
+        end
+      end else if (item_load & pick_rewound & (position < DQ_CREDITS - 1)) begin
+        rewound_age[position] <= aged(rewound_age[position + 1], tick);
+      end else begin
+        rewound_age[position] <= aged(rewound_age[position], tick);
       end
     end
   end
@@ -735,6 +819,8 @@ module rgr_port_tracker
   eviction_restarted: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !(evict_now & restart_valid));
   restart_not_flushed: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !evict_now || (item_kind != KIND_RESTART) || (item_state == ITEM_IDLE));
   reissue_room: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !evict_now || (requeue_position[DQ_CREDITS] <= COUNT_BITS'(DQ_CREDITS)));
+  rewound_room: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !evict_now || ({1'b0, rewound_count} + {1'b0, rewind_count} <= (COUNT_BITS+1)'(DQ_CREDITS)));
+  rewind_counted: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !evict_now || (rewind_position[DQ_CREDITS] == rewind_count));
 
   for (genvar lane = 0; lane < DQ_CREDITS; lane++) begin : g_verdict_check
     if (lane == 0) begin : g_first
