@@ -17,22 +17,16 @@ set route_congestion_iterations 30
 set route_allow_congestion 1
 set route_end_iteration 6
 
-# Hold the hold repair back at global route
-# This stage repairs with the slow and fast corners loaded together, where the
-# divided clocks take the slow corner's delay up to the divider at the fast corner
-# too and hold reads about 100 ps worse than with the fast corner alone; the tree
-# stage repairs hold with the fast corner alone (flow/rgr_top/cts.tcl). In the
-# first full pass the repair here also ran for over 75 minutes without ending.
-set groute_hold_reason "hold is repaired at the tree stage with the fast corner alone; with both corners loaded here the divided clocks read about 100 ps late at the fast corner"
-
-# Hold every repair at global route back
-# With the divider's counter off the logic, the fourth pass's global route read
-# setup at SS of -322.9 ps (clk_core) and -294.8 ps (clk_half) and hold at FF of
-# -222.9 to -466.3 ps, with both corners loaded, where the divided clocks read
-# about 100 ps late at FF. Hold repair here ran for over 75 minutes without ending
-# in the first full pass, and the third pass's repair was stopped unfinished. The
-# routed database is judged on extracted parasitics one corner at a time instead.
-set groute_repair_reason "with both corners loaded the divided clocks read about 100 ps late at FF, and the repairs here did not end in earlier passes; the routed database is judged on extracted parasitics one corner at a time"
+# Repair setup at global route at the slow corner alone
+# With both corners loaded the divided clocks take the slow corner's delay up to
+# the divider at the fast corner too, and hold reads about 100 ps worse than with
+# the fast corner alone. This stage therefore times SS alone and leaves hold to the
+# tree stage, which repairs it at FF alone (flow/rgr_top/cts.tcl), and to the ECO.
+# Its incremental route keeps what congestion the repair leaves, as the first route
+# does: without that it stopped (GRT-0116) after a repair that had taken setup at
+# SS from -284.1 ps to -40.2 ps.
+set groute_corners {SS}
+set groute_hold_reason "this stage times the slow corner alone; hold is repaired at the tree stage with the fast corner alone and in the ECO"
 
 # Route the clock nets globally on their own, and keep those routes
 # The global router gives clock nets no priority. In the fourth pass the top's

@@ -7,7 +7,9 @@ source $flow_dir/$level/place.tcl
 source $flow_dir/$level/cts.tcl
 source $flow_dir/$level/route.tcl
 set ::clock_tree_built 1
-open_stage_corners $level_dir/7_cts.odb $repair_corners
+# A level may time and repair this stage at fewer corners (groute_corners)
+set corners [expr {[info exists groute_corners] ? $groute_corners : $repair_corners}]
+open_stage_corners $level_dir/7_cts.odb $corners
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -28,13 +30,13 @@ set iterations [expr {[info exists route_congestion_iterations] ? $route_congest
 set congestion [expr {[info exists route_allow_congestion] && $route_allow_congestion ? "-allow_congestion" : ""}]
 global_route -congestion_iterations $iterations {*}$congestion -congestion_report_file $level_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
-report_slack groute_start.txt $repair_corners
+report_slack groute_start.txt $corners
 
 # Repair slew and capacitance, then timing, and route the changed nets again
 proc reroute_changes {} {
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::level_dir/reports/congestion_repair.rpt
+  global_route -end_incremental {*}$::congestion -congestion_report_file $::level_dir/reports/congestion_repair.rpt
   estimate_parasitics -global_routing
 }
 # A level may hold every repair back, saying why in groute_repair_reason
@@ -57,6 +59,6 @@ if {[info exists groute_repair_reason]} {
 
 check_placement -verbose
 global_connect
-report_slack $report $repair_corners
+report_slack $report $corners
 
 save_stage $level_dir/8_groute.odb
