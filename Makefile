@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 4
 export FLOW_THREADS := $(THREADS)
 
-.PHONY: all test ci bench model signoff clean-build
+.PHONY: all test ci bench model signoff clean-build rate-seeds
 all: place-port place-top
 
 include flow/flow.mk
@@ -20,6 +20,11 @@ test-model:
 # Testbench, coverage and mutants through the sign-off command
 bench:
 	signoff run signoff/rgr_top.toml --only lock,design,bench -v
+
+# Throughput floors over 48 seeds of each case, outside CI
+rate-seeds:
+	signoff run signoff/rgr_top.toml -j $(THREADS) --only lock,design,bench --out build/signoff/rates
+	python3 tests/rates/rate_seeds.py build/signoff/rates/bench/obj/bench --jobs $(THREADS)
 
 # Checks that CI runs on every landing
 ci: test-model ci-function ci-flow ci-early

@@ -358,13 +358,18 @@ of the bypass, and the rate is lower. This falls short of the 64 that the block 
 required to give, and is listed as open. Other return orders are handled correctly at a
 lower rate.
 
-The table gives the rates that the testbench measures with such latency, averaged over
-the eight ports. Each is the lowest of eight seeds, rounded down. Every port is offered
-a get in every port cycle. The fabric model draws a latency for each request, returns
-each port's lines in request order and at most one line per core cycle, and sends the
-return that was due earliest first when several are due (the older request first on a
-tie). A stall holds ``rsp_ready`` at 0 on every port for 100 port cycles, and a re-phase
-is one ``div_sync`` pulse that finds the divider out of phase.
+The table gives floors for the rate with such latency, averaged over the eight ports.
+Every measurement that the testbench made under these conditions, in 48 seeds of each
+case, met its floor with at least 0.5 bytes per port cycle to spare. Every port is
+offered a get in every port cycle. The fabric model draws a latency for each request,
+returns each port's lines in request order and at most one line per core cycle, and
+sends the return that was due earliest first when several are due (the older request
+first on a tie). A stall holds ``rsp_ready`` at 0 on every port for 100 port cycles,
+and a re-phase is one ``div_sync`` pulse that finds the divider out of phase. The
+testbench stalls the ports 100 port cycles after the ``rst_n`` release and pulses
+``div_sync`` right after the stall's window, so the recovery floors hold for a stall
+and a pulse at those times. The sustained rate was measured over the window given and
+at no other time in the load.
 
 .. list-table::
    :header-rows: 1
@@ -372,32 +377,32 @@ is one ``div_sync`` pulse that finds the divider out of phase.
    * - case
      - fabric latency, drawn per request
      - window
-     - bytes per port cycle
+     - floor, bytes per port cycle
      - testbench run
    * - sustained load
      - 20 to 350 core cycles
      - 480 port cycles, from 201 after the ``rst_n`` release
-     - 56.5
+     - 54.5
      - ``workload``
    * - recovery from a stall
      - 90 to 110 core cycles
      - 200 port cycles, from 31 after the stall
-     - 58.5
+     - 57.0
      - ``rephase``
    * - recovery from a stall
      - 20 to 350 core cycles
      - 200 port cycles, from 1 after the stall
-     - 48.0
+     - 45.5
      - ``rephase`` with ``+lat_min=20 +lat_max=350 +rate_delay=0``
    * - recovery from a re-phase
      - 90 to 110 core cycles
      - 200 port cycles, from 31 after the pulse
-     - 57.5
+     - 56.5
      - ``rephase``
    * - recovery from a re-phase
      - 20 to 350 core cycles
      - 200 port cycles, from 1 after the pulse
-     - 49.5
+     - 47.5
      - ``rephase`` with ``+lat_min=20 +lat_max=350 +rate_delay=0``
 
 Each port fetches ahead by at most ``F`` lines beyond the next line it must send, with

@@ -155,7 +155,7 @@ goals. The die outline that the utilization targets give is derived in
 |---|---|---|---|
 | Clock, top | 941.18 ps at SS, within 5% at placement | placed at -0.8 ps on `clk_core`, `clk_half` and `clk_port` met; after the tree -267.3 ps; routed -307.4 ps on `clk_core` at SS (flow's timing), `clk_half` and `clk_port` met | [top-fourth](runs/top-fourth.rst), [first-pass](runs/first-pass.rst) |
 | Clock, partition | 3,764.7 ps and 1,882.4 ps at SS | eleventh pass, routed without violations, in sign-off: setup met in every mode and corner (+86.7 ps), hold -0.58 ps in shift at FF on 2 endpoints (`slack` 29 of 30 items); flow's final reports: +81.5 ps on `clk_port` at SS, hold +8.0 ps at FF, -0.6 ps in shift; tenth pass in sign-off: setup +50.0 ps, hold +0.5 ps | [eleventh-pass](runs/eleventh-pass.rst), [tenth-pass](runs/tenth-pass.rst) |
-| Throughput | 64 bytes per port cycle, every port | lowest of eight seeds, each port's returns in request order and the earliest due first: 56.5 sustained (latency drawn per request, 20 to 350 core cycles, 480 port cycles from 201 after the release); after `rsp_ready` held at 0 on every port for 100 port cycles, 58.5 at 90 to 110 core cycles over 200 port cycles from 31 after the stall, 48.0 at 20 to 350 from 1 after it; after an out-of-phase `div_sync`, 57.5 and 49.5 under the same conditions; 64.00 on every port at one constant latency for all ports | bench `workload`, `rephase` |
+| Throughput | 64 bytes per port cycle, every port | floors that each of 48 seeds met with at least 0.5 to spare, each port's returns in request order and the earliest due first: 54.5 sustained (latency drawn per request, 20 to 350 core cycles, 480 port cycles from 201 after the release); after `rsp_ready` held at 0 on every port for 100 port cycles from 100 after the release, 57.0 at 90 to 110 core cycles over 200 port cycles from 31 after the stall, 45.5 at 20 to 350 from 1 after it; after an out-of-phase `div_sync` right after that window, 56.5 and 47.5 under the same conditions; 64.00 on every port at one constant latency for all ports; the `workload` run fails with `+seed=29` in its constant-latency part (61.4 to 62.4 on every port) | bench `workload`, `rephase`, `make rate-seeds`, [throughput-floors](runs/throughput-floors.rst) |
 | Eviction to replay state | 16 core cycles at most | held by RTL assertions in all twelve bench runs; 15 at worst across a re-phase in the pipeline model | bench, [models](doc/models.rst) |
 | Coverage | 90% of lines and branches | top 98.3% and 97.5%, partition 98.0% and 97.0% | `signoff --only coverage` |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 18 of 20, partition 26 of 30 and 15 of 20 | [mutants](runs/mutants.rst) |
@@ -190,6 +190,7 @@ platform is read in place from `$FLOW_HOME/platforms/asap7`.
 | `make signoff-checks` | the project's own scripts: paths between the clocks (requirement 7), flat timing across the hierarchy, the measured targets, the scan shift simulation of every chain, the divided-clock simulation and the four-state reset check; `make signoff-faults` shows each failing on a bad input |
 | `make check-divider`, `make check-xprop` | the divided-clock simulation of requirement 8, and the four-state check that no control output is unknown after reset (each has a `-fault` target) |
 | `make check-targets` | holds the placed partition to its floorplan and scan targets |
+| `make rate-seeds` | the `workload` and `rephase` runs over 48 seeds of each throughput case, with the lowest, median and highest rate of each (outside CI) |
 | `make model` | the two Murphi models (outside CI) |
 | `signoff run signoff/rgr_top.toml --only bench` | the twelve testbench runs |
 
