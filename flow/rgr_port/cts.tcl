@@ -98,22 +98,44 @@ proc points_centre {points} {
   return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 
-# Split one leaf net: the far half of its sinks, cut at the median across the
-# net's longer side, moves to a copy of its buffer on the same parent net, and
-# each of the two buffers stands at the centre of its own sinks (legalization
-# follows); suffix names the copy and its net. Returns the number of sinks moved.
+# Cut a leaf's sinks ({object x y} each) in two, along x or y, where the two
+# groups' spread (squared distances from their centres) is least, so that an
+# outlying sink goes alone instead of with the far half. Returns {kept moved}.
+proc leaf_cut {points} {
+  set count [llength $points]
+  set best {}
+  foreach axis {1 2} {
+    set sorted [lsort -integer -index $axis $points]
+    # prefix sums of x, y and their squares
+    set sums [list {0 0 0 0}]
+    foreach point $sorted {
+      lassign [lindex $sums end] sx sy sxx syy
+      set x [expr {double([lindex $point 1])}]
+      set y [expr {double([lindex $point 2])}]
+      lappend sums [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$sxx + $x * $x}] [expr {$syy + $y * $y}]]
+    }
+    lassign [lindex $sums end] tx ty txx tyy
+    for {set cut 1} {$cut < $count} {incr cut} {
+      lassign [lindex $sums $cut] sx sy sxx syy
+      set rest [expr {$count - $cut}]
+      set spread [expr {($sxx - $sx * $sx / $cut) + ($syy - $sy * $sy / $cut) \
+        + ($txx - $sxx - ($tx - $sx) ** 2 / $rest) + ($tyy - $syy - ($ty - $sy) ** 2 / $rest)}]
+      if {![llength $best] || $spread < [lindex $best 0]} {
+        set best [list $spread [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+      }
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+# Split one leaf net: the sinks that leaf_cut moves go to a copy of its buffer on
+# the same parent net, and each of the two buffers stands at the centre of its own
+# sinks (legalization follows); suffix names the copy and its net. Returns the
+# number of sinks moved.
 proc split_leaf_net {net sinks suffix} {
   global block
   set points [lmap iterm $sinks {lassign [$iterm getAvgXY] found x y; list $iterm $x $y}]
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$height > $width ? 2 : 1}]
-  set points [lsort -integer -index $axis $points]
-  set half [expr {[llength $points] / 2}]
-  set kept [lrange $points 0 [expr {$half - 1}]]
-  set moved [lrange $points $half end]
+  lassign [leaf_cut $points] kept moved
 
   set driver [[$net getFirstOutput] getInst]
   set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_$suffix"]
