@@ -21,6 +21,18 @@
 # the buffered nets about 28% slower than the repair's estimate.
 set eco_free_ports {scan_en}
 set eco_design_args {-slew_margin 35}
+
+# Space the slew repair's buffers for routes twice their straight length
+# The resizer finds slew misses on the routed parasitics but spaces its buffers by
+# the kit's wire resistance and capacitance along a net's Steiner tree, and judged
+# most of them met: on the eleventh pass's second ECO session it found 141 nets
+# over the limit less the margin and inserted 22 buffers, and 20 of the 25 pins
+# that sign-off then found over 320 ps had read over it on that session's input
+# too (wire10143/A at 385 ps before and 387 ps after). Their routes detour: the
+# net into wire10166/A spans 75 um and was routed 167 um long, with 41 fF of wire.
+# With twice the kit's resistance and 1.4 times its capacitance the same repair
+# inserted 139 buffers and rebuilt every one of those nets.
+set eco_design_wire_rc {6.46302E-02 2.42652E-01}
 set eco_design_after_hold 1
 
 # Route every net again from its guides after the repair
@@ -63,3 +75,10 @@ proc eco_before_repair {} {
 # eleventh pass), the router stopped in its pass 2 on two pins of untouched flops
 # without an access point (DRT-1231: an SI and an SE pin), so the radius stays an
 # option of the stage that the partition does not use.
+
+# Repair shift-mode hold with 5 ps of margin in the last session
+# The other stages repair shift hold with 3 ps (flow/rgr_port/cts.tcl). The eleventh
+# pass's last session did so too, and its route left two scan-in endpoints at
+# -0.58 ps at FF in sign-off (u_window/g_entry[56].entry_slot[7] SI). Shift setup
+# has over 3.6 ns of slack.
+if {[info exists ::env(FLOW_ECO_LAST)]} { set shift_hold_margin 5 }

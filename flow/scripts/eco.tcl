@@ -105,8 +105,11 @@ set cells_before [llength [$block getInsts]]
 # ports take their values again before the timing repairs.
 # A level may change the database ahead of the repairs (eco_before_repair)
 if {[llength [info procs eco_before_repair]]} { eco_before_repair }
+# A level may give the slew and capacitance repair its own signal wire resistance
+# and capacitance per micron (eco_design_wire_rc), by which the resizer spaces its
+# buffers; the kit's values serve the timing repairs.
 proc repair_design_freed {label} {
-  global eco_free_ports eco_design_args report cells_before
+  global eco_free_ports eco_design_args eco_design_wire_rc report cells_before
   set held {}
   if {[info exists eco_free_ports]} {
     foreach port $eco_free_ports {
@@ -118,7 +121,12 @@ proc repair_design_freed {label} {
     }
     report_line $report "eco freed for repair_design: $held"
   }
+  if {[info exists eco_design_wire_rc]} {
+    lassign $eco_design_wire_rc resistance capacitance
+    set_wire_rc -signal -resistance $resistance -capacitance $capacitance
+  }
   repair_design {*}[expr {[info exists eco_design_args] ? $eco_design_args : {}}]
+  if {[info exists eco_design_wire_rc]} { set_kit_rc }
   foreach {port value} $held { set_case_analysis $value [get_ports $port] }
   count_added $report $cells_before $label
 }
