@@ -110,3 +110,36 @@ replayed duplicates were sent without a fetch"); it was mended before the layout
 Effect: every run of the bench passes on the mended RTL (see the tenth pass's record
 for the sign-off runs); both levels were laid out again from synthesis in the tenth
 pass (:doc:`tenth-pass`).
+
+Age of a line sent back by a cancellation
+-----------------------------------------
+
+Reason: a line that the age rule had fetched again, and that a cancellation then sent
+back (an earlier delivery request of its port got the evicted verdict), was fetched a
+third time at once, although its latest grant was a few hundred port cycles old and
+its slot had not been granted again. The tracker aged every line that it loaded from
+its PSN against the tick marks, that is from its first grant, for new lines rewound
+behind an evicted request and for reissued replays alike. The ``evictions`` run now
+ends with port 6 holding 14 lines with ``rsp_ready`` at 0 across the first two tracker
+ticks while the other ports lap the ring, so that the line in hand is fetched again by
+the age rule at the second tick and an eviction of an earlier waiting request sends it
+back; then the same with a duplicate that is fetched again. On the RTL of commit
+e90b318 the run fails with the fabric model's refetch check::
+
+    BENCH FAIL [62220.51 ns] fabric cycle 66051: port 6 PSN 2239 fetched for the 3rd time although slot 300 of its last fetch (cycle 65595) was not granted again
+    BENCH FAIL [63423.45 ns] fabric cycle 67328: port 6 PSN 2197 fetched for the 3rd time although slot 335 of its last fetch (cycle 67055) was not granted again
+
+Change: every outstanding delivery request of ``rgr_port_tracker`` carries its line's
+age in ticks from its latest grant. An eviction gives the requeued replays' ages to the
+reissue queue and the rewound new lines' ages, in PSN order, to a queue that the next
+loads of new lines read before the tick marks. A line whose fetch was posted but not
+yet granted comes back with age 0. Lines loaded for the first time are aged from their
+PSN as before. The specification's slot-bit paragraph (Slots, replay and eviction)
+states the interface's rule for cancelled lines and measures the age rule from the
+latest grant.
+
+Effect: on the RTL of commit 17050ef every bench run passes, the ``evictions`` run with "port 6
+PSN 2239 fetched 2 times, slot 300 still holding it" and the same for the duplicate (PSN 2144).
+The 144 throughput runs of the two RTLs printed the same figures
+(:doc:`throughput-floors`). The partition was laid out again from synthesis on this
+RTL (:doc:`twelfth-pass`).

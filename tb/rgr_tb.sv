@@ -95,12 +95,16 @@ module rgr_tb;
   logic [7:0][31:0] phase_vector;
   logic [7:0][31:0] taken_vector;
   logic [7:0][31:0] old_outstanding;
+  logic [7:0][31:0] live_outstanding;
   logic [7:0][31:0] port_requests;
   line_event_t line_event;
   int depth;
   int errors = 0;
   bit scan_clock_on = 0;
   int release_pc = 0;
+
+  // ports left to a directed case
+  logic [7:0] aside = '0;
 
   function automatic void fail(string message);
     errors++;
@@ -420,7 +424,7 @@ module rgr_tb;
   rgr_tb_fabric u_fabric (
     .clk_core, .core_cycle, .judge, .rst_n, .rst_low_q, .seed, .knobs(fabric_knobs), .phase(phase_vector),
     .taken(taken_vector), .soft_window, .fab_req_valid, .fab_req_ready, .fab_req_addr, .fab_req_tag, .fab_rsp_valid,
-    .fab_rsp_tag, .fab_rsp_data, .status(fabric_status), .old_outstanding, .port_requests,
+    .fab_rsp_tag, .fab_rsp_data, .status(fabric_status), .old_outstanding, .live_outstanding, .port_requests,
     .line_event
   );
 
@@ -778,27 +782,37 @@ module rgr_tb;
   endtask
 
   function automatic bit ports_idle();
+    int outstanding;
+    outstanding = fabric_status.outstanding;
     for (int p = 0; p < 8; p++) begin
+      if (aside[p]) begin
+        outstanding -= int'(live_outstanding[p]);
+        continue;
+      end
       if (port_status[p].held == 0 && (port_status[p].header_busy != 0 ||
           port_status[p].next_rsp != port_status[p].expected || port_status[p].records != 0 ||
           port_status[p].nak_pending != 0))
         return 0;
     end
-    return fabric_status.outstanding == 0;
+    return outstanding == 0;
   endfunction
 
   function automatic bit acks_settled();
     for (int p = 0; p < 8; p++)
-      if (port_status[p].held == 0 && cfg_timer[p] > 0 && port_status[p].last_ack != port_status[p].expected - 1)
+      if (!aside[p] && port_status[p].held == 0 && cfg_timer[p] > 0 &&
+          port_status[p].last_ack != port_status[p].expected - 1)
         return 0;
     return 1;
   endfunction
 
-  // Stop offering gets and wait until every owed response and ACK has left
+  // Stop offering gets and wait until every owed response and ACK has left,
+  // except on ports set aside
   task automatic wait_quiet(int limit);
     int waited;
     int settle;
     for (int p = 0; p < 8; p++) begin
+      if (aside[p])
+        continue;
       knobs[p].offer = 0;
       knobs[p].rsp_hold = 0;
       knobs[p].ack_hold = 0;
@@ -811,9 +825,10 @@ module rgr_tb;
     if (!ports_idle()) begin
       fail($sformatf("traffic not idle %0d port cycles after the last offer", limit));
       for (int p = 0; p < 8; p++)
-        info($sformatf("port %0d: E %0d next response %0d, header pending %0d, %0d duplicates owed, %0d NAKs owed",
-                       p, port_status[p].expected, port_status[p].next_rsp, port_status[p].header_busy,
-                       port_status[p].records, port_status[p].nak_pending));
+        if (!aside[p])
+          info($sformatf("port %0d: E %0d next response %0d, header pending %0d, %0d duplicates owed, %0d NAKs owed",
+                         p, port_status[p].expected, port_status[p].next_rsp, port_status[p].header_busy,
+                         port_status[p].records, port_status[p].nak_pending));
       info($sformatf("fabric: %0d requests outstanding", fabric_status.outstanding));
       u_fabric.dump();
     end
@@ -2127,8 +2142,9 @@ module rgr_tb;
     wait_quiet(200);
   endtask
 
-  // Replays held in the tracker across evictions of waiting lines, and a
-  // stream of evictions to one port that meets div_sync re-phases
+  // Replays held in the tracker across evictions of waiting lines, a stream of
+  // evictions to one port that meets div_sync re-phases, and lines held across
+  // two tracker ticks
   task automatic test_evictions();
     int start;
     int waited;
@@ -2173,7 +2189,14 @@ module rgr_tb;
     wait_quiet(600);
     check_grants(1);
     check_port_counters(0, READ_DUPLICATES | READ_DUP_DROPS | READ_REPLAYS);
-    requeued_replays();
+
+    // port 6 leaves the load before the first tick and holds its lines to the second
+    fork
+      requeued_replays();
+      hold_across_tick(6);
+    join
+    aged_requeue(6);
+    aged_replay_requeue(6);
   endtask
 
   // Port 4 holds rsp_ready at 0 behind a few new gets and three duplicates of
@@ -2242,6 +2265,256 @@ module rgr_tb;
       fail($sformatf("port 4 fetched %0d sent lines again for %0d duplicates of lines whose slots were granted again",
                      u_port4.sent_refetches, lost_sent));
     check_port_counters(4, READ_DUPLICATES | READ_DUP_DROPS | READ_REPLAYS);
+  endtask
+
+  // Tracker ticks fall every 8,192 port cycles from the release of the port's reset
+  localparam int TICK_CYCLES = 8192;
+
+  // More than the eight committed lines and the line in hand, within the fetch-ahead
+  localparam int HELD_LINES = 14;
+
+  // ring stop window, before the last grants
+  localparam int SHORT_MIN = 96;
+  localparam int SHORT_MAX = 160;
+
+  function automatic int slots_short(int port);
+    int first;
+    first = u_fabric.line_slot[port][port_status[port].next_rsp % 4096];
+    return (first - u_fabric.last_grant_slot + 1024) % 512;
+  endfunction
+
+  // Full load on every other port. Each keeps its count of lost-line duplicates,
+  // or it would send nothing else until it caught up.
+  function automatic void load_others(int port, bit offer);
+    int serial;
+    for (int p = 0; p < 8; p++) begin
+      if (p == port)
+        continue;
+      serial = knobs[p].lost_serial;
+      knobs[p] = full_knobs();
+      knobs[p].offer = offer;
+      knobs[p].lost_serial = serial;
+    end
+  endfunction
+
+  // Take the port off the load some 600 port cycles before the first tick and
+  // let it take a block of new gets with rsp_ready at 0. Its returns are held,
+  // so the ring skips their busy slots however often the other ports lap it.
+  task automatic hold_across_tick(int port);
+    int waited;
+    wait_after_release(TICK_CYCLES - 600);
+    aside[port] = 1'b1;
+    knobs[port].offer = 0;
+    waited = 0;
+    while ((port_status[port].header_busy != 0 || port_status[port].next_rsp != port_status[port].expected) &&
+           waited < 200) begin
+      wait_ticks(1);
+      waited++;
+    end
+    if (port_status[port].next_rsp != port_status[port].expected)
+      fail($sformatf("port %0d still owes %0d responses 200 port cycles after it left the load", port,
+                     port_status[port].expected - port_status[port].next_rsp));
+
+    // take the block with its returns held
+    fabric_knobs.hold_ports[port] = 1'b1;
+    knobs[port] = idle_knobs();
+    knobs[port].offer = 1;
+    knobs[port].rsp_hold = 1;
+    knobs[port].budget = port_status[port].offered + HELD_LINES;
+    wait_for_gets(port, port_status[port].gets + HELD_LINES, 100);
+    if (port_cycle > release_pc + TICK_CYCLES - 200)
+      fail($sformatf("port %0d took its held lines only %0d port cycles before the first tick", port,
+                     release_pc + TICK_CYCLES - port_cycle));
+    info($sformatf("port %0d holds PSNs %0d to %0d across the tick at port cycle %0d, rsp_ready low and returns held",
+                   port, port_status[port].next_rsp, port_status[port].expected - 1, release_pc + TICK_CYCLES));
+  endtask
+
+  // Sweep the ring until a waiting request of the port is evicted. Its restart
+  // is the first waiting line that is fetched again.
+  task automatic sweep_to_eviction(int port, int kept_psn, output int evicted_psn);
+    int grants;
+    int waited;
+    grants = fabric_status.requests;
+    load_others(port, 1);
+    evicted_psn = -1;
+    waited = 0;
+    while (evicted_psn < 0 && waited < 2400) begin
+      @(negedge clk_core);
+      waited++;
+      if (line_event.fetch && line_event.refetch && line_event.port == port && line_event.psn != kept_psn &&
+          line_event.psn >= port_status[port].next_rsp)
+        evicted_psn = line_event.psn;
+    end
+    load_others(port, 0);
+    if (evicted_psn < 0)
+      fail($sformatf("no waiting request of port %0d was evicted in 2400 core cycles of sweep", port));
+    else if (u_fabric.line_lost[port][kept_psn % 4096])
+      fail($sformatf("port %0d PSN %0d evicted only after slot %0d of PSN %0d was granted again", port, evicted_psn,
+                     u_fabric.line_slot[port][kept_psn % 4096], kept_psn));
+    else
+      info($sformatf("port %0d PSN %0d evicted %0d grants into the sweep, with PSN %0d waiting behind it in slot %0d",
+                     port, evicted_psn, fabric_status.requests - grants, kept_psn,
+                     u_fabric.line_slot[port][kept_psn % 4096]));
+  endtask
+
+  function automatic void report_fetches(int port, int psn);
+    info($sformatf("port %0d PSN %0d fetched %0d times, slot %0d %s", port, psn, u_fabric.line_fetches[port][psn % 4096],
+                   u_fabric.line_slot[port][psn % 4096],
+                   u_fabric.line_lost[port][psn % 4096] ? "granted again" : "still holding it"));
+  endfunction
+
+  task automatic drain_port(int port);
+    int waited;
+    knobs[port].rsp_hold = 0;
+    waited = 0;
+    while (port_status[port].next_rsp != port_status[port].expected && waited < 400) begin
+      wait_ticks(1);
+      waited++;
+    end
+    if (port_status[port].next_rsp != port_status[port].expected)
+      fail($sformatf("port %0d still owes %0d responses 400 port cycles after rsp_ready rose", port,
+                     port_status[port].expected - port_status[port].next_rsp));
+  endtask
+
+  // At the second tick the line in hand of the held port has waited more than a
+  // tick since its grant and is fetched again. A sweep of the ring then evicts a
+  // waiting request ahead of it, which sends that line back. It must be requested
+  // again with its latest grant, and the fabric model fails any further fetch of
+  // it before its new slot is granted again. The other ports first bring the ring
+  // just short of the held lines, so the sweep evicts them some 300 grants before
+  // it would reach that new slot.
+  task automatic aged_requeue(int port);
+    int tick;
+    int waited;
+    int short_slots;
+    int aged_psn;
+    int aged_cycle;
+    int evicted_psn;
+    tick = release_pc + 2 * TICK_CYCLES;
+    cycle_limit = 4 * (tick + 3000);
+    wait_after_release(2 * TICK_CYCLES - 1200);
+    info($sformatf("port %0d: %0d lines waiting, second tick due at port cycle %0d", port,
+                   port_status[port].expected - port_status[port].next_rsp, tick));
+
+    // bring the ring just short of the held lines
+    load_others(port, 1);
+    waited = 0;
+    while ((slots_short(port) < SHORT_MIN || slots_short(port) > SHORT_MAX) && waited < 4000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (waited >= 4000)
+      fail($sformatf("ring still %0d slots short of port %0d's held lines after 4000 core cycles",
+                     slots_short(port), port));
+    wait_quiet(400);
+    short_slots = slots_short(port);
+    if (short_slots < 16 || short_slots > SHORT_MAX)
+      fail($sformatf("ring stopped %0d slots short of port %0d's held lines, expected 16 to %0d", short_slots, port,
+                     SHORT_MAX));
+    info($sformatf("ring at slot %0d, %0d slots short of port %0d's held lines", u_fabric.last_grant_slot, short_slots,
+                   port));
+
+    // release the returns with rsp_ready still low
+    for (int psn = port_status[port].next_rsp; psn < port_status[port].expected; psn++)
+      if (u_fabric.line_lost[port][psn % 4096])
+        fail($sformatf("port %0d PSN %0d lost slot %0d while its return was held", port, psn,
+                       u_fabric.line_slot[port][psn % 4096]));
+    fabric_knobs.hold_ports[port] = 1'b0;
+    aged_psn = -1;
+    while (port_cycle < tick + 40) begin
+      @(negedge clk_core);
+      if (line_event.fetch && line_event.refetch && line_event.port == port &&
+          line_event.psn >= port_status[port].next_rsp && aged_psn < 0) begin
+        aged_psn = line_event.psn;
+        aged_cycle = port_cycle;
+      end
+    end
+    if (aged_psn < 0) begin
+      fail($sformatf("no waiting line of port %0d was fetched again at the tick at port cycle %0d", port, tick));
+      return;
+    end
+    if (aged_cycle < tick - 2)
+      fail($sformatf("port %0d fetched PSN %0d again at port cycle %0d, before the tick at %0d", port, aged_psn,
+                     aged_cycle, tick));
+    info($sformatf("port %0d PSN %0d fetched again at port cycle %0d by the age rule, into slot %0d", port, aged_psn,
+                   aged_cycle, u_fabric.line_slot[port][aged_psn % 4096]));
+
+    // sweep until a waiting request ahead of the aged line is evicted
+    sweep_to_eviction(port, aged_psn, evicted_psn);
+    if (evicted_psn > aged_psn)
+      fail($sformatf("port %0d PSN %0d, behind PSN %0d, was fetched again first", port, evicted_psn, aged_psn));
+
+    // let the port request its lines again, then send them
+    wait_ticks(100);
+    report_fetches(port, aged_psn);
+    drain_port(port);
+  endtask
+
+  // A duplicate of a PSN granted before the first tick, taken after the second,
+  // is fetched again at once. That fetch shows that every new line was already
+  // requested, so the duplicate waits behind four requests of new lines granted
+  // some 300 grants earlier, and the sweep that evicts the first of them sends it
+  // back with the grant of that fetch.
+  task automatic aged_replay_requeue(int port);
+    int serial;
+    int grants;
+    int dups;
+    int waited;
+    int duplicate_psn;
+    int evicted_psn;
+
+    // eight new lines, four staged in the partition and four requests behind them
+    serial = knobs[port].lost_serial;
+    knobs[port] = idle_knobs();
+    knobs[port].offer = 1;
+    knobs[port].rsp_hold = 1;
+    knobs[port].lost_serial = serial;
+    knobs[port].budget = port_status[port].offered + 8;
+    wait_for_gets(port, port_status[port].gets + 8, 60);
+
+    // move the ring some 300 grants on
+    grants = fabric_status.requests;
+    load_others(port, 1);
+    waited = 0;
+    while (fabric_status.requests - grants < 300 && waited < 2000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    load_others(port, 0);
+    wait_ticks(20);
+    info($sformatf("port %0d: 8 new lines held, ring %0d grants on", port, fabric_status.requests - grants));
+
+    // one duplicate of a sent line whose slot was granted again
+    dups = port_status[port].dups;
+    knobs[port].lost_serial++;
+    knobs[port].budget++;
+    duplicate_psn = -1;
+    waited = 0;
+    while (duplicate_psn < 0 && waited < 160) begin
+      @(negedge clk_core);
+      waited++;
+      if (line_event.fetch && line_event.refetch && line_event.port == port &&
+          line_event.psn < port_status[port].next_rsp)
+        duplicate_psn = line_event.psn;
+    end
+    if (port_status[port].dups != dups + 1 || duplicate_psn < 0) begin
+      fail($sformatf("port %0d took %0d duplicates and fetched no sent line again within 40 port cycles", port,
+                     port_status[port].dups - dups));
+      return;
+    end
+    info($sformatf("port %0d duplicate of PSN %0d fetched again by the age rule, into slot %0d", port, duplicate_psn,
+                   u_fabric.line_slot[port][duplicate_psn % 4096]));
+
+    // sweep until a waiting request ahead of the duplicate is evicted
+    sweep_to_eviction(port, duplicate_psn, evicted_psn);
+
+    // let the port request its lines again, then send them
+    wait_ticks(100);
+    report_fetches(port, duplicate_psn);
+    drain_port(port);
+    aside[port] = 1'b0;
+    wait_quiet(600);
+    check_port_counters(port, READ_GETS | READ_REPLAYS);
   endtask
 
   // Run selection

@@ -23,6 +23,7 @@ module rgr_tb_fabric
 
   output fabric_status_t status,
   output logic [7:0][31:0] old_outstanding,
+  output logic [7:0][31:0] live_outstanding,
   output logic [7:0][31:0] port_requests,
   output line_event_t line_event
 );
@@ -514,18 +515,26 @@ module rgr_tb_fabric
     stale_count = 0;
     begin
       int old_count [8];
-      for (int p = 0; p < 8; p++)
+      int live_count [8];
+      for (int p = 0; p < 8; p++) begin
         old_count[p] = 0;
+        live_count[p] = 0;
+      end
       for (int i = 0; i < count; i++) begin
         if (entry_stale[i])
           stale_count++;
         else if (entry_phase[i] != int'(phase[entry_port[i]][7:0]))
           old_count[entry_port[i]]++;
+        else
+          live_count[entry_port[i]]++;
       end
       if (return_valid && !return_stale && return_phase != int'(phase[return_port][7:0]))
         old_count[return_port]++;
+      else if (return_valid && !return_stale)
+        live_count[return_port]++;
       for (int p = 0; p < 8; p++) begin
         old_outstanding[p] <= 32'(old_count[p]);
+        live_outstanding[p] <= 32'(live_count[p]);
         port_requests[p] <= 32'(per_port_requests[p]);
       end
     end
