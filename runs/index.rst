@@ -344,6 +344,28 @@ overflow is the global router's.
      - +8.0 (``clk_port``, FF, final); -0.6 (shift, FF); -0.58 in sign-off
      - 0 at global route
      - 0 in the router's table after pass 6 (about 33 minutes on 8 threads)
+   * - :doc:`twelfth-pass`
+     - ``rgr_port``, age mend, least-spread leaf cut, slew repair for detoured routes
+     - routed (router's own schedule), ECO, final, GDS and sign-off (SIGNOFF PASS)
+     - 43,852
+     - 86.4 x 155.52
+     - 57.4%
+     - +64.6 (``clk_port``, final, flow's extraction); +189.8 in sign-off
+     - 0.0
+     - +10.3 (``clk_port``, FF, final); +1.1 (shift, FF); the same in sign-off
+     - 0 at global route
+     - 0 in the router's table after pass 6 (22 minutes on 10 threads)
+   * - :doc:`twelfth-pass`
+     - ``rgr_top``, global route with setup repair at SS alone, tenth pass's views
+     - global route
+     - 122,185 (the legalizer's count)
+     - 767.88 x 369.09
+     - not reported
+     - -40.2 (``clk_core``, SS, global route estimate)
+     - -0.35
+     - not repaired at this stage
+     - 0 in the first route; congestion after the repair's incremental route
+     - not routed
 
 Cells after the tree stage count every instance, taps included; the final rows count
 cells without taps and fillers (``reports/cells.final.txt``).

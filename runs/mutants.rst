@@ -102,5 +102,6 @@ These survive although a test could catch them, and are misses:
        evicted verdict and the line is fetched again, as in the design; the counters
        and the response order do not change
 
-A weakness found while probing the ``evictions`` run is listed as an open item
-(``merganser:known:replay_third_fetch`` in ``signoff/pending``, a row of the project's own, since no sign-off check judges it).
+A weakness found while probing the ``evictions`` run (a requeued replay that was
+fetched again was fetched a third time) has since been mended in the RTL, with the
+test that shows it (:doc:`rtl-after-freeze`).
