@@ -120,11 +120,12 @@ third time at once, although its latest grant was a few hundred port cycles old 
 its slot had not been granted again. The tracker aged every line that it loaded from
 its PSN against the tick marks, that is from its first grant, for new lines rewound
 behind an evicted request and for reissued replays alike. The ``evictions`` run now
-ends with port 6 holding 14 lines with ``rsp_ready`` at 0 across the first two tracker
+ends with a port holding 14 lines with ``rsp_ready`` at 0 across the first two tracker
 ticks while the other ports lap the ring, so that the line in hand is fetched again by
 the age rule at the second tick and an eviction of an earlier waiting request sends it
-back; then the same with a duplicate that is fetched again. On the RTL of commit
-e90b318 the run fails with the fabric model's refetch check::
+back; then the same with a duplicate that is fetched again. In its first form, on port
+6 alone, the run fails on the RTL of commit e90b318 with the fabric model's refetch
+check::
 
     BENCH FAIL [62220.51 ns] fabric cycle 66051: port 6 PSN 2239 fetched for the 3rd time although slot 300 of its last fetch (cycle 65595) was not granted again
     BENCH FAIL [63423.45 ns] fabric cycle 67328: port 6 PSN 2197 fetched for the 3rd time although slot 335 of its last fetch (cycle 67055) was not granted again
@@ -140,6 +141,8 @@ latest grant.
 
 Effect: on the RTL of commit 17050ef every bench run passes, the ``evictions`` run with "port 6
 PSN 2239 fetched 2 times, slot 300 still holding it" and the same for the duplicate (PSN 2144).
+The run now holds lines across the ticks on ports 2, 3, 6 and 7 at once, and sends back
+a new line in a far slot on ports 0, 1, 4 and 5.
 The 144 throughput runs of the two RTLs printed the same figures
 (:doc:`throughput-floors`). The partition was laid out again from synthesis on this
 RTL (:doc:`twelfth-pass`).

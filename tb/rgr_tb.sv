@@ -2190,13 +2190,14 @@ module rgr_tb;
     check_grants(1);
     check_port_counters(0, READ_DUPLICATES | READ_DUP_DROPS | READ_REPLAYS);
 
-    // port 6 leaves the load before the first tick and holds its lines to the second
+    // ports 2, 3, 6 and 7 leave the load before the first tick and hold their lines to the second
     fork
       requeued_replays();
-      hold_across_tick(6);
+      hold_across_tick(AGED_PORTS);
     join
-    aged_requeue(6);
-    aged_replay_requeue(6);
+    aged_requeue(AGED_PORTS);
+    cancelled_requeue(AGED_PORTS, AGED_PORTS);
+    cancelled_requeue(~AGED_PORTS, 8'h00);
   endtask
 
   // Port 4 holds rsp_ready at 0 behind a few new gets and three duplicates of
@@ -2277,18 +2278,30 @@ module rgr_tb;
   localparam int SHORT_MIN = 96;
   localparam int SHORT_MAX = 160;
 
-  function automatic int slots_short(int port);
-    int first;
-    first = u_fabric.line_slot[port][port_status[port].next_rsp % 4096];
-    return (first - u_fabric.last_grant_slot + 1024) % 512;
+  // ports that hold lines across the first two ticks
+  localparam logic [7:0] AGED_PORTS = 8'hCC;
+
+  // Slots from the ring to the nearest first waiting line of the group
+  function automatic int slots_short(logic [7:0] group);
+    int distance;
+    int shortest;
+    shortest = 512;
+    for (int p = 0; p < 8; p++) begin
+      if (!group[p])
+        continue;
+      distance = (u_fabric.line_slot[p][port_status[p].next_rsp % 4096] - u_fabric.last_grant_slot + 1024) % 512;
+      if (distance < shortest)
+        shortest = distance;
+    end
+    return shortest;
   endfunction
 
-  // Full load on every other port. Each keeps its count of lost-line duplicates,
-  // or it would send nothing else until it caught up.
-  function automatic void load_others(int port, bit offer);
+  // Full load on every port outside the group. Each keeps its count of
+  // lost-line duplicates, or it would send nothing else until it caught up.
+  function automatic void load_others(logic [7:0] group, bit offer);
     int serial;
     for (int p = 0; p < 8; p++) begin
-      if (p == port)
+      if (group[p])
         continue;
       serial = knobs[p].lost_serial;
       knobs[p] = full_knobs();
@@ -2297,64 +2310,100 @@ module rgr_tb;
     end
   endfunction
 
-  // Take the port off the load some 600 port cycles before the first tick and
-  // let it take a block of new gets with rsp_ready at 0. Its returns are held,
-  // so the ring skips their busy slots however often the other ports lap it.
-  task automatic hold_across_tick(int port);
-    int waited;
-    wait_after_release(TICK_CYCLES - 600);
-    aside[port] = 1'b1;
-    knobs[port].offer = 0;
-    waited = 0;
-    while ((port_status[port].header_busy != 0 || port_status[port].next_rsp != port_status[port].expected) &&
-           waited < 200) begin
-      wait_ticks(1);
-      waited++;
-    end
-    if (port_status[port].next_rsp != port_status[port].expected)
-      fail($sformatf("port %0d still owes %0d responses 200 port cycles after it left the load", port,
-                     port_status[port].expected - port_status[port].next_rsp));
-
-    // take the block with its returns held
-    fabric_knobs.hold_ports[port] = 1'b1;
+  // Take a block of new gets with rsp_ready at 0
+  function automatic void hold_knobs(int port, int lines);
+    int serial;
+    serial = knobs[port].lost_serial;
     knobs[port] = idle_knobs();
     knobs[port].offer = 1;
     knobs[port].rsp_hold = 1;
-    knobs[port].budget = port_status[port].offered + HELD_LINES;
-    wait_for_gets(port, port_status[port].gets + HELD_LINES, 100);
+    knobs[port].lost_serial = serial;
+    knobs[port].budget = port_status[port].offered + lines;
+  endfunction
+
+  function automatic bit group_owes(logic [7:0] group);
+    for (int p = 0; p < 8; p++)
+      if (group[p] && (port_status[p].header_busy != 0 || port_status[p].next_rsp != port_status[p].expected))
+        return 1;
+    return 0;
+  endfunction
+
+  // Take the group off the load some 600 port cycles before the first tick
+  // and let each port take a block of new gets with rsp_ready at 0. Their
+  // returns are held, so the ring skips their busy slots however often the
+  // other ports lap it.
+  task automatic hold_across_tick(logic [7:0] group);
+    int target [8];
+    int waited;
+    wait_after_release(TICK_CYCLES - 600);
+    aside = group;
+    for (int p = 0; p < 8; p++)
+      if (group[p])
+        knobs[p].offer = 0;
+    waited = 0;
+    while (group_owes(group) && waited < 200) begin
+      wait_ticks(1);
+      waited++;
+    end
+
+    // take the blocks with their returns held
+    for (int p = 0; p < 8; p++) begin
+      if (!group[p])
+        continue;
+      if (port_status[p].next_rsp != port_status[p].expected)
+        fail($sformatf("port %0d still owes %0d responses 200 port cycles after it left the load", p,
+                       port_status[p].expected - port_status[p].next_rsp));
+      fabric_knobs.hold_ports[p] = 1'b1;
+      target[p] = port_status[p].gets + HELD_LINES;
+      hold_knobs(p, HELD_LINES);
+    end
+    for (int p = 0; p < 8; p++)
+      if (group[p])
+        wait_for_gets(p, target[p], 100);
     if (port_cycle > release_pc + TICK_CYCLES - 200)
-      fail($sformatf("port %0d took its held lines only %0d port cycles before the first tick", port,
+      fail($sformatf("ports %02h took their held lines only %0d port cycles before the first tick", group,
                      release_pc + TICK_CYCLES - port_cycle));
-    info($sformatf("port %0d holds PSNs %0d to %0d across the tick at port cycle %0d, rsp_ready low and returns held",
-                   port, port_status[port].next_rsp, port_status[port].expected - 1, release_pc + TICK_CYCLES));
+    for (int p = 0; p < 8; p++)
+      if (group[p])
+        info($sformatf("port %0d holds PSNs %0d to %0d across the tick at port cycle %0d, rsp_ready low and returns held",
+                       p, port_status[p].next_rsp, port_status[p].expected - 1, release_pc + TICK_CYCLES));
   endtask
 
-  // Sweep the ring until a waiting request of the port is evicted. Its restart
-  // is the first waiting line that is fetched again.
-  task automatic sweep_to_eviction(int port, int kept_psn, output int evicted_psn);
+  // Sweep the ring until a waiting request of every port of the group is
+  // evicted. Its restart is the port's first waiting line fetched again, and
+  // the port's kept line must still hold its latest slot at that moment.
+  task automatic sweep_to_eviction(logic [7:0] group, input int kept_psn [8], output int evicted_psn [8]);
     int grants;
     int waited;
+    int port;
+    logic [7:0] left;
     grants = fabric_status.requests;
-    load_others(port, 1);
-    evicted_psn = -1;
+    load_others(group, 1);
+    for (int p = 0; p < 8; p++)
+      evicted_psn[p] = -1;
+    left = group;
     waited = 0;
-    while (evicted_psn < 0 && waited < 2400) begin
+    while (left != 0 && waited < 2400) begin
       @(negedge clk_core);
       waited++;
-      if (line_event.fetch && line_event.refetch && line_event.port == port && line_event.psn != kept_psn &&
-          line_event.psn >= port_status[port].next_rsp)
-        evicted_psn = line_event.psn;
+      port = line_event.port;
+      if (!line_event.fetch || !line_event.refetch || !left[port] || line_event.psn == kept_psn[port] ||
+          line_event.psn < port_status[port].next_rsp)
+        continue;
+      left[port] = 1'b0;
+      evicted_psn[port] = line_event.psn;
+      if (u_fabric.line_lost[port][kept_psn[port] % 4096])
+        fail($sformatf("port %0d PSN %0d evicted only after slot %0d of PSN %0d was granted again", port,
+                       line_event.psn, u_fabric.line_slot[port][kept_psn[port] % 4096], kept_psn[port]));
+      else
+        info($sformatf("port %0d PSN %0d evicted %0d grants into the sweep, with PSN %0d waiting behind it in slot %0d",
+                       port, line_event.psn, fabric_status.requests - grants, kept_psn[port],
+                       u_fabric.line_slot[port][kept_psn[port] % 4096]));
     end
-    load_others(port, 0);
-    if (evicted_psn < 0)
-      fail($sformatf("no waiting request of port %0d was evicted in 2400 core cycles of sweep", port));
-    else if (u_fabric.line_lost[port][kept_psn % 4096])
-      fail($sformatf("port %0d PSN %0d evicted only after slot %0d of PSN %0d was granted again", port, evicted_psn,
-                     u_fabric.line_slot[port][kept_psn % 4096], kept_psn));
-    else
-      info($sformatf("port %0d PSN %0d evicted %0d grants into the sweep, with PSN %0d waiting behind it in slot %0d",
-                     port, evicted_psn, fabric_status.requests - grants, kept_psn,
-                     u_fabric.line_slot[port][kept_psn % 4096]));
+    load_others(group, 0);
+    for (int p = 0; p < 8; p++)
+      if (left[p])
+        fail($sformatf("no waiting request of port %0d was evicted in 2400 core cycles of sweep", p));
   endtask
 
   function automatic void report_fetches(int port, int psn);
@@ -2363,158 +2412,212 @@ module rgr_tb;
                    u_fabric.line_lost[port][psn % 4096] ? "granted again" : "still holding it"));
   endfunction
 
-  task automatic drain_port(int port);
+  task automatic drain_group(logic [7:0] group);
     int waited;
-    knobs[port].rsp_hold = 0;
+    for (int p = 0; p < 8; p++)
+      if (group[p])
+        knobs[p].rsp_hold = 0;
     waited = 0;
-    while (port_status[port].next_rsp != port_status[port].expected && waited < 400) begin
+    while (group_owes(group) && waited < 400) begin
       wait_ticks(1);
       waited++;
     end
-    if (port_status[port].next_rsp != port_status[port].expected)
-      fail($sformatf("port %0d still owes %0d responses 400 port cycles after rsp_ready rose", port,
-                     port_status[port].expected - port_status[port].next_rsp));
+    for (int p = 0; p < 8; p++)
+      if (group[p] && port_status[p].next_rsp != port_status[p].expected)
+        fail($sformatf("port %0d still owes %0d responses 400 port cycles after rsp_ready rose", p,
+                       port_status[p].expected - port_status[p].next_rsp));
   endtask
 
-  // At the second tick the line in hand of the held port has waited more than a
-  // tick since its grant and is fetched again. A sweep of the ring then evicts a
-  // waiting request ahead of it, which sends that line back. It must be requested
-  // again with its latest grant, and the fabric model fails any further fetch of
-  // it before its new slot is granted again. The other ports first bring the ring
-  // just short of the held lines, so the sweep evicts them some 300 grants before
-  // it would reach that new slot.
-  task automatic aged_requeue(int port);
+  // At the second tick the line in hand of each held port has waited more
+  // than a tick since its grant and is fetched again. A sweep of the ring then
+  // evicts a waiting request ahead of it, which sends that line back. It must
+  // be requested again with its latest grant, and the fabric model fails any
+  // further fetch of it before its new slot is granted again. The other ports
+  // first bring the ring just short of the held lines, so the sweep evicts
+  // them some 300 grants before it would reach the new slots.
+  task automatic aged_requeue(logic [7:0] group);
     int tick;
     int waited;
     int short_slots;
-    int aged_psn;
-    int aged_cycle;
-    int evicted_psn;
+    int port;
+    int aged_psn [8];
+    int aged_cycle [8];
+    int evicted_psn [8];
+    bit missed;
     tick = release_pc + 2 * TICK_CYCLES;
-    cycle_limit = 4 * (tick + 3000);
+    cycle_limit = 4 * (tick + 5000);
     wait_after_release(2 * TICK_CYCLES - 1200);
-    info($sformatf("port %0d: %0d lines waiting, second tick due at port cycle %0d", port,
-                   port_status[port].expected - port_status[port].next_rsp, tick));
+    info($sformatf("ports %02h hold their lines, second tick due at port cycle %0d", group, tick));
 
     // bring the ring just short of the held lines
-    load_others(port, 1);
+    load_others(group, 1);
     waited = 0;
-    while ((slots_short(port) < SHORT_MIN || slots_short(port) > SHORT_MAX) && waited < 4000) begin
+    while ((slots_short(group) < SHORT_MIN || slots_short(group) > SHORT_MAX) && waited < 4000) begin
       @(negedge clk_core);
       waited++;
     end
     if (waited >= 4000)
-      fail($sformatf("ring still %0d slots short of port %0d's held lines after 4000 core cycles",
-                     slots_short(port), port));
+      fail($sformatf("ring still %0d slots short of the held lines of ports %02h after 4000 core cycles",
+                     slots_short(group), group));
     wait_quiet(400);
-    short_slots = slots_short(port);
+    short_slots = slots_short(group);
     if (short_slots < 16 || short_slots > SHORT_MAX)
-      fail($sformatf("ring stopped %0d slots short of port %0d's held lines, expected 16 to %0d", short_slots, port,
-                     SHORT_MAX));
-    info($sformatf("ring at slot %0d, %0d slots short of port %0d's held lines", u_fabric.last_grant_slot, short_slots,
-                   port));
+      fail($sformatf("ring stopped %0d slots short of the held lines of ports %02h, expected 16 to %0d", short_slots,
+                     group, SHORT_MAX));
+    info($sformatf("ring at slot %0d, %0d slots short of the held lines of ports %02h", u_fabric.last_grant_slot,
+                   short_slots, group));
 
     // release the returns with rsp_ready still low
-    for (int psn = port_status[port].next_rsp; psn < port_status[port].expected; psn++)
-      if (u_fabric.line_lost[port][psn % 4096])
-        fail($sformatf("port %0d PSN %0d lost slot %0d while its return was held", port, psn,
-                       u_fabric.line_slot[port][psn % 4096]));
-    fabric_knobs.hold_ports[port] = 1'b0;
-    aged_psn = -1;
+    for (int p = 0; p < 8; p++) begin
+      if (!group[p])
+        continue;
+      for (int psn = port_status[p].next_rsp; psn < port_status[p].expected; psn++)
+        if (u_fabric.line_lost[p][psn % 4096])
+          fail($sformatf("port %0d PSN %0d lost slot %0d while its return was held", p, psn,
+                         u_fabric.line_slot[p][psn % 4096]));
+      fabric_knobs.hold_ports[p] = 1'b0;
+      aged_psn[p] = -1;
+    end
     while (port_cycle < tick + 40) begin
       @(negedge clk_core);
-      if (line_event.fetch && line_event.refetch && line_event.port == port &&
-          line_event.psn >= port_status[port].next_rsp && aged_psn < 0) begin
-        aged_psn = line_event.psn;
-        aged_cycle = port_cycle;
+      port = line_event.port;
+      if (line_event.fetch && line_event.refetch && group[port] && line_event.psn >= port_status[port].next_rsp &&
+          aged_psn[port] < 0) begin
+        aged_psn[port] = line_event.psn;
+        aged_cycle[port] = port_cycle;
       end
     end
-    if (aged_psn < 0) begin
-      fail($sformatf("no waiting line of port %0d was fetched again at the tick at port cycle %0d", port, tick));
-      return;
+    missed = 0;
+    for (int p = 0; p < 8; p++) begin
+      if (!group[p])
+        continue;
+      if (aged_psn[p] < 0) begin
+        fail($sformatf("no waiting line of port %0d was fetched again at the tick at port cycle %0d", p, tick));
+        missed = 1;
+      end else if (aged_cycle[p] < tick - 2)
+        fail($sformatf("port %0d fetched PSN %0d again at port cycle %0d, before the tick at %0d", p, aged_psn[p],
+                       aged_cycle[p], tick));
+      else
+        info($sformatf("port %0d PSN %0d fetched again at port cycle %0d by the age rule, into slot %0d", p,
+                       aged_psn[p], aged_cycle[p], u_fabric.line_slot[p][aged_psn[p] % 4096]));
     end
-    if (aged_cycle < tick - 2)
-      fail($sformatf("port %0d fetched PSN %0d again at port cycle %0d, before the tick at %0d", port, aged_psn,
-                     aged_cycle, tick));
-    info($sformatf("port %0d PSN %0d fetched again at port cycle %0d by the age rule, into slot %0d", port, aged_psn,
-                   aged_cycle, u_fabric.line_slot[port][aged_psn % 4096]));
+    if (missed)
+      return;
 
-    // sweep until a waiting request ahead of the aged line is evicted
-    sweep_to_eviction(port, aged_psn, evicted_psn);
-    if (evicted_psn > aged_psn)
-      fail($sformatf("port %0d PSN %0d, behind PSN %0d, was fetched again first", port, evicted_psn, aged_psn));
+    // sweep until a waiting request ahead of each aged line is evicted
+    sweep_to_eviction(group, aged_psn, evicted_psn);
+    for (int p = 0; p < 8; p++)
+      if (group[p] && evicted_psn[p] > aged_psn[p])
+        fail($sformatf("port %0d PSN %0d, behind PSN %0d, was fetched again first", p, evicted_psn[p], aged_psn[p]));
 
-    // let the port request its lines again, then send them
+    // let the ports request their lines again, then send them
     wait_ticks(100);
-    report_fetches(port, aged_psn);
-    drain_port(port);
+    for (int p = 0; p < 8; p++)
+      if (group[p])
+        report_fetches(p, aged_psn[p]);
+    drain_group(group);
   endtask
 
-  // A duplicate of a PSN granted before the first tick, taken after the second,
-  // is fetched again at once. That fetch shows that every new line was already
-  // requested, so the duplicate waits behind four requests of new lines granted
-  // some 300 grants earlier, and the sweep that evicts the first of them sends it
-  // back with the grant of that fetch.
-  task automatic aged_replay_requeue(int port);
-    int serial;
+  // Each port of the group takes eight new lines with rsp_ready at 0, four
+  // staged in the partition and four requests behind them, and once the ring
+  // has moved some 300 grants on, one more get: a duplicate of a sent line
+  // whose slot was granted again, which is fetched again at once, or a new
+  // line. That line waits in hand, and the sweep that evicts the first waiting
+  // request sends it back some 300 grants before its slot comes round again.
+  // The ages kept for lines sent back would read as old after the second tick
+  // if the cancellation lost them, so the line would be fetched again.
+  task automatic cancelled_requeue(logic [7:0] group, logic [7:0] duplicates);
+    int target [8];
+    int new_psn [8];
+    int kept_psn [8];
+    int evicted_psn [8];
     int grants;
-    int dups;
     int waited;
-    int duplicate_psn;
-    int evicted_psn;
+    int port;
+    logic [7:0] left;
 
-    // eight new lines, four staged in the partition and four requests behind them
-    serial = knobs[port].lost_serial;
-    knobs[port] = idle_knobs();
-    knobs[port].offer = 1;
-    knobs[port].rsp_hold = 1;
-    knobs[port].lost_serial = serial;
-    knobs[port].budget = port_status[port].offered + 8;
-    wait_for_gets(port, port_status[port].gets + 8, 60);
+    // eight new lines on each port
+    aside = aside | group;
+    for (int p = 0; p < 8; p++) begin
+      if (!group[p])
+        continue;
+      target[p] = port_status[p].gets + 8;
+      hold_knobs(p, 8);
+    end
+    for (int p = 0; p < 8; p++)
+      if (group[p])
+        wait_for_gets(p, target[p], 60);
 
     // move the ring some 300 grants on
     grants = fabric_status.requests;
-    load_others(port, 1);
+    load_others(group, 1);
     waited = 0;
     while (fabric_status.requests - grants < 300 && waited < 2000) begin
       @(negedge clk_core);
       waited++;
     end
-    load_others(port, 0);
+    load_others(group, 0);
+    if (fabric_status.requests - grants < 300)
+      fail($sformatf("the other ports took only %0d grants in 2000 core cycles", fabric_status.requests - grants));
     wait_ticks(20);
-    info($sformatf("port %0d: 8 new lines held, ring %0d grants on", port, fabric_status.requests - grants));
+    info($sformatf("ports %02h: 8 new lines held on each, ring %0d grants on", group, fabric_status.requests - grants));
 
-    // one duplicate of a sent line whose slot was granted again
-    dups = port_status[port].dups;
-    knobs[port].lost_serial++;
-    knobs[port].budget++;
-    duplicate_psn = -1;
+    // one more get on each port, a duplicate of a line whose slot was granted again or a new line
+    for (int p = 0; p < 8; p++) begin
+      kept_psn[p] = -1;
+      if (!group[p])
+        continue;
+      new_psn[p] = port_status[p].expected;
+      if (duplicates[p])
+        knobs[p].lost_serial++;
+      knobs[p].budget++;
+    end
+    left = group;
     waited = 0;
-    while (duplicate_psn < 0 && waited < 160) begin
+    while (left != 0 && waited < 160) begin
       @(negedge clk_core);
       waited++;
-      if (line_event.fetch && line_event.refetch && line_event.port == port &&
-          line_event.psn < port_status[port].next_rsp)
-        duplicate_psn = line_event.psn;
+      port = line_event.port;
+      if (!line_event.fetch || !left[port])
+        continue;
+      if (duplicates[port] ? (line_event.refetch && line_event.psn < port_status[port].next_rsp) :
+          (!line_event.refetch && line_event.psn == new_psn[port])) begin
+        left[port] = 1'b0;
+        kept_psn[port] = line_event.psn;
+        if (duplicates[port])
+          info($sformatf("port %0d duplicate of PSN %0d fetched again into slot %0d", port, line_event.psn,
+                         u_fabric.line_slot[port][line_event.psn % 4096]));
+        else
+          info($sformatf("port %0d new line PSN %0d fetched into slot %0d", port, line_event.psn,
+                         u_fabric.line_slot[port][line_event.psn % 4096]));
+      end
     end
-    if (port_status[port].dups != dups + 1 || duplicate_psn < 0) begin
-      fail($sformatf("port %0d took %0d duplicates and fetched no sent line again within 40 port cycles", port,
-                     port_status[port].dups - dups));
+    if (left != 0) begin
+      for (int p = 0; p < 8; p++)
+        if (left[p] && duplicates[p])
+          fail($sformatf("port %0d fetched no sent line again within 40 port cycles", p));
+        else if (left[p])
+          fail($sformatf("port %0d fetched no new line within 40 port cycles", p));
       return;
     end
-    info($sformatf("port %0d duplicate of PSN %0d fetched again by the age rule, into slot %0d", port, duplicate_psn,
-                   u_fabric.line_slot[port][duplicate_psn % 4096]));
 
-    // sweep until a waiting request ahead of the duplicate is evicted
-    sweep_to_eviction(port, duplicate_psn, evicted_psn);
+    // sweep until a waiting request ahead of each kept line is evicted
+    sweep_to_eviction(group, kept_psn, evicted_psn);
+    for (int p = 0; p < 8; p++)
+      if (group[p] && !duplicates[p] && evicted_psn[p] > kept_psn[p])
+        fail($sformatf("port %0d PSN %0d, behind PSN %0d, was fetched again first", p, evicted_psn[p], kept_psn[p]));
 
-    // let the port request its lines again, then send them
+    // let the ports request their lines again, then send them
     wait_ticks(100);
-    report_fetches(port, duplicate_psn);
-    drain_port(port);
-    aside[port] = 1'b0;
+    for (int p = 0; p < 8; p++)
+      if (group[p])
+        report_fetches(p, kept_psn[p]);
+    drain_group(group);
+    aside = aside & ~group;
     wait_quiet(600);
-    check_port_counters(port, READ_GETS | READ_REPLAYS);
+    for (int p = 0; p < 8; p++)
+      if (group[p])
+        check_port_counters(p, READ_GETS | READ_REPLAYS);
   endtask
 
   // Run selection
