@@ -105,3 +105,31 @@ These survive although a test could catch them, and are misses:
 A weakness found while probing the ``evictions`` run (a requeued replay that was
 fetched again was fetched a third time) has since been mended in the RTL, with the
 test that shows it (:doc:`rtl-after-freeze`).
+
+Age queues of the tracker
+-------------------------
+
+The tracker's queues of the ages of lines sent back by a cancellation came with the
+twelfth pass (:doc:`rtl-after-freeze`). Its runs of the mutants check (the top's in
+CI form, the partition's in its full sign-off) passed, with these survivors in the
+new logic, which are misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what a test would need
+   * - top: ``rgr_port_tracker.sv`` line 715 in ``u_port4``, the write of entry 2's
+       age into ``rewound_age[1]`` lost
+     - an eviction with exactly one rewound new line among the first two requests
+       behind it, for example a new line, a duplicate that was fetched again, then a
+       new line in a far slot; a trial of that order found the duplicate not fetched
+       within 40 port cycles on the ports that lap the ring, and was not kept
+   * - top: line 667 in ``u_port2``, and partition: lines 667 and 670 (the ages of
+       reissues already waiting, or of new ones, not written at an eviction)
+     - a replay that waits in the reissue queue across a second eviction, with its
+       latest grant more than a tick old and its slot not granted again; the only
+       effect is a fetch by the age rule that does not happen, which no check of the
+       bench looks for
+
+The partition's control mutants stand at 14 of 20, on the 70% bar.
