@@ -169,12 +169,21 @@ first route does (``flow/scripts/groute.tcl``, ``flow/rgr_top/route.tcl``).
    * - incremental route
      - finished with congestion (GRT-0115); its overflow was not reported
 
-Hold was not repaired at this stage (it times SS alone); the tree stage had left hold
-at FF at +6.5 ps on ``clk_core`` and -136.3 ps in shift. The top's detailed route
-(28 to 36 GB in earlier passes) was not started: it does not fit in the machine
-beside the partition's routes, and would not have ended within the pass. The top
-keeps the sixth pass's sign-off figures, on the fifth pass's routed database and the
-RTL before the tenth pass's mends.
+Hold was not repaired at that stage (it times SS alone); the tree stage had left
+hold at FF at +6.5 ps on ``clk_core`` and -136.3 ps in shift.
+
+The top was then built again with ``make groute-top THREADS=5`` on this pass's final
+partition views, which ran its stages from the floorplan (the views are an input of
+each). Its tree stage built the trees and repaired hold at FF alone with 14,377
+buffers in function mode and 11,440 in shift mode, leaving hold at +4.3 ps on
+``clk_core`` and -131.0 ps in shift (``reports/cts.txt``). TOP_NEW_GROUTE
+
+The top's detailed route (28 to 36 GB in earlier passes) was not started. Its global
+route after the repair still carries congestion and -40.2 ps of setup, and shift hold
+stands at about -131 ps after the tree stage, so the route would not start from timing
+nearly met; it would also not have fitted beside the partition's routes, nor ended
+within the pass. The top keeps the sixth pass's sign-off figures, on the fifth pass's
+routed database and the RTL before the tenth pass's mends.
 
 Not run
 -------
