@@ -366,6 +366,17 @@ overflow is the global router's.
      - not repaired at this stage
      - 0 in the first route; congestion after the repair's incremental route
      - not routed
+   * - :doc:`twelfth-pass`
+     - ``rgr_top``, the same on this pass's partition views, from the floorplan
+     - global route
+     - not counted
+     - 767.88 x 369.09
+     - not reported
+     - -57.3 (``clk_core``, SS, global route estimate)
+     - -0.69
+     - +4.3 (``clk_core``, FF) and -131.0 (shift) after the tree stage
+     - 0 in the first route; congestion after the repair's incremental route
+     - not routed
 
 Cells after the tree stage count every instance, taps included; the final rows count
 cells without taps and fillers (``reports/cells.final.txt``).

@@ -176,7 +176,37 @@ The top was then built again with ``make groute-top THREADS=5`` on this pass's f
 partition views, which ran its stages from the floorplan (the views are an input of
 each). Its tree stage built the trees and repaired hold at FF alone with 14,377
 buffers in function mode and 11,440 in shift mode, leaving hold at +4.3 ps on
-``clk_core`` and -131.0 ps in shift (``reports/cts.txt``). TOP_NEW_GROUTE
+``clk_core`` and -131.0 ps in shift (``reports/cts.txt``).
+Its global route then ran as on the tenth pass's views (the whole ``make`` took 148
+minutes on five threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - tenth pass's views
+     - this pass's views
+   * - first route
+     - no overflow
+     - no overflow (0 / 0 / 0)
+   * - setup at SS before repair, ``clk_core`` / ``clk_half``
+     - -284.1 / -117.3 ps
+     - -244.0 ps (TNS -26.3 ns) / -114.9 ps
+   * - slew and capacitance repair
+     - 1,445 buffers in 669 nets
+     - 739 slew and 62 capacitance violations, 1,562 buffers in 705 nets, 56 resized
+   * - setup repair
+     - 35 buffers, 543 resized
+     - 22 buffers, 353 resized (303 to a faster flavor), 6 buffers removed
+   * - setup at SS after repair, ``clk_core``
+     - -40.2 ps, TNS -0.35 ns, 21 endpoints
+     - -57.3 ps, TNS -0.69 ns, 61 endpoints, worst at ``fab_req_valid``
+   * - incremental route
+     - finished with congestion (GRT-0115)
+     - finished with congestion (GRT-0115)
+
+``clk_half`` and ``clk_port`` meet setup after the repair on both, and hold at SS
+stays positive (+0.6 ps on ``clk_core``).
 
 The top's detailed route (28 to 36 GB in earlier passes) was not started. Its global
 route after the repair still carries congestion and -40.2 ps of setup, and shift hold
@@ -190,4 +220,3 @@ Not run
 
 - The top's detailed route, ECO, final stage, GDS and sign-off on this RTL.
 - ``make signoff-checks`` (it needs both levels' final databases).
-- The top's global route on this pass's partition views (it ran on the tenth pass's).

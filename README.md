@@ -23,11 +23,12 @@ run ends **SIGNOFF PASS** with 26 checks passing, and both scan chains pass the 
 [rgr_port_signoff_twelfth](runs/rgr_port_signoff_twelfth.txt)).
 
 The top (`rgr_top`) has not been routed on the current RTL and flow. Its global route
-on final partition views ends without overflow in its first route, and its setup
-repair at SS alone leaves -40.2 ps on `clk_core` (21 endpoints) and meets `clk_half`
-and `clk_port`; hold is repaired at the tree stage with the fast corner alone and is
-left to the ECO ([twelfth-pass](runs/twelfth-pass.rst)). Its detailed route needs 28
-to 36 GB and has not been run beside the partition's. The last routed top is the
+on the current partition views ends without overflow in its first route, and its setup
+repair at SS alone leaves -57.3 ps on `clk_core` (61 endpoints, TNS -0.69 ns) and
+meets `clk_half` and `clk_port`, with congestion left after the repair's incremental
+route; hold is repaired at the tree stage with the fast corner alone (-131.0 ps in
+shift mode after it) and is left to the ECO ([twelfth-pass](runs/twelfth-pass.rst)).
+Its detailed route needs 28 to 36 GB and has not been started on these databases. The last routed top is the
 fifth pass's (one pass of the detailed router, on the RTL before the tenth pass's
 mends), and its sign-off figures are the sixth pass's: setup at SS -471.3 ps behind
 2,546 slew misses, hold at FF -35.4 ps on 1,251 endpoints, static drop 3.1% against
@@ -51,7 +52,7 @@ the throughput goals. The die outline that the utilization targets give is deriv
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Clock, top | 941.18 ps at SS, within 5% at placement | placed at -0.8 ps on `clk_core`, `clk_half` and `clk_port` met; at global route with setup repair at SS alone -40.2 ps on `clk_core` (21 endpoints), `clk_half` and `clk_port` met (twelfth pass, on the tenth pass's partition views); routed -307.4 ps on `clk_core` at SS (flow's timing) | [twelfth-pass](runs/twelfth-pass.rst), [top-fourth](runs/top-fourth.rst), [first-pass](runs/first-pass.rst) |
+| Clock, top | 941.18 ps at SS, within 5% at placement | placed at -0.8 ps on `clk_core`, `clk_half` and `clk_port` met; at global route with setup repair at SS alone -57.3 ps on `clk_core` (61 endpoints), `clk_half` and `clk_port` met (twelfth pass; -40.2 ps on the tenth pass's partition views); routed -307.4 ps on `clk_core` at SS (flow's timing) | [twelfth-pass](runs/twelfth-pass.rst), [top-fourth](runs/top-fourth.rst), [first-pass](runs/first-pass.rst) |
 | Clock, partition | 3,764.7 ps and 1,882.4 ps at SS | twelfth pass, in sign-off (SIGNOFF PASS): setup +189.8 ps at SS in function mode, hold +10.3 ps at FF, +1.1 ps in shift at FF; flow's final reports: +64.6 ps on `clk_port` at SS, hold +10.3 ps at FF | [twelfth-pass](runs/twelfth-pass.rst) |
 | Throughput | 64 bytes per port cycle, every port | floors that each of 48 seeds met with at least 0.5 to spare, each port's returns in request order and the earliest due first: 54.5 sustained (latency drawn per request, 20 to 350 core cycles, 480 port cycles from 201 after the release); after `rsp_ready` held at 0 on every port for 100 port cycles from 100 after the release, 57.0 at 90 to 110 core cycles over 200 port cycles from 31 after the stall, 45.5 at 20 to 350 from 1 after it; after an out-of-phase `div_sync` right after that window, 56.5 and 47.5 under the same conditions; 64.00 on every port at one constant latency for all ports; the `workload` run fails with `+seed=29` in its constant-latency part (61.4 to 62.4 on every port) | bench `workload`, `rephase`, `make rate-seeds`, [throughput-floors](runs/throughput-floors.rst) |
 | Eviction to replay state | 16 core cycles at most | held by RTL assertions in all twelve bench runs; 15 at worst across a re-phase in the pipeline model | bench, [models](doc/models.rst) |
