@@ -209,7 +209,7 @@ minutes on five threads):
 stays positive (+0.6 ps on ``clk_core``).
 
 The top's detailed route (28 to 36 GB in earlier passes) was not started. Its global
-route after the repair still carries congestion and -40.2 ps of setup, and shift hold
+route after the repair still carries congestion and -57.3 ps of setup, and shift hold
 stands at about -131 ps after the tree stage, so the route would not start from timing
 nearly met; it would also not have fitted beside the partition's routes, nor ended
 within the pass. The top keeps the sixth pass's sign-off figures, on the fifth pass's
