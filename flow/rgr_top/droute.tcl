@@ -1,8 +1,13 @@
 # Top detailed routing settings
 
-# Stop the detailed router after its first pass
-# The router counts its passes from zero, and a limit of 1 let the second start.
-# The partition's first pass took 72 minutes on eight threads and its second, which
-# rips up every net of a window, ran for hours, so the first full pass keeps the
-# database of the first pass at the top too.
-set route_end_iteration 0
+# Route in one session on the router's own schedule, to its default last pass (64)
+# The router counts its passes from zero; passes 0 to 2 rip up and route every net
+# of each window across the die, and its later passes route again only the windows
+# that hold violations, leaving as soon as a pass ends without one. Earlier passes
+# of the top stopped after pass 0 (33 minutes on 13 threads, 72,805 violations,
+# peak 36.2 GB), which left a database that no later stage could clean; the top now
+# takes the partition's schedule.
+unset -nocomplain route_end_iteration
+
+# Keep the router's database after each pass (route_snapshots/drt_iterN.odb)
+set route_snapshots 1
