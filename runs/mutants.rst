@@ -133,3 +133,56 @@ new logic, which are misses:
        bench looks for
 
 The partition's control mutants stand at 14 of 20, on the 70% bar.
+
+Tests for the age queues
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The ``evictions`` run now holds three more cases on the ports that its aged cases
+use (``mixed_requeue`` and ``hold_with_replays`` in the testbench), and every port
+checks the age rule in both directions: the fabric model fails a fetch again of a
+line whose slot was not granted again and whose latest fetch is recent, and the port
+monitor fails a first response or replay that leaves two ticks or more after its
+latest fetch without being fetched again (ticks counted every 8,192 port cycles from
+the port's release, with 32 port cycles of margin at either end).
+
+- Mixed requeue: ports 0, 1, 4 and 5 wait on a new line, a new line, a duplicate that
+  was fetched again and a new line in a far slot; ports 2, 3, 6 and 7 on a new line,
+  the duplicate, then two new lines. The first is evicted; neither the replay nor the
+  last line may be fetched once more.
+- Replays held across two ticks: ports 2 and 6 hold, behind four staged lines, a new
+  line, a duplicate that was fetched again, two new lines and a duplicate in hand, all
+  granted before the first tick. After the second tick the duplicate in hand is
+  fetched by the age rule; the sweep then evicts the first waiting request, and the
+  duplicate behind it must be fetched again while the one in hand must not.
+
+Runs of ``evictions`` alone, on the mutants check's mutated netlist of the top with
+one mutant selected (Verilator, the bench's options):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - earlier bench
+     - bench with these cases
+   * - line 715 in ``u_port4``, entry 2's age not written into ``rewound_age[1]``
+     - passes
+     - fails: "port 4 PSN 387 fetched for the 3rd time although slot 57 of its last
+       fetch (cycle 17247) was not granted again"
+   * - line 667 in ``u_port2``, entry 0's age not written into ``reissue_age[0]``
+     - passes
+     - fails: "port 2 PSN 2125 fetched for the 4th time although slot 221 of its last
+       fetch (cycle 65595) was not granted again"
+
+Two hand-made forms, switched into a copy of the RTL for the run and taken out
+again, fail the new bench too: waiting reissue ages not shifted when one is taken
+(the fabric model's check), and every reissue age overwritten with the line in hand's
+at an eviction ("replay of PSN 2113 sent from its fetch at pc 7679, but its delivery
+turn came after pc 16524, two ticks later, and the line was not fetched again", the
+port monitor's check). With no mutant selected the mutated netlist passes, and the
+bench passes on the design (``signoff run signoff/rgr_top.toml --only
+lock,design,bench``: bench 17 of 17). The twelve runs take about 36 s together on a
+loaded machine, against about 27 s before.
+
+Not run yet with these cases: the mutants check itself at either level, so the
+partition's own draw at lines 667 and 670 has not been judged by it, and the survivor
+lists above still give the last run's results.

@@ -851,9 +851,10 @@ module rgr_tb;
     total = errors + fabric_status.errors;
     for (int p = 0; p < 8; p++) begin
       total += port_status[p].errors;
-      info($sformatf("port %0d: %0d lines, %0d new gets, %0d duplicates (%0d replayed, %0d dropped), %0d drops, %0d NAKs, last ACK %0d",
+      info($sformatf("port %0d: %0d lines, %0d new gets, %0d duplicates (%0d replayed, %0d dropped), %0d drops, %0d NAKs, last ACK %0d, %0d fetched again from a held slot two ticks or more after their latest fetch",
                      p, port_status[p].lines, port_status[p].gets, port_status[p].dups, port_status[p].replays,
-                     port_status[p].dup_drops, port_status[p].drops, port_status[p].naks, port_status[p].last_ack));
+                     port_status[p].dup_drops, port_status[p].drops, port_status[p].naks, port_status[p].last_ack,
+                     port_status[p].aged));
     end
     info($sformatf("fabric: %0d requests since rst_n, latency seen %0d to %0d core cycles, %0d stale returns after release",
                    fabric_status.requests, fabric_status.lat_seen_min, fabric_status.lat_seen_max,
@@ -2196,6 +2197,8 @@ module rgr_tb;
       hold_across_tick(AGED_PORTS);
     join
     aged_requeue(AGED_PORTS);
+    mixed_requeue(~AGED_PORTS, 2);
+    mixed_requeue(AGED_PORTS, 1);
     cancelled_requeue(AGED_PORTS, AGED_PORTS);
     cancelled_requeue(~AGED_PORTS, 8'h00);
   endtask
@@ -2281,15 +2284,27 @@ module rgr_tb;
   // ports that hold lines across the first two ticks
   localparam logic [7:0] AGED_PORTS = 8'hCC;
 
-  // Slots from the ring to the nearest first waiting line of the group
+  // held ports whose waiting requests include replays
+  localparam logic [7:0] REPLAY_PORTS = 8'h44;
+
+  // lines returned at once before the returns of a replay port are held
+  localparam int STAGED_LINES = 4;
+
+  // duplicates of lost lines held by the replay ports, behind the first waiting request and in hand
+  int behind_psn [8];
+  int in_hand_psn [8];
+
+  // Slots from the ring to the nearest first held line of the group
   function automatic int slots_short(logic [7:0] group);
     int distance;
     int shortest;
+    int held;
     shortest = 512;
     for (int p = 0; p < 8; p++) begin
       if (!group[p])
         continue;
-      distance = (u_fabric.line_slot[p][port_status[p].next_rsp % 4096] - u_fabric.last_grant_slot + 1024) % 512;
+      held = port_status[p].next_rsp + (REPLAY_PORTS[p] ? STAGED_LINES : 0);
+      distance = (u_fabric.line_slot[p][held % 4096] - u_fabric.last_grant_slot + 1024) % 512;
       if (distance < shortest)
         shortest = distance;
     end
@@ -2354,11 +2369,14 @@ module rgr_tb;
         fail($sformatf("port %0d still owes %0d responses 200 port cycles after it left the load", p,
                        port_status[p].expected - port_status[p].next_rsp));
       fabric_knobs.hold_ports[p] = 1'b1;
+      if (REPLAY_PORTS[p])
+        continue;
       target[p] = port_status[p].gets + HELD_LINES;
       hold_knobs(p, HELD_LINES);
     end
+    hold_with_replays(group & REPLAY_PORTS);
     for (int p = 0; p < 8; p++)
-      if (group[p])
+      if (group[p] && !REPLAY_PORTS[p])
         wait_for_gets(p, target[p], 100);
     if (port_cycle > release_pc + TICK_CYCLES - 200)
       fail($sformatf("ports %02h took their held lines only %0d port cycles before the first tick", group,
@@ -2367,6 +2385,114 @@ module rgr_tb;
       if (group[p])
         info($sformatf("port %0d holds PSNs %0d to %0d across the tick at port cycle %0d, rsp_ready low and returns held",
                        p, port_status[p].next_rsp, port_status[p].expected - 1, release_pc + TICK_CYCLES));
+  endtask
+
+  // Wait until every port of the group fetches the new line of PSN want[p],
+  // or with want[p] < 0 a sent line again, and give the tracker time to
+  // request it
+  task automatic wait_fetches(logic [7:0] group, input int want [8], output int fetched [8]);
+    int waited;
+    int port;
+    logic [7:0] left;
+    for (int p = 0; p < 8; p++)
+      fetched[p] = -1;
+    left = group;
+    waited = 0;
+    while (left != 0 && waited < 400) begin
+      @(negedge clk_core);
+      waited++;
+      port = line_event.port;
+      if (!line_event.fetch || !left[port])
+        continue;
+      if (want[port] < 0 ? (line_event.refetch && line_event.psn < port_status[port].next_rsp) :
+          (line_event.psn == want[port])) begin
+        left[port] = 1'b0;
+        fetched[port] = line_event.psn;
+      end
+    end
+    for (int p = 0; p < 8; p++)
+      if (left[p] && want[p] < 0)
+        fail($sformatf("port %0d fetched no sent line again within 100 port cycles", p));
+      else if (left[p])
+        fail($sformatf("port %0d did not fetch PSN %0d within 100 port cycles", p, want[p]));
+    wait_ticks(12);
+  endtask
+
+  // A sent line of the port, well inside the window, fetched once and lost
+  // to another port's grant in a slot that the ring will not reach soon. Its
+  // slot bit is clear, so a duplicate of it is fetched again at once.
+  function automatic int foreign_lost_line(int port);
+    int slot;
+    int h;
+    int low;
+    low = port_status[port].expected - depth + 8;
+    if (low < 0)
+      low = 0;
+    for (int psn = low; psn < port_status[port].next_rsp; psn++) begin
+      h = psn % 4096;
+      slot = u_fabric.line_slot[port][h];
+      if (u_fabric.line_lost[port][h] && u_fabric.line_fetches[port][h] == 1 &&
+          u_fabric.owner_valid[slot] && u_fabric.owner_port[slot] != port &&
+          (slot - u_fabric.last_grant_slot + 1024) % 512 > 128)
+        return psn;
+    end
+    return -1;
+  endfunction
+
+  // Send one duplicate of a lost line on each port of the group and wait for its fetch
+  task automatic lost_duplicates(logic [7:0] group, output int fetched [8]);
+    int want [8];
+    int psn;
+    for (int p = 0; p < 8; p++) begin
+      want[p] = -1;
+      if (!group[p])
+        continue;
+      psn = foreign_lost_line(p);
+      if (psn < 0) begin
+        fail($sformatf("port %0d has no sent line lost to another port in its window", p));
+        continue;
+      end
+      knobs[p].pick_psn = psn + 1;
+      knobs[p].budget++;
+    end
+    wait_fetches(group, want, fetched);
+  endtask
+
+  // Send new gets on each port of the group until PSN last[p] is fetched
+  task automatic new_lines(logic [7:0] group, input int last [8]);
+    int fetched [8];
+    for (int p = 0; p < 8; p++)
+      if (group[p])
+        knobs[p].budget = port_status[p].offered + last[p] - port_status[p].expected + 1;
+    wait_fetches(group, last, fetched);
+  endtask
+
+  // Each port of the group takes four new lines, which are returned and
+  // staged, then with its returns held a new line, a duplicate of a lost
+  // line, two new lines and one more such duplicate. The four requests
+  // behind the staged lines wait at the top and the last duplicate waits in
+  // hand, each step in turn so that the tracker takes them in that order.
+  task automatic hold_with_replays(logic [7:0] group);
+    int last [8];
+    if (group == 0)
+      return;
+    for (int p = 0; p < 8; p++) begin
+      if (!group[p])
+        continue;
+      u_fabric.pass_left[p] = STAGED_LINES;
+      hold_knobs(p, 0);
+      last[p] = port_status[p].expected + STAGED_LINES;
+    end
+    new_lines(group, last);
+    lost_duplicates(group, behind_psn);
+    for (int p = 0; p < 8; p++)
+      last[p] += 2;
+    new_lines(group, last);
+    lost_duplicates(group, in_hand_psn);
+    for (int p = 0; p < 8; p++)
+      if (group[p])
+        info($sformatf("port %0d holds duplicates of PSNs %0d (requested) and %0d (in hand)", p, behind_psn[p],
+                       in_hand_psn[p]));
   endtask
 
   // Sweep the ring until a waiting request of every port of the group is
@@ -2471,18 +2597,23 @@ module rgr_tb;
     for (int p = 0; p < 8; p++) begin
       if (!group[p])
         continue;
-      for (int psn = port_status[p].next_rsp; psn < port_status[p].expected; psn++)
+      for (int psn = port_status[p].next_rsp + (REPLAY_PORTS[p] ? STAGED_LINES : 0); psn < port_status[p].expected; psn++)
         if (u_fabric.line_lost[p][psn % 4096])
           fail($sformatf("port %0d PSN %0d lost slot %0d while its return was held", p, psn,
                          u_fabric.line_slot[p][psn % 4096]));
+      if (REPLAY_PORTS[p] && (u_fabric.line_lost[p][behind_psn[p] % 4096] || u_fabric.line_lost[p][in_hand_psn[p] % 4096]))
+        fail($sformatf("port %0d duplicate of PSN %0d or %0d lost its slot while its return was held", p,
+                       behind_psn[p], in_hand_psn[p]));
       fabric_knobs.hold_ports[p] = 1'b0;
       aged_psn[p] = -1;
     end
+
+    // the line in hand is a new line, or on a replay port its duplicate
     while (port_cycle < tick + 40) begin
       @(negedge clk_core);
       port = line_event.port;
-      if (line_event.fetch && line_event.refetch && group[port] && line_event.psn >= port_status[port].next_rsp &&
-          aged_psn[port] < 0) begin
+      if (line_event.fetch && line_event.refetch && group[port] && aged_psn[port] < 0 &&
+          (REPLAY_PORTS[port] ? line_event.psn == in_hand_psn[port] : line_event.psn >= port_status[port].next_rsp)) begin
         aged_psn[port] = line_event.psn;
         aged_cycle[port] = port_cycle;
       end
@@ -2507,15 +2638,96 @@ module rgr_tb;
     // sweep until a waiting request ahead of each aged line is evicted
     sweep_to_eviction(group, aged_psn, evicted_psn);
     for (int p = 0; p < 8; p++)
-      if (group[p] && evicted_psn[p] > aged_psn[p])
+      if (group[p] && !REPLAY_PORTS[p] && evicted_psn[p] > aged_psn[p])
         fail($sformatf("port %0d PSN %0d, behind PSN %0d, was fetched again first", p, evicted_psn[p], aged_psn[p]));
+
+    // Let the ports request their lines again, then send them. A replay port's
+    // duplicate behind the evicted request has waited two ticks since its
+    // grant, so it is fetched again, and the one in hand keeps the grant of
+    // its fetch at the tick.
+    wait_ticks(100);
+    for (int p = 0; p < 8; p++) begin
+      if (!group[p])
+        continue;
+      if (REPLAY_PORTS[p])
+        report_fetches(p, behind_psn[p]);
+      report_fetches(p, aged_psn[p]);
+    end
+    drain_group(group);
+  endtask
+
+  // Each port of the group takes four new lines with rsp_ready at 0, which
+  // are staged in the partition, and then one or two more, given by ahead,
+  // whose requests wait behind them. Once the ring has moved some 300 grants
+  // on, it takes a duplicate of a lost line, which is fetched again and
+  // requested, and new lines up to four waiting requests. The sweep that
+  // evicts the first waiting request sends back the other three, the replay
+  // at position ahead among them. The replay and the later new lines have
+  // recent grants in slots some 300 grants ahead of the ring, so none is
+  // fetched once more, and the fabric model fails any further fetch of them.
+  task automatic mixed_requeue(logic [7:0] group, int ahead);
+    int first [8];
+    int last [8];
+    int replay_psn [8];
+    int evicted_psn [8];
+    int grants;
+    int waited;
+
+    // the staged lines and the new lines ahead of the replay
+    aside = aside | group;
+    for (int p = 0; p < 8; p++) begin
+      if (!group[p])
+        continue;
+      hold_knobs(p, 0);
+      first[p] = port_status[p].expected + 4;
+      last[p] = first[p] + ahead - 1;
+    end
+    new_lines(group, last);
+
+    // move the ring some 300 grants on
+    grants = fabric_status.requests;
+    load_others(group, 1);
+    waited = 0;
+    while (fabric_status.requests - grants < 300 && waited < 2000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    load_others(group, 0);
+    if (fabric_status.requests - grants < 300)
+      fail($sformatf("the other ports took only %0d grants in 2000 core cycles", fabric_status.requests - grants));
+    wait_ticks(20);
+
+    // a duplicate of a lost line, then the remaining new lines
+    lost_duplicates(group, replay_psn);
+    for (int p = 0; p < 8; p++)
+      last[p] = first[p] + 2;
+    new_lines(group, last);
+    for (int p = 0; p < 8; p++)
+      if (group[p])
+        info($sformatf("port %0d requests PSNs %0d to %0d with the duplicate of PSN %0d in slot %0d at position %0d, PSN %0d in slot %0d last",
+                       p, first[p], last[p], replay_psn[p], u_fabric.line_slot[p][replay_psn[p] % 4096], ahead,
+                       last[p], u_fabric.line_slot[p][last[p] % 4096]));
+
+    // sweep until the first waiting request of each port is evicted
+    sweep_to_eviction(group, last, evicted_psn);
+    for (int p = 0; p < 8; p++)
+      if (group[p] && evicted_psn[p] != first[p])
+        info($sformatf("port %0d PSN %0d fetched again first, not PSN %0d", p, evicted_psn[p], first[p]));
 
     // let the ports request their lines again, then send them
     wait_ticks(100);
+    for (int p = 0; p < 8; p++) begin
+      if (!group[p])
+        continue;
+      report_fetches(p, replay_psn[p]);
+      report_fetches(p, last[p]);
+    end
+    drain_group(group);
+    aside = aside & ~group;
+    wait_quiet(600);
     for (int p = 0; p < 8; p++)
       if (group[p])
-        report_fetches(p, aged_psn[p]);
-    drain_group(group);
+        check_port_counters(p, READ_GETS | READ_REPLAYS);
   endtask
 
   // Each port of the group takes eight new lines with rsp_ready at 0, four

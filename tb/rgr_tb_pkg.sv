@@ -29,6 +29,7 @@ package rgr_tb_pkg;
     int extra_serial;
     int pair_sweep;
     int lost_serial;
+    int pick_psn;
   } port_knobs_t;
 
   // per-port model state seen by the sequence
@@ -53,6 +54,7 @@ package rgr_tb_pkg;
     int offered;
     int header_busy;
     int sweep_left;
+    int aged;
   } port_status_t;
 
   // fabric settings

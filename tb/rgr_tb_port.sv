@@ -100,8 +100,28 @@ module rgr_tb_port
 
   // duplicates of lost lines sent, and fetches again before and after a first response left
   int lost_seen = 0;
+  int pick_seen = 0;
   int waiting_refetches = 0;
   int sent_refetches = 0;
+
+  // Age rule reference. The timer ticks every 8,192 port cycles from the
+  // release of the port's reset. The margin covers the reset synchronizer,
+  // the wait for get_ready and the way from a fabric request to the port's
+  // grant notice, so a tick within it of either end is not counted.
+  localparam int TICK_CYCLES = 8192;
+  localparam int TICK_MARGIN = 32;
+  localparam int TURNS = 64;
+  int run_pc = 0;
+  int aged_refetches = 0;
+
+  // latest fetch of each PSN, and the port cycle after which its delivery turn comes
+  int grant_pc [HISTORY];
+  int turn_pc [HISTORY];
+
+  // waiting lines fetched again, oldest first
+  int turn_n = 0;
+  int turn_psn [TURNS];
+  int turn_at [TURNS];
 
   // duplicates waiting for their outcome, in the order taken
   int rec_n = 0;
@@ -198,6 +218,39 @@ module rgr_tb_port
     return psn % HISTORY;
   endfunction
 
+  // Ticks that fell between two port cycles, whatever the margin
+  function automatic int ticks_between(int from, int to);
+    int first;
+    int last;
+    if (to - TICK_MARGIN - run_pc < TICK_CYCLES)
+      return 0;
+    first = (from + TICK_MARGIN - run_pc + TICK_CYCLES - 1) / TICK_CYCLES;
+    if (first < 1)
+      first = 1;
+    last = (to - TICK_MARGIN - run_pc) / TICK_CYCLES;
+    return (last >= first) ? last - first + 1 : 0;
+  endfunction
+
+  // A waiting line that is fetched again has reached its delivery turn, so
+  // every line that leaves after it comes to its own turn later still
+  function automatic void note_turn(int psn);
+    for (int later = psn + 1; later < expected_psn; later++)
+      turn_pc[history(later)] = port_cycle;
+    turn_psn[turn_n % TURNS] = psn;
+    turn_at[turn_n % TURNS] = port_cycle;
+    turn_n++;
+  endfunction
+
+  // A line sent from a grant two ticks older than its delivery turn should
+  // have been fetched again
+  function automatic void check_age(int psn, int turn, string what);
+    int grant;
+    grant = grant_pc[history(psn)];
+    if (grant >= 0 && ticks_between(grant, turn) >= 2)
+      fail($sformatf("%s of PSN %0d sent from its fetch at pc %0d, but its delivery turn came after pc %0d, two ticks later, and the line was not fetched again",
+                     what, psn, grant, turn));
+  endfunction
+
   // Restart the model after rst_n or a soft reset of this port
   function automatic void restart(int held_state);
     expected_psn = 0;
@@ -210,6 +263,8 @@ module rgr_tb_port
     buffer_replays = 0;
     echo_next = 0;
     echo_all_on = 0;
+    turn_n = 0;
+    aged_refetches = 0;
     drops = 0;
     naks = 0;
     last_ack = -1;
@@ -339,6 +394,13 @@ module rgr_tb_port
       forced_kind[0] = forced_kind[1];
       forced_psn[0] = forced_psn[1];
       forced_n--;
+      return;
+    end
+
+    // one duplicate of PSN pick_psn - 1 for each new value of pick_psn
+    if (knobs.pick_psn != 0 && knobs.pick_psn != pick_seen) begin
+      pick_seen = knobs.pick_psn;
+      set_header(KIND_DUP, knobs.pick_psn - 1, salt_value());
       return;
     end
 
@@ -623,6 +685,8 @@ module rgr_tb_port
         fetch_core[history(psn)] = -1;
         lost_core[history(psn)] = -1;
         sent_core[history(psn)] = -1;
+        grant_pc[history(psn)] = -1;
+        turn_pc[history(psn)] = -1;
         expected_psn++;
         gets++;
       end
@@ -676,6 +740,18 @@ module rgr_tb_port
   function automatic void first_response_left(int psn);
     left_pc[history(psn)] = port_cycle;
     sent_core[history(psn)] = core_cycle;
+    check_age(psn, turn_pc[history(psn)], "first response");
+  endfunction
+
+  // A replay comes to its turn after its duplicate, and after every waiting
+  // line fetched again while it waited whose first response left ahead of it
+  function automatic int replay_turn(int found);
+    int turn;
+    turn = rec_take[found];
+    for (int k = (turn_n > TURNS) ? turn_n - TURNS : 0; k < turn_n; k++)
+      if (turn_at[k % TURNS] > turn && turn_psn[k % TURNS] < next_rsp)
+        turn = turn_at[k % TURNS];
+    return turn;
   endfunction
 
   function automatic void replay_left(int psn);
@@ -704,6 +780,7 @@ module rgr_tb_port
                        psn, lost_core[history(psn)], rec_take_core[found]));
     end
     sent_core[history(psn)] = core_cycle;
+    check_age(psn, replay_turn(found), "replay");
     rec_state[found] = ST_GONE;
     queue_work(rec_id[found], port_cycle);
     run_work();
@@ -886,6 +963,8 @@ module rgr_tb_port
         fetch_core[i] = -1;
         lost_core[i] = -1;
         sent_core[i] = -1;
+        grant_pc[i] = -1;
+        turn_pc[i] = -1;
       end
     end
 
@@ -895,6 +974,15 @@ module rgr_tb_port
         sent_refetches++;
       else if (line_event.refetch)
         waiting_refetches++;
+
+      // a fetch again two ticks after the last one, from a slot still held, is the age rule's
+      if (grant_pc[history(line_event.psn)] >= 0) begin
+        if (lost_core[history(line_event.psn)] < 0 && ticks_between(grant_pc[history(line_event.psn)], port_cycle) >= 2)
+          aged_refetches++;
+        if (line_event.psn >= next_rsp)
+          note_turn(line_event.psn);
+      end
+      grant_pc[history(line_event.psn)] = port_cycle;
       fetch_core[history(line_event.psn)] = line_event.cycle;
       lost_core[history(line_event.psn)] = -1;
     end
@@ -972,9 +1060,10 @@ module rgr_tb_port
           held_since = port_cycle;
         if (rsp_valid || ack_valid)
           fail("rsp_valid or ack_valid before the first get after rst_n");
-        if (get_ready)
+        if (get_ready) begin
           state = RUN;
-        else if (port_cycle - held_since > 19 && !held_reported) begin
+          run_pc = port_cycle;
+        end else if (port_cycle - held_since > 19 && !held_reported) begin
           fail("get_ready not raised within 16 port cycles of the rst_n release (3 allowed for its synchronizer)");
           held_reported = 1;
         end
@@ -992,6 +1081,7 @@ module rgr_tb_port
           else if (old_outstanding > 0)
             fail($sformatf("port released with %0d fabric returns of its own still outstanding", old_outstanding));
           state = RUN;
+          run_pc = port_cycle;
         end else if (soft_release_sent && old_outstanding == 0) begin
           if (held_since < 0)
             held_since = port_cycle;
@@ -1060,7 +1150,8 @@ module rgr_tb_port
     status <= '{expected: expected_psn, next_rsp: next_rsp, phase: phase, beats: beats, lines: lines, gets: gets,
                 dups: dups, dup_drops: dup_drops, replays: replays, buffer_replays: buffer_replays, drops: drops,
                 naks: naks, last_ack: last_ack, records: owed, nak_pending: nak_n, errors: errors, held: state, offered: offered,
-                header_busy: header_busy, sweep_left: sweep_on ? expected_psn - sweep_next : 0};
+                header_busy: header_busy, sweep_left: sweep_on ? expected_psn - sweep_next : 0,
+                aged: aged_refetches};
   end
 
   initial begin
