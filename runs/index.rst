@@ -377,6 +377,28 @@ overflow is the global router's.
      - +4.3 (``clk_core``, FF) and -131.0 (shift) after the tree stage
      - 0 in the first route; congestion after the repair's incremental route
      - not routed
+   * - :doc:`thirteenth-pass`
+     - ``rgr_port``, the twelfth pass's inputs built again on a new machine
+     - routed, ECO, final, GDS and sign-off (SIGNOFF PASS)
+     - 43,852
+     - 86.4 x 155.52
+     - 57.4%
+     - +64.6 (``clk_port``, final, flow's extraction); +189.8 in sign-off
+     - 0.0
+     - +10.3 (``clk_port``, FF, final); +1.1 (shift, FF); the same in sign-off
+     - 0 at global route
+     - 0 in the router's table after pass 6 (10 threads)
+   * - :doc:`thirteenth-pass`
+     - ``rgr_top``, from synthesis on the thirteenth pass's partition views
+     - global route
+     - 122,634 (the legalizer's count)
+     - 767.88 x 369.09
+     - not reported
+     - -55.9 (``clk_core``, SS, global route estimate)
+     - -1.14
+     - +4.3 (``clk_core``, FF) and -131.0 (shift) after the tree stage
+     - 0 in the first route; congestion after the repair's incremental route
+     - see the record
 
 Cells after the tree stage count every instance, taps included; the final rows count
 cells without taps and fillers (``reports/cells.final.txt``).

@@ -43,3 +43,42 @@ The project's scan shift simulation on that final database
 (``make -o build/flow/rgr_port/final.odb check-scan-port SCAN_STAGE=final``, 60 s):
 "chain 0: pass, 82 bits out after exactly 5669 shifts, inverted"; "chain 1: pass, 81
 bits out after exactly 5670 shifts, true"; "scan check: PASS (2 chains of rgr_port)".
+
+Top
+---
+
+``make THREADS=8 ROUTE_THREADS=14 route-top`` built the top from synthesis on those
+views. Synthesis, floorplan, placement and the tree stage came out as in the twelfth
+pass: the tree stage's hold repair at FF alone added 14,377 buffers in function mode
+and 11,440 in shift mode and left hold at +4.3 ps on ``clk_core`` and -131.0 ps in
+shift (``reports/cts.txt``). The global route stage (13:53 to 15:25 UTC from the
+floorplan, the global route itself 34 minutes on eight threads against five in the
+twelfth pass, so its figures differ a little):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - twelfth pass (five threads)
+     - thirteenth pass (eight threads)
+   * - first route
+     - no overflow (0 / 0 / 0)
+     - no overflow (0 / 0 / 0), 2,932,215 um, 2,839 clock nets on their own routes
+   * - setup at SS before repair, ``clk_core`` / ``clk_half``
+     - -244.0 ps (TNS -26.3 ns) / -114.9 ps
+     - -261.0 ps (TNS -21.1 ns) / -61.8 ps
+   * - slew and capacitance repair
+     - 739 slew and 62 capacitance violations, 1,562 buffers in 705 nets
+     - 654 slew and 54 capacitance violations, 1,393 buffers in 630 nets, 50 resized
+   * - setup repair
+     - 22 buffers, 353 resized, 6 removed
+     - 26 buffers, 277 resized (223 to a faster flavor), 5 removed
+   * - setup at SS after repair, ``clk_core``
+     - -57.3 ps, TNS -0.69 ns, 61 endpoints
+     - -55.9 ps, TNS -1.14 ns, worst at ``fab_req_valid``
+   * - hold at SS after repair
+     - positive
+     - -0.6 ps on ``clk_port`` (one endpoint), +4.1 ps on ``clk_core``
+   * - incremental route
+     - finished with congestion (GRT-0115)
+     - finished with congestion (GRT-0115)
