@@ -12,9 +12,9 @@ Partition
 ---------
 
 ``make THREADS=8 ROUTE_THREADS=10 final-port gds-port views-port`` ran from synthesis
-at commit 1d44262 in 64 minutes (12:45 to 13:49 UTC, nothing else of size on the
-machine), and its figures came out the same as the twelfth pass's at every stage that
-reports one:
+at commit 1d44262 in 64 minutes (12:45 to 13:49 UTC, with one or two simulation jobs
+beside it), and its figures came out the same as the twelfth pass's at every stage
+that reports one:
 
 - synthesis: 38,498 cells, 5,784.8 um2;
 - global route: setup at SS +29.7 ps and hold at FF +12.0 ps on ``clk_port``;
@@ -22,7 +22,9 @@ reports one:
   to 6;
 - ECO function session: 78 slew pins at its start, 609 slew cells, 1 hold cell, no
   leaf split, 0 slew pins after its route; shift session: 75 slew and 505 hold cells,
-  hold +11.8 ps at SS and +1.1 ps at FF; last session: nothing failed.
+  hold +11.8 ps at SS and +1.1 ps at FF; last session: nothing failed;
+- the final stage's picture (``reports/final.png``) is byte for byte the twelfth
+  pass's, ``rgr_port_route_twelfth.png``.
 
 One ``make`` quirk showed: the views were written twice, since the views' stamp lists
 the final parasitics by a wildcard that make expands when it reads the makefile, so
@@ -82,3 +84,88 @@ twelfth pass, so its figures differ a little):
    * - incremental route
      - finished with congestion (GRT-0115)
      - finished with congestion (GRT-0115)
+
+Detailed route of the top
+-------------------------
+
+The route stage started at 15:25 UTC on the router's own schedule (up to its pass 63)
+on 14 threads, after the decap fill (467,637 fill cells, 396,802 of them decaps) and
+pin access (about 8 minutes). Its own counts (``logs/9_route.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - router pass
+     - violations after it
+     - time
+     - memory
+   * - 0 (every window)
+     - 135,385 (M2 to M4 mostly: 30,449 end-of-line keep-out, 22,853 shorts,
+       15,655 spacing)
+     - 57 minutes
+     - 35.4 GB, peak 39.3 GB
+   * - 1 (every window, shifted)
+     - 72,557
+     - 81 minutes
+     - 36.6 GB, peak 43.2 GB
+
+Where the markers are. ``flow/probes/marker_map.py`` maps the router's marker report
+after pass 1 (``reports/route_drc.rpt-1.rpt``, 43,505 entries, since the report
+merges what the router's table counts apart) over the floorplan, in 5 um bins
+(``rgr_top_route_markers_thirteenth.png``: partitions in blue, SRAMs in green, full red
+at 305 markers a bin or more). Almost all of them lie in the top's open core (41,933),
+912 in the channels between the partitions and 645 over the banks' edges; the
+partitions' own areas hold 7. Three places hold a third of them:
+
+- the strip between the partition row and the lower banks, over partitions 2 and 3
+  (x 220 to 310 um, y 157 to 187 um): 13,602 markers, mostly on M2 and M4, whose nets
+  are led by the partitions' load data ``ld_data`` (1,225 markers), the supply rails,
+  the register write data ``rg_wdata`` and the channel and notice buses of ports 2 and
+  3; the densest bin (300, 165) holds 611;
+- the spine between the two bank groups (x 375 to 415 um, y 190 to 270 um): 10,716
+  markers, mostly on M3, led by the 1,024-bit load bus ``load_data`` (2,008) and the
+  write data and read data of the banks next to the spine (``g0_q2``, ``g0_q0``,
+  ``g1_q0``, ``g1_q2``);
+- the lower left corner of bank ``g1_q0`` (x 455 to 470 um, y 175 to 195 um): 1,306,
+  again ``ld_data`` and that bank's read data.
+
+These are the places that the floorplan record of the top (:doc:`top-route`) found
+over capacity at the global route before the band was made taller: the buses between
+the spine, the banks next to it and the middle partitions. The global route now ends
+without overflow there, but the detailed router cannot fit the same wires on the
+tracks that the global route counted, at least within two full passes. The next steps
+that this points to change the floorplan and the routing supply in those three
+places, not the router's settings: fewer load-data wires per track there (each
+partition's 256 ``ld_data`` pins sit with its other link and register inputs on the
+east half of its north edge, ``flow/rgr_port/pins.tcl``, so the load data of
+partitions 2 and 3 comes down into about 43 um of edge each), a taller strip under
+the lower banks, and a global route that holds back more of M2 to M4 in those
+regions so that it reports the shortage that the detailed router meets. None of them
+has been tried.
+
+The route was stopped at 17:56 UTC, 10% into pass 2 (72,491 violations by then), and
+its stage wrote no ``9_route.odb``; the router's databases after passes 0 and 1 stay
+in the build folder (``route_snapshots``). At the rate of its first two passes the
+third would have ended near 19:15 UTC, and a route with some 70,000 violations after
+its full passes does not point to a clean database within the router's repair passes;
+the causes above call for floorplan changes, which rerun the top from its floorplan.
+
+ECO settings of the top
+-----------------------
+
+``flow/rgr_top/eco.tcl`` now sets up three one-corner sessions (slew, capacitance and
+setup at SS in function mode; hold at FF in shift mode; hold at FF in function mode),
+pads the output ports that hold repair leaves short in shift mode with delay cells
+(``pad_output_hold``), and routes again only the changed nets, taking up every signal
+net's wires and routing once more where the router stops with DRT-1231. The padding
+was tried in a scratch session on the twelfth pass's global route database (FF, shift
+mode, placement estimate): 148 delay cells on the 34 ports that missed, which then
+met hold by +5.3 to +34.9 ps. The stage itself has not run with these settings, since
+no routed top exists, and the fall-back after DRT-1231 (a second detailed route in
+the same session) is untried.
+
+Not run
+-------
+
+- The top's detailed route to its end, its ECO, final stage, GDS and sign-off.
+- ``make signoff-checks`` (it needs both levels' final databases).

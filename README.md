@@ -12,23 +12,32 @@ ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C).
 
 ![Top routed, fifth pass](runs/rgr_top_route_fifth.png)
 
-![Partition routed, twelfth pass](runs/rgr_port_route_twelfth.png)
+![Partition routed, twelfth and thirteenth passes](runs/rgr_port_route_twelfth.png)
 
-**Status: not signed off.** The partition's sign-off run passes; the top has not been routed on the current RTL, and the project's own sign-off scripts (`make signoff-checks`) have not run on the current layouts.
+**Status: not signed off.** The partition's sign-off run passes; the top has not been routed to the end on the current RTL, and the project's own sign-off scripts (`make signoff-checks`) have not run on the current layouts.
 
 The partition (`rgr_port`) is built by `make` from synthesis to GDS on the current
 RTL: its detailed route ends without violations, and three ECO sessions on the routed
-database repair slew, setup and hold in function and shift mode. Its full `signoff`
-run ends **SIGNOFF PASS** with 26 checks passing, and both scan chains pass the project's shift simulation on the final database ([twelfth-pass](runs/twelfth-pass.rst), excerpt in
-[rgr_port_signoff_twelfth](runs/rgr_port_signoff_twelfth.txt)).
+database repair slew, setup and hold in function and shift mode. Built again from
+synthesis on a new machine in the thirteenth pass, it came out the same at every stage
+as in the twelfth, and its full `signoff` run ends **SIGNOFF PASS** with 26 checks
+passing; both scan chains pass the project's shift simulation on the final database
+([thirteenth-pass](runs/thirteenth-pass.rst), excerpt in
+[rgr_port_signoff_thirteenth](runs/rgr_port_signoff_thirteenth.txt)).
 
-The top (`rgr_top`) has not been routed on the current RTL and flow. Its global route
-on the current partition views ends without overflow in its first route, and its setup
-repair at SS alone leaves -57.3 ps on `clk_core` (61 endpoints, TNS -0.69 ns) and
+The top (`rgr_top`) has not been routed to the end on the current RTL and flow. Its
+global route on the current partition views ends without overflow in its first route,
+and its setup repair at SS alone leaves -55.9 ps on `clk_core` (TNS -1.14 ns) and
 meets `clk_half` and `clk_port`, with congestion left after the repair's incremental
 route; hold is repaired at the tree stage with the fast corner alone (-131.0 ps in
-shift mode after it) and is left to the ECO ([twelfth-pass](runs/twelfth-pass.rst)).
-Its detailed route needs 28 to 36 GB and has not been started on these databases. The last routed top is the
+shift mode after it) and is left to the ECO. Its detailed route on
+the router's own schedule (14 threads, up to 43.2 GB) left 135,385 violations after
+its first full pass and 72,557 after its second, and was stopped early in its third,
+with the causes mapped: a third of its markers lie in the strip between the middle partitions
+and the lower banks, where the partitions' load data comes in, and in the spine
+between the bank groups, where the load bus runs
+([thirteenth-pass](runs/thirteenth-pass.rst), map in
+[rgr_top_route_markers_thirteenth](runs/rgr_top_route_markers_thirteenth.png)). The last routed top is the
 fifth pass's (one pass of the detailed router, on the RTL before the tenth pass's
 mends), and its sign-off figures are the sixth pass's: setup at SS -471.3 ps behind
 2,546 slew misses, hold at FF -35.4 ps on 1,251 endpoints, static drop 3.1% against
@@ -52,7 +61,7 @@ the throughput goals. The die outline that the utilization targets give is deriv
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Clock, top | 941.18 ps at SS, within 5% at placement | placed at -0.8 ps on `clk_core`, `clk_half` and `clk_port` met; at global route with setup repair at SS alone -57.3 ps on `clk_core` (61 endpoints), `clk_half` and `clk_port` met (twelfth pass; -40.2 ps on the tenth pass's partition views); routed -307.4 ps on `clk_core` at SS (flow's timing) | [twelfth-pass](runs/twelfth-pass.rst), [top-fourth](runs/top-fourth.rst), [first-pass](runs/first-pass.rst) |
+| Clock, top | 941.18 ps at SS, within 5% at placement | placed at -0.8 ps on `clk_core`, `clk_half` and `clk_port` met; at global route with setup repair at SS alone -55.9 ps on `clk_core` (TNS -1.14 ns), `clk_half` and `clk_port` met (thirteenth pass; -57.3 ps in the twelfth on five threads); routed -307.4 ps on `clk_core` at SS (flow's timing) | [thirteenth-pass](runs/thirteenth-pass.rst), [twelfth-pass](runs/twelfth-pass.rst), [top-fourth](runs/top-fourth.rst), [first-pass](runs/first-pass.rst) |
 | Clock, partition | 3,764.7 ps and 1,882.4 ps at SS | twelfth pass, in sign-off (SIGNOFF PASS): setup +189.8 ps at SS in function mode, hold +10.3 ps at FF, +1.1 ps in shift at FF; flow's final reports: +64.6 ps on `clk_port` at SS, hold +10.3 ps at FF | [twelfth-pass](runs/twelfth-pass.rst) |
 | Throughput | 64 bytes per port cycle, every port | floors that each of 48 seeds met with at least 0.5 to spare, each port's returns in request order and the earliest due first: 54.5 sustained (latency drawn per request, 20 to 350 core cycles, 480 port cycles from 201 after the release); after `rsp_ready` held at 0 on every port for 100 port cycles from 100 after the release, 57.0 at 90 to 110 core cycles over 200 port cycles from 31 after the stall, 45.5 at 20 to 350 from 1 after it; after an out-of-phase `div_sync` right after that window, 56.5 and 47.5 under the same conditions; 64.00 on every port at one constant latency for all ports; the `workload` run fails with `+seed=29` in its constant-latency part (61.4 to 62.4 on every port) | bench `workload`, `rephase`, `make rate-seeds`, [throughput-floors](runs/throughput-floors.rst) |
 | Eviction to replay state | 16 core cycles at most | held by RTL assertions in all twelve bench runs; 15 at worst across a re-phase in the pipeline model | bench, [models](doc/models.rst) |
@@ -65,7 +74,7 @@ the throughput goals. The die outline that the utilization targets give is deriv
 | Outline | about 3:1, long edge south | 767.88 x 369.09 um, 2.1:1 (second pass, for the partitions at their derived outline); the targets give about 766 x 255 um | [outline](runs/outline.rst), [second-pass](runs/second-pass.rst) |
 | Channels between partitions | at most 12 um | 4 um | flow settings |
 | SLVT share | at most 28% at each level | 0.9% partition (routed, twelfth pass), 4.4% top (routed, first pass), by cell count | `reports/cells.final.txt` |
-| Routing layers | M1-M6 partition, M1-M7 top | partition routed within its layers without violations, clock nets on M4 to M6 (ninth to twelfth passes; sign-off `routing` and `drc` pass); in the second and fourth passes three router passes left 8,697; top routed with one pass in the first pass (39,690 left) the fourth (47,581 left, clock nets on M4-M7) and the fifth (72,805 in the router's own table against 68,889 in the fourth pass's, clock nets routed first); global routes without overflow | [fifth-pass](runs/fifth-pass.rst), [fourth-pass](runs/fourth-pass.rst), [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
+| Routing layers | M1-M6 partition, M1-M7 top | partition routed within its layers without violations, clock nets on M4 to M6 (ninth to twelfth passes; sign-off `routing` and `drc` pass); in the second and fourth passes three router passes left 8,697; top on the current RTL (thirteenth pass): 135,385 and 72,557 violations after the router's first two full passes, then stopped; top routed with one pass in the first pass (39,690 left) the fourth (47,581 left, clock nets on M4-M7) and the fifth (72,805 in the router's own table against 68,889 in the fourth pass's, clock nets routed first); global routes without overflow | [thirteenth-pass](runs/thirteenth-pass.rst), [fifth-pass](runs/fifth-pass.rst), [fourth-pass](runs/fourth-pass.rst), [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
 | Insertion delay and skew | 350/420/710 ps, 80/100 ps | partition, twelfth pass, final stage at SS: `clk_port` 356.1 to 438.6 ps (82.5 ps), mean 391.9 ps, `clk_half` 361.3 to 398.9 ps (37.5 ps), mean 391.3 ps; skew at the port registers in sign-off 46.2 ps (`clk_port`) and 29.9 ps (`clk_half`); top, second pass: `clk_core` 486.7 ps mean and about 130 ps spread apart from the divider's two root flops, the three clocks' means within 6 ps, SRAMs 442 to 467 ps | [twelfth-pass](runs/twelfth-pass.rst), [second-pass](runs/second-pass.rst) |
 | Hold at FF | no violation | fifth pass's routed top in sign-off (sixth pass, run `top6`): -35.4 ps on 1,251 endpoints, -31.6 ps in shift; flat across the hierarchy -49.5 ps inside `u_port7` (`clk_port`, 2,430 endpoints, not traced); fifth pass, top routed with its clock nets first (flow's extraction, FF alone): -35.4 ps on 1,127 endpoints, -149.2 ps in shift; fourth pass's routed top in sign-off -336.9 ps on 8,625; fourth pass, top after the tree at FF alone: -23.1 ps (`clk_port`) after 17,034 buffers, -90.4 ps in shift after 12,787; at the top's global route -466.3 ps (`clk_half`, both corners loaded); partition met after the tree in both modes (second pass); top after the tree, repaired at FF alone: -97.6 ps (`clk_port`) after 11,312 buffers and -124.7 ps in shift (second pass); on the first pass's routed top -264.7 ps and -429.2 ps in shift | [fifth-pass](runs/fifth-pass.rst), [fourth-pass](runs/fourth-pass.rst), [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
 | Static IR drop | 1% partition, 2% top | top: 3.12% on VDD and 3.06% on VSS in sign-off, at the metadata macro `u_alloc/u_meta_g1` (fifth pass's routed top, sixth pass, run `top6`); the grid at the SRAMs reworked in the seventh pass and not yet signed off (OpenROAD's analysis of the placed top, SRAM power as specified: 11.85 mV worst on the old grid, 6.06 mV on the new, an estimate); partition: sign-off's `ir` check passes (static, ideal supplies over its M6 pins); the shares by the project's script not yet run on the routed levels | [first-pass](runs/first-pass.rst) |
