@@ -1,23 +1,118 @@
 # Top ECO settings
 
-# Repair slew, capacitance and setup on the routed top at the slow corner alone,
-# in function mode, and leave hold as the tree stage repaired it
-# The fifth pass's routed top missed setup at SS by 471.3 ps, and 2,546 pins broke
-# the slew limit there: its worst paths start at scan flip-flops of the smallest
-# drive with 40 to 70 fF of routed wire on their outputs (905 ps of slew), into the
-# clock gates' enables and the link transmitters, and no repair had run since the
-# tree stage (the global route's repairs are held, flow/rgr_top/route.tcl). With the
-# slow and fast corners loaded together the divided clocks read about 100 ps late
-# at the fast corner (flow/rgr_top/cts.tcl), so a hold repair in this session would
-# add buffers for misses that one-corner timing does not show; hold at FF on the
-# fifth pass's flow extraction was -35.4 ps on 1,127 endpoints and is left as it is
-# in this round. Shift mode's setup is not at risk at the top's shift period.
-set eco_corners {SS}
-set eco_modes {func}
-set eco_hold 0
+# One corner a session: slew, capacitance and setup at SS in function mode, then
+# hold at FF in shift mode, then hold at FF in function mode
+# With the slow and fast corners loaded together the divided clocks read about
+# 100 ps late at the fast corner (flow/rgr_top/cts.tcl), so a hold repair beside
+# the slow corner adds buffers for misses that one-corner timing does not show.
+# The stage's last session runs in shift mode as the make rule gives it; the top
+# turns it to function mode here, before the stage reads the mode, so that hold at
+# FF in function mode, which the tree stage repaired on the placement estimate, is
+# mended on the routed wires. Its report is reports/eco.func_last.txt.
+set eco_session [expr {[info exists ::env(FLOW_ECO_LAST)] ? "last" : $::env(FLOW_MODE)}]
+if {$eco_session eq "last"} { set ::env(FLOW_MODE) func }
+set eco_modes {func shift}
+switch $eco_session {
+  func { set eco_corners {SS}; set eco_hold 0 }
+  default { set eco_corners {FF}; set eco_hold 1 }
+}
 # Buffers that the tree stage added for hold are buffers to the setup repair, which
 # would remove them where they slow a path: keep them.
 set eco_setup_args {-repair_tns 100 -max_passes 4 -skip_buffer_removal}
+# Repair hold with 5 ps to spare on the routed wires (10 ps at the tree stage, on
+# the placement estimate)
+set hold_margin 5
+
+# Delay the output ports that hold repair leaves short, in shift mode
+# In shift mode every output is timed against the scan clock's mean arrival at the
+# registers (about 340 ps at FF), and mgmt_ack and mgmt_rdata come from clk_mgmt's
+# registers, whose short tree clocks them about 90 ps after the scan clock's port.
+# The tree stage's hold repair left 34 of them at -109 to -138 ps at FF after six
+# buffers each (reports/cts.txt: -131.0 ps; the global route database read
+# -137.5 ps on mgmt_rdata[28]), and scan_out[19], which a clk_mgmt register drives,
+# at -112 ps. Each such port gets delay cells ahead of it, one at a time, until it
+# meets hold with the margin. In function mode these ports are timed against
+# clk_mgmt with 5 ns of output delay in a 10 ns period, and scan_out is not timed.
+set port_pad_cell HB4xp67_ASAP7_75t_L
+set port_pad_limit 8
+proc pad_output_hold {} {
+  global hold_margin port_pad_cell port_pad_limit report
+  set block [ord::get_db_block]
+  set padded 0
+  set ports 0
+  foreach port [get_ports -quiet *] {
+    if {[get_property $port direction] ne "output"} continue
+    set name [get_full_name $port]
+    set cells 0
+    while {1} {
+      set paths [find_timing_paths -path_delay min -to $port -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $paths]} break
+      set slack [get_property [lindex $paths 0] slack]
+      if {$slack >= $hold_margin} break
+      if {$cells >= $port_pad_limit} {
+        error "eco: $name still misses hold by [format %.1f $slack] ps after $cells delay cells"
+      }
+      set bterm [$block findBTerm $name]
+      set net [$bterm getNet]
+      # The cell goes beside the port's driver, which the ports' buffers keep at the edge
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq ""} { error "eco: $name has no driving cell" }
+      set location [$driver getLocation]
+      set micron [$block getDbUnitsPerMicron]
+      incr padded
+      insert_buffer -buffer_cell $port_pad_cell -net [$net getName] \
+        -location [list [expr {double([lindex $location 0]) / $micron}] [expr {double([lindex $location 1]) / $micron}]] \
+        -buffer_name eco_port_hold_$padded -net_name eco_port_hold_net_$padded
+      incr cells
+    }
+    if {$cells} {
+      incr ports
+      report_line $report [format "port hold %s %d delay cells, slack %.1f ps" $name $cells $slack]
+    }
+  }
+  report_line $report "port hold padded $ports ports with $padded delay cells"
+}
+rename repair_hold repair_hold_cells
+proc repair_hold {} {
+  repair_hold_cells
+  if {$::mode eq "shift"} { pad_output_hold }
+}
+
+# Route again only the nets on new, resized or moved cells, and every net where
+# the router finds a pin without an access point
+# The sixth pass's first trial of routing only the changed nets stopped two minutes
+# into the router's first pass with DRT-1231 (no access point) on pins of three
+# untouched registers, line registers of u_deliver1 and u_deliver3 and a held entry
+# of u_alloc, while the same database with every net taken up passed pin access. A
+# full route of the top on the router's whole schedule takes hours and up to 36 GB,
+# three times in a stage, so the changed nets alone are routed first; if the router
+# stops with DRT-1231, the wires of every signal net are taken up and the route runs
+# once more, on the guides of the ECO's global route.
+set eco_reroute_all 0
+if {![llength [info commands detailed_route_once]]} {
+  rename detailed_route detailed_route_once
+  proc detailed_route {args} {
+    global report
+    # The router's error gives only its number; the pin is named in its output
+    set ::eco_route_output ""
+    if {![catch {tee -variable ::eco_route_output [concat detailed_route_once $args]} message]} return
+    if {![string match *DRT-1231* $message] ||
+        ![regexp {DRT-1231\] Pin (\S+) does not have access point} $::eco_route_output -> pin_name]} {
+      error $message
+    }
+    set nets 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr nets }
+    }
+    report_line $report "eco route: DRT-1231 on $pin_name; wires of all $nets routed nets taken up, route again"
+    detailed_route_once {*}$args
+  }
+}
 
 # Give the clock nets back their own guides if the ECO's global route rewrote them
 # The clock nets' guides come from the global route stage's clock-only routes
@@ -28,12 +123,3 @@ proc eco_after_global_route {} {
   if {![file exists $file]} { error "eco: $file is missing" }
   clock_guides_from_segments $file
 }
-
-# Route every net again from its guides after the repair
-# The first run of this ECO rerouted only the 3,571 nets on new, resized or moved
-# cells, and the detailed router stopped two minutes into its first pass with
-# DRT-1231, no access point, on pins of three registers (line registers of
-# u_deliver1 and u_deliver3 and a held entry of u_alloc). The router's first pass covers the whole die either way
-# (33 minutes on 13 threads for the full route), so every net is routed again on the
-# global route's guides, with the clock nets on their own (eco_after_global_route).
-set eco_reroute_all 1
