@@ -183,6 +183,30 @@ bench passes on the design (``signoff run signoff/rgr_top.toml --only
 lock,design,bench``: bench 17 of 17). The twelve runs take about 36 s together on a
 loaded machine, against about 27 s before.
 
-Not run yet with these cases: the mutants check itself at either level, so the
-partition's own draw at lines 667 and 670 has not been judged by it, and the survivor
-lists above still give the last run's results.
+The mutants check at both levels with these cases (``signoff run signoff/rgr_top.toml
+-j 8 --only lock,design,mutants`` and the same for ``rgr_port.toml`` with ``-j 6``, at
+commit 2b81d48):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all, caught
+     - control, caught
+     - survivors in the age queues
+   * - ``rgr_top``
+     - 26 of 30 (86.7%)
+     - 19 of 20 (95%), from 17 of 20
+     - none: lines 715 in ``u_port4`` and 667 in ``u_port2`` are caught
+   * - ``rgr_port``
+     - 28 of 30 (93.3%), 1 proved equivalent
+     - 14 of 20 (70%), 1 proved equivalent
+     - 94 and 105 (line 670, the test of ``requeue_position`` inverted or held at 0)
+       and 98 (line 667, the value after ``if (evict_now)`` held at 1), all in
+       ``u_tracker.reissue_age``
+
+The partition's three age-queue survivors stay misses: the new cases reach the
+reissue queue with one or two entries at an eviction, and these mutants change which
+waiting entry's age an eviction rewrites, which shows only when a replay that waits
+behind another in that queue is sent back with a grant more than a tick old and its
+slot not granted again. The other survivors of both levels are those listed above.

@@ -66,7 +66,7 @@ the throughput goals. The die outline that the utilization targets give is deriv
 | Throughput | 64 bytes per port cycle, every port | floors that each of 48 seeds met with at least 0.5 to spare, each port's returns in request order and the earliest due first: 54.5 sustained (latency drawn per request, 20 to 350 core cycles, 480 port cycles from 201 after the release); after `rsp_ready` held at 0 on every port for 100 port cycles from 100 after the release, 57.0 at 90 to 110 core cycles over 200 port cycles from 31 after the stall, 45.5 at 20 to 350 from 1 after it; after an out-of-phase `div_sync` right after that window, 56.5 and 47.5 under the same conditions; 64.00 on every port at one constant latency for all ports; the `workload` run fails with `+seed=29` in its constant-latency part (61.4 to 62.4 on every port) | bench `workload`, `rephase`, `make rate-seeds`, [throughput-floors](runs/throughput-floors.rst) |
 | Eviction to replay state | 16 core cycles at most | held by RTL assertions in all twelve bench runs; 15 at worst across a re-phase in the pipeline model | bench, [models](doc/models.rst) |
 | Coverage | 90% of lines and branches | top 98.4% and 97.9%, partition 98.2% and 97.9% (twelfth pass) | `signoff --only coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 17 of 20, partition 27 of 30 and 14 of 20 (twelfth pass); survivors in the tracker's age queues listed | [mutants](runs/mutants.rst) |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 19 of 20, partition 28 of 30 and 14 of 20 (thirteenth pass, after the age-rule cases); three survivors in the partition's reissue-age queue listed as misses | [mutants](runs/mutants.rst) |
 | Partition size | about 27,000 cells | 38,498 synthesized and 43,852 routed, taps and fillers aside (twelfth pass, `WINDOW_DEPTH` = 128) | [synthesis](runs/synthesis.rst), [twelfth-pass](runs/twelfth-pass.rst) |
 | Top size | 40,000 cells planned, bar 60,000 | 72,177 synthesized and 66,770 routed, buffers and ties aside (fourth pass) | [synthesis](runs/synthesis.rst), [fourth-pass](runs/fourth-pass.rst) |
 | Partition utilization | 58% | 57.4% routed on 86.4 x 155.52 um (twelfth pass, 43,852 cells) | [twelfth-pass](runs/twelfth-pass.rst), [second-pass](runs/second-pass.rst) |
