@@ -205,8 +205,10 @@ commit 2b81d48):
        and 98 (line 667, the value after ``if (evict_now)`` held at 1), all in
        ``u_tracker.reissue_age``
 
-The partition's three age-queue survivors stay misses: the new cases reach the
-reissue queue with one or two entries at an eviction, and these mutants change which
-waiting entry's age an eviction rewrites, which shows only when a replay that waits
-behind another in that queue is sent back with a grant more than a tick old and its
-slot not granted again. The other survivors of both levels are those listed above.
+The partition's three age-queue survivors stay misses. By a reading of the RTL at
+line 670, mutants 94 and 105 keep, at an eviction, the age that a position of the
+reissue queue held before (aged by the tick) instead of loading the requeued replay's
+own age, while its index and fetched flag still load; a test needs a requeued replay
+whose own age and that earlier age fall on different sides of the one-tick rule, with
+its slot not granted again. Mutant 98 was not traced. The other survivors of both
+levels are those listed above.
