@@ -164,6 +164,33 @@ met hold by +5.3 to +34.9 ps. The stage itself has not run with these settings, 
 no routed top exists, and the fall-back after DRT-1231 (a second detailed route in
 the same session) is untried.
 
+A trial of keeping more tracks free in those boxes
+---------------------------------------------------
+
+A global route stage was started again (``make THREADS=8 groute-top``, 17:58 UTC)
+with the three boxes above given as region adjustments of the global router
+(``set_global_routing_region_adjustment``, 60% of M2 and 50% of M3 to M5 kept free in
+each box), applied in the level's wrapper of the first global route. The clock nets'
+route was unchanged, but the route of every other net printed 171 warnings
+``GRT-0114 Underflow in reduce: cap, reducedCap: 0, 65529`` (none in the stage's
+earlier run), that is, edges with no capacity left that the adjustment reduced
+below zero; the first and third boxes reach the partitions' and the bank's edges,
+where the lower layers have no tracks. After 14 of its congestion passes (about 70
+minutes from the stage's start, with CI beside it, against 34 minutes and 17 passes
+for the whole first route without the boxes) it was stopped, since its capacities could not be trusted, and the setting
+was taken back out of ``flow/rgr_top/route.tcl``. A next trial keeps the boxes clear
+of the blocks (the first at y 158 to 185 um, the third west of x 463 um) and checks
+that no GRT-0114 warning is printed before it reads the overflow.
+
+CI
+--
+
+``.ci/run`` in a fresh clone at commit 0e23950 with an empty ``HOME`` (``make ci
+THREADS=4``, 18:15 to 19:00 UTC, beside the trial above) ran to its end with no
+failing step: the model's 43 tests, the top's lock, design, bench (17 of 17),
+mutants and coverage, the partition through global placement with its checks and the
+target checks' fault run, and both ``--early`` runs.
+
 Not run
 -------
 
