@@ -178,9 +178,14 @@ below zero; the first and third boxes reach the partitions' and the bank's edges
 where the lower layers have no tracks. After 14 of its congestion passes (about 70
 minutes from the stage's start, with CI beside it, against 34 minutes and 17 passes
 for the whole first route without the boxes) it was stopped, since its capacities could not be trusted, and the setting
-was taken back out of ``flow/rgr_top/route.tcl``. A next trial keeps the boxes clear
-of the blocks (the first at y 158 to 185 um, the third west of x 463 um) and checks
-that no GRT-0114 warning is printed before it reads the overflow.
+was taken back out of ``flow/rgr_top/route.tcl``. A second trial (19:06 UTC, nothing else running) kept the boxes clear of the
+partitions and banks by 2 um or more (x 220 to 310 um by y 159 to 184 um; x 375 to 415
+um by y 190 to 270 um; x 450 to 461 um by y 159 to 195 um) with the same shares. It
+printed no GRT-0114 warning, so the underflow came from the boxes' overlap with the
+blocks. Its first route was still in its congestion passes after 49 minutes (pass 13
+of 30, where the route without the boxes had ended after 17 passes in 34 minutes in
+all), and it was stopped at 19:55 UTC before it reported its overflow, so whether the
+global route fits with those shares is not known. The setting is not in the flow.
 
 CI
 --
