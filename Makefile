@@ -2,6 +2,7 @@
 
 SHELL := /bin/bash
 THREADS ?= 4
+RATE_SEEDS ?= 2000
 export FLOW_THREADS := $(THREADS)
 
 .PHONY: all test ci bench model signoff clean-build rate-seeds
@@ -21,10 +22,10 @@ test-model:
 bench:
 	signoff run signoff/rgr_top.toml --only lock,design,bench -v
 
-# Throughput floors over 48 seeds of each case, outside CI
+# Throughput floors over RATE_SEEDS seeds of each case, outside CI
 rate-seeds:
 	signoff run signoff/rgr_top.toml -j $(THREADS) --only lock,design,bench --out build/signoff/rates
-	python3 tests/rates/rate_seeds.py build/signoff/rates/bench/obj/bench --jobs $(THREADS)
+	python3 tests/rates/rate_seeds.py build/signoff/rates/bench/obj/bench --jobs $(THREADS) --seeds $(RATE_SEEDS)
 
 # Checks that CI runs on every landing
 ci: test-model ci-function ci-flow ci-early

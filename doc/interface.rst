@@ -358,9 +358,10 @@ of the bypass, and the rate is lower. This falls short of the 64 that the block 
 required to give, and is listed as open. Other return orders are handled correctly at a
 lower rate.
 
-The table gives floors for the rate with such latency, averaged over the eight ports.
-Every measurement that the testbench made under these conditions, in 48 seeds of each
-case, met its floor with at least 0.5 bytes per port cycle to spare. Every port is
+The table gives floors for the rate with such latency, averaged over the eight ports;
+they are not floors for a single port. Every measurement that the testbench made under
+these conditions, in 2,000 seeds of each case, met its floor with at least 0.7 bytes per
+port cycle to spare. Every port is
 offered a get in every port cycle. The fabric model draws a latency for each request,
 returns each port's lines in request order and at most one line per core cycle, and
 sends the return that was due earliest first when several are due (the older request
@@ -382,27 +383,27 @@ at no other time in the load.
    * - sustained load
      - 20 to 350 core cycles
      - 480 port cycles, from 201 after the ``rst_n`` release
-     - 54.5
+     - 53.5
      - ``workload``
    * - recovery from a stall
      - 90 to 110 core cycles
      - 200 port cycles, from 31 after the stall
-     - 57.0
+     - 55.5
      - ``rephase``
    * - recovery from a stall
      - 20 to 350 core cycles
      - 200 port cycles, from 1 after the stall
-     - 45.5
+     - 40.0
      - ``rephase`` with ``+lat_min=20 +lat_max=350 +rate_delay=0``
    * - recovery from a re-phase
      - 90 to 110 core cycles
      - 200 port cycles, from 31 after the pulse
-     - 56.5
+     - 55.5
      - ``rephase``
    * - recovery from a re-phase
      - 20 to 350 core cycles
      - 200 port cycles, from 1 after the pulse
-     - 47.5
+     - 41.0
      - ``rephase`` with ``+lat_min=20 +lat_max=350 +rate_delay=0``
 
 Each port fetches ahead by at most ``F`` lines beyond the next line it must send, with

@@ -107,8 +107,9 @@ read can only use a cycle in which no other line is loaded, so a port that falls
 into the banks stays there while the load lasts. With one constant latency for every
 port the bypass holds and every port gives 64 bytes per port cycle. With latency that
 changes from request to request, which the stated latency range allows, returns bunch
-up. With latency drawn per request from 20 to 350 core cycles every port gives at least
-54.5 bytes per port cycle in the testbench's measurement window, and the interface page
+up. With latency drawn per request from 20 to 350 core cycles the eight ports give at
+least 53.5 bytes per port cycle on average over the testbench's measurement window, and
+the interface page
 gives this floor and those after a stall and after a re-phase with their conditions. Closing
 this gap needs more load and bank bandwidth or deeper staging, which the current plan
 does not have.

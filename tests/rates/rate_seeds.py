@@ -50,7 +50,7 @@ def main():
 
     # Lowest, median and highest of each case
     missing = 0
-    print(f"{'case':26} {'runs':>5} {'lowest':>8} {'seed':>5} {'median':>8} {'highest':>8}")
+    print(f"{'case':26} {'runs':>5} {'lowest':>8} {'seed':>5} {'0.5%':>8} {'median':>8} {'highest':>8}")
     for name, test, extra, figure in CASES:
         values = []
         for seed in range(1, args.seeds + 1):
@@ -63,8 +63,11 @@ def main():
         if not values:
             continue
         lowest = min(values)
-        print(f"{name:26} {len(values):5d} {lowest[0]:8.2f} {lowest[1]:5d} "
-              f"{statistics.median(v for v, _ in values):8.2f} {max(values)[0]:8.2f}")
+        # The value that 0.5% of the runs fall below (nearest rank)
+        ranked = sorted(v for v, _ in values)
+        low_share = ranked[max(0, -(-len(ranked) * 5 // 1000) - 1)]
+        print(f"{name:26} {len(values):5d} {lowest[0]:8.2f} {lowest[1]:5d} {low_share:8.2f} "
+              f"{statistics.median(ranked):8.2f} {max(values)[0]:8.2f}")
     if missing:
         print(f"rates: FAIL, {missing} runs gave no figure")
         return 1

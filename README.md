@@ -63,7 +63,7 @@ the throughput goals. The die outline that the utilization targets give is deriv
 |---|---|---|---|
 | Clock, top | 941.18 ps at SS, within 5% at placement | placed at -0.8 ps on `clk_core`, `clk_half` and `clk_port` met; at global route with setup repair at SS alone -55.9 ps on `clk_core` (TNS -1.14 ns), `clk_half` and `clk_port` met (thirteenth pass; -57.3 ps in the twelfth on five threads); routed -307.4 ps on `clk_core` at SS (flow's timing) | [thirteenth-pass](runs/thirteenth-pass.rst), [twelfth-pass](runs/twelfth-pass.rst), [top-fourth](runs/top-fourth.rst), [first-pass](runs/first-pass.rst) |
 | Clock, partition | 3,764.7 ps and 1,882.4 ps at SS | twelfth pass, in sign-off (SIGNOFF PASS): setup +189.8 ps at SS in function mode, hold +10.3 ps at FF, +1.1 ps in shift at FF; flow's final reports: +64.6 ps on `clk_port` at SS, hold +10.3 ps at FF | [twelfth-pass](runs/twelfth-pass.rst) |
-| Throughput | 64 bytes per port cycle, every port | floors that each of 48 seeds met with at least 0.5 to spare, each port's returns in request order and the earliest due first: 54.5 sustained (latency drawn per request, 20 to 350 core cycles, 480 port cycles from 201 after the release); after `rsp_ready` held at 0 on every port for 100 port cycles from 100 after the release, 57.0 at 90 to 110 core cycles over 200 port cycles from 31 after the stall, 45.5 at 20 to 350 from 1 after it; after an out-of-phase `div_sync` right after that window, 56.5 and 47.5 under the same conditions; 64.00 on every port at one constant latency for all ports; the `workload` run fails with `+seed=29` in its constant-latency part (61.4 to 62.4 on every port) | bench `workload`, `rephase`, `make rate-seeds`, [throughput-floors](runs/throughput-floors.rst) |
+| Throughput | 64 bytes per port cycle, every port | floors for the average over the eight ports, which each of 2,000 seeds of each case met with at least 0.7 to spare, each port's returns in request order and the earliest due first: 53.5 sustained (latency drawn per request, 20 to 350 core cycles, 480 port cycles from 201 after the release); after `rsp_ready` held at 0 on every port for 100 port cycles from 100 after the release, 55.5 at 90 to 110 core cycles over 200 port cycles from 31 after the stall, 40.0 at 20 to 350 from 1 after it; after an out-of-phase `div_sync` right after that window, 55.5 and 41.0 under the same conditions; 64.00 on every port at one constant latency for all ports; the `workload` run fails in its constant-latency part in 45 of those 2,000 seeds (one port or more at 56.3 to 63.4), and the `rephase` run at 20 to 350 with `+rate_delay=0` fails with `+seed=661` after its measured windows (port 0 took 281 of 284 new gets within 200 port cycles in the fill-burst part; not traced) | bench `workload`, `rephase`, `make rate-seeds`, [throughput-floors](runs/throughput-floors.rst) |
 | Eviction to replay state | 16 core cycles at most | held by RTL assertions in all twelve bench runs; 15 at worst across a re-phase in the pipeline model | bench, [models](doc/models.rst) |
 | Coverage | 90% of lines and branches | top 98.4% and 97.9%, partition 98.2% and 97.9% (twelfth pass) | `signoff --only coverage` |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 19 of 20, partition 28 of 30 and 14 of 20 (thirteenth pass, after the age-rule cases); three survivors in the partition's reissue-age queue listed as misses | [mutants](runs/mutants.rst) |
@@ -98,7 +98,7 @@ platform is read in place from `$FLOW_HOME/platforms/asap7`.
 | `make signoff-checks` | the project's own scripts: paths between the clocks (requirement 7), flat timing across the hierarchy, the measured targets, the scan shift simulation of every chain, the divided-clock simulation and the four-state reset check; `make signoff-faults` shows each failing on a bad input |
 | `make check-divider`, `make check-xprop` | the divided-clock simulation of requirement 8, and the four-state check that no control output is unknown after reset (each has a `-fault` target) |
 | `make check-targets` | holds the placed partition to its floorplan and scan targets |
-| `make rate-seeds` | the `workload` and `rephase` runs over 48 seeds of each throughput case, with the lowest, median and highest rate of each (outside CI) |
+| `make rate-seeds` | the `workload` and `rephase` runs over 2,000 seeds of each throughput case (`RATE_SEEDS`), with the lowest rate, the rate that 0.5% of the runs fall below, the median and the highest of each (outside CI) |
 | `make model` | the two Murphi models (outside CI) |
 | `signoff run signoff/rgr_top.toml --only bench` | the twelve testbench runs |
 
