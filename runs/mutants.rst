@@ -212,3 +212,80 @@ own age, while its index and fetched flag still load; a test needs a requeued re
 whose own age and that earlier age fall on different sides of the one-tick rule, with
 its slot not granted again. Mutant 98 was not traced. The other survivors of both
 levels are those listed above.
+
+Three replays sent back at once
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The ``evictions`` run now ends with one more case on ports 0, 1, 4 and 5
+(``refetched_requeue`` in the testbench), started after the second tick. Each port
+holds rsp_ready at 0 with four lines staged and one new line waiting behind them. Once
+the ring has moved some 300 grants on, the port takes three duplicates of lost lines,
+and each is fetched again at once and requested behind the new line. The sweep that
+evicts the new line sends all three replays back. Each keeps the recent grant of its
+fetch, so the fabric model fails any further fetch of them. The case also fails if a
+replay's slot is granted again before the replay is sent, because a fetch would then be
+lawful and the case would check nothing. With the design, every replay is fetched
+twice and sent from the slot of its second fetch.
+
+The mutants check of the partition was run before and after the case
+(``signoff run signoff/rgr_port.toml -j 4 --only lock,design,mutants``), the first at
+commit b8fb2a3 and the second on the same tree with this case added (committed with
+it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - all, caught
+     - control, caught
+     - survivors in ``u_tracker.reissue_age``
+   * - before the case
+     - 28 of 30 (93.3%), 1 proved equivalent
+     - 15 of 20 (75%), 1 proved equivalent, 1 set aside
+     - 94, 98 and 105
+   * - with the case
+     - 28 of 30 (93.3%), 1 proved equivalent
+     - 16 of 20 (80%), 1 proved equivalent, 1 set aside
+     - 94 and 105
+
+Mutant 98 gives the third place of the reissue queue, at every eviction, the age that
+the fourth place held before it. The fourth place is loaded only when four replays are
+sent back together, so after two ticks it reads as old, and the third replay is fetched
+again. Its run, repeated from the check's own command line, prints "port 5 PSN 2989
+fetched for the 3rd time although slot 431 of its last fetch (cycle 79077) was not
+granted again", and the same for ports 4 and 0. The check's own log of that run stops
+at port cycle 18083 without these lines. The bench passes on the design
+(``signoff run signoff/rgr_top.toml -j 4 --only lock,design,bench``, bench 17 of 17),
+and the ``evictions`` run now ends at 76 us of simulated time, against 73 us before
+(about 10 s of wall time on the loaded machine).
+
+Mutants 94 and 105 differ from the design only at an eviction that meets replays still
+waiting in the reissue queue. Mutant 105 drops the age of the third replay behind an
+evicted request when it lands in the fourth place, which needs at least one reissue
+waiting. Mutant 94 keeps the old age for the replay just behind the evicted request when
+exactly two reissues wait.
+
+After an eviction, the restart is requested first, and the tracker then takes the sent
+back replays one at a time, each in the cycle in which the one before it is requested.
+Every request that a later eviction can evict or send back was made after that restart,
+because the requests ahead of the first evicted one were answered with it and those
+behind it are answered as cancelled. Four requests outstanding behind the restart's
+eviction are therefore the restart and three replays, or four replays, and the queue of
+at most four replays is then empty. Mutant 105 can never differ from the design, so it
+is equivalent in effect.
+
+Mutant 94 needs the restart itself evicted while the second of four sent back replays
+is still in hand. With only the restart and one replay outstanding, neither the four
+delivery credits nor the eight committed lines hold that replay, since at most four
+lines are staged while rsp_ready is low. It stays in hand only for its own slot check
+and, if it is fetched again, for that grant, about a dozen port cycles after the
+restart's grant. The restart's slot would have to be granted again in that time, so the
+ring would have to pass every other free slot at one grant per core cycle, which needs
+nearly all 512 slots busy while grants still flow. Eight ports with a fetch-ahead of at
+most 56 lines cannot hold that many. No stimulus for it was found or tried, and mutant
+94 stays a miss.
+
+Runs of the twelve bench runs outside the sign-off tool (Verilator, the bench's options,
+with a probe bound into the tracker and not kept) saw 422 evictions and none met a
+waiting reissue. In the ``evictions`` run, 11 evictions sent three or more replays back
+at once.

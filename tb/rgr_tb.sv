@@ -2201,6 +2201,7 @@ module rgr_tb;
     mixed_requeue(AGED_PORTS, 1);
     cancelled_requeue(AGED_PORTS, AGED_PORTS);
     cancelled_requeue(~AGED_PORTS, 8'h00);
+    refetched_requeue(~AGED_PORTS);
   endtask
 
   // Port 4 holds rsp_ready at 0 behind a few new gets and three duplicates of
@@ -2824,6 +2825,92 @@ module rgr_tb;
     for (int p = 0; p < 8; p++)
       if (group[p])
         report_fetches(p, kept_psn[p]);
+    drain_group(group);
+    aside = aside & ~group;
+    wait_quiet(600);
+    for (int p = 0; p < 8; p++)
+      if (group[p])
+        check_port_counters(p, READ_GETS | READ_REPLAYS);
+  endtask
+
+  // Each port of the group takes four new lines with rsp_ready at 0, which
+  // are staged in the partition, and one more whose request waits behind
+  // them. Once the ring has moved some 300 grants on, it takes three
+  // duplicates of lost lines, each fetched again at once and requested
+  // behind the new line, so that every request behind it is such a replay.
+  // The sweep that evicts the new line sends back all three. Each keeps the
+  // recent grant of its fetch, in a slot some 300 grants ahead of the ring,
+  // so the fabric model fails any further fetch of them. The case runs after
+  // the second tick, when an age that a cancellation failed to keep would
+  // read as old.
+  task automatic refetched_requeue(logic [7:0] group);
+    int first [8];
+    int replay_psn [3][8];
+    int fetched [8];
+    int evicted_psn [8];
+    int grants;
+    int waited;
+    int h;
+    wait_after_release(2 * TICK_CYCLES + 100);
+    cycle_limit = core_cycle + 4 * 3000;
+
+    // the staged lines and the new line ahead of the replays
+    aside = aside | group;
+    for (int p = 0; p < 8; p++) begin
+      if (!group[p])
+        continue;
+      hold_knobs(p, 0);
+      first[p] = port_status[p].expected + 4;
+    end
+    new_lines(group, first);
+
+    // move the ring some 300 grants on
+    grants = fabric_status.requests;
+    load_others(group, 1);
+    waited = 0;
+    while (fabric_status.requests - grants < 300 && waited < 2000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    load_others(group, 0);
+    if (fabric_status.requests - grants < 300)
+      fail($sformatf("the other ports took only %0d grants in 2000 core cycles", fabric_status.requests - grants));
+    wait_ticks(20);
+
+    // three duplicates of lost lines, each requested before the next is sent
+    for (int k = 0; k < 3; k++) begin
+      lost_duplicates(group, fetched);
+      for (int p = 0; p < 8; p++)
+        replay_psn[k][p] = fetched[p];
+    end
+    for (int p = 0; p < 8; p++)
+      if (group[p])
+        info($sformatf("port %0d requests PSN %0d, then duplicates of PSNs %0d, %0d and %0d in slots %0d, %0d and %0d",
+                       p, first[p], replay_psn[0][p], replay_psn[1][p], replay_psn[2][p],
+                       u_fabric.line_slot[p][replay_psn[0][p] % 4096], u_fabric.line_slot[p][replay_psn[1][p] % 4096],
+                       u_fabric.line_slot[p][replay_psn[2][p] % 4096]));
+
+    // sweep until the new line of each port is evicted
+    sweep_to_eviction(group, replay_psn[2], evicted_psn);
+    for (int p = 0; p < 8; p++)
+      if (group[p] && evicted_psn[p] >= 0 && evicted_psn[p] != first[p])
+        fail($sformatf("port %0d PSN %0d fetched again first, not PSN %0d", p, evicted_psn[p], first[p]));
+
+    // Let the ports request their lines again, then send them. A replay
+    // whose slot went to another grant in the meantime may be fetched again
+    // lawfully, which leaves this case without its check.
+    wait_ticks(100);
+    for (int p = 0; p < 8; p++) begin
+      if (!group[p])
+        continue;
+      for (int k = 0; k < 3; k++) begin
+        h = replay_psn[k][p] % 4096;
+        report_fetches(p, replay_psn[k][p]);
+        if (u_fabric.line_lost[p][h])
+          fail($sformatf("port %0d duplicate of PSN %0d lost slot %0d before it was sent again", p, replay_psn[k][p],
+                         u_fabric.line_slot[p][h]));
+      end
+    end
     drain_group(group);
     aside = aside & ~group;
     wait_quiet(600);

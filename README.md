@@ -66,7 +66,7 @@ the throughput goals. The die outline that the utilization targets give is deriv
 | Throughput | 64 bytes per port cycle, every port | floors for the average over the eight ports, which each of 2,000 seeds of each case met with at least 0.7 to spare, each port's returns in request order and the earliest due first: 53.5 sustained (latency drawn per request, 20 to 350 core cycles, 480 port cycles from 201 after the release); after `rsp_ready` held at 0 on every port for 100 port cycles from 100 after the release, 55.5 at 90 to 110 core cycles over 200 port cycles from 31 after the stall, 40.0 at 20 to 350 from 1 after it; after an out-of-phase `div_sync` right after that window, 55.5 and 41.0 under the same conditions; 64.00 on every port at one constant latency for all ports; the `workload` run fails in its constant-latency part in 45 of those 2,000 seeds (one port or more at 56.3 to 63.4), and the `rephase` run at 20 to 350 with `+rate_delay=0` fails with `+seed=661` after its measured windows (port 0 took 281 of 284 new gets within 200 port cycles in the fill-burst part; not traced) | bench `workload`, `rephase`, `make rate-seeds`, [throughput-floors](runs/throughput-floors.rst) |
 | Eviction to replay state | 16 core cycles at most | held by RTL assertions in all twelve bench runs; 15 at worst across a re-phase in the pipeline model | bench, [models](doc/models.rst) |
 | Coverage | 90% of lines and branches | top 98.4% and 97.9%, partition 98.2% and 97.9% (twelfth pass) | `signoff --only coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 19 of 20, partition 28 of 30 and 14 of 20 (thirteenth pass, after the age-rule cases); three survivors in the partition's reissue-age queue listed as misses | [mutants](runs/mutants.rst) |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 19 of 20 (thirteenth pass, after the age-rule cases), partition 28 of 30 and 16 of 20 (fourteenth pass, after the case of three replays sent back at once); two survivors in the partition's reissue-age queue listed as misses, one of them (105) unreachable by a reading of the RTL | [mutants](runs/mutants.rst) |
 | Partition size | about 27,000 cells | 38,498 synthesized and 43,852 routed, taps and fillers aside (twelfth pass, `WINDOW_DEPTH` = 128) | [synthesis](runs/synthesis.rst), [twelfth-pass](runs/twelfth-pass.rst) |
 | Top size | 40,000 cells planned, bar 60,000 | 72,177 synthesized and 66,770 routed, buffers and ties aside (fourth pass) | [synthesis](runs/synthesis.rst), [fourth-pass](runs/fourth-pass.rst) |
 | Partition utilization | 58% | 57.4% routed on 86.4 x 155.52 um (twelfth pass, 43,852 cells) | [twelfth-pass](runs/twelfth-pass.rst), [second-pass](runs/second-pass.rst) |
