@@ -1,6 +1,12 @@
 # Top placement settings
 
-set place_density 0.62
+# The top's own cells cover about 15% of the core outside the partitions and
+# macros, so the density sets how tightly the placer packs them where they
+# gather: at 0.62 the tree stage's 10 um bins in the strip under the lower banks
+# and in the spine reached 0.8 to 0.9 of their area with 11 to 16 signal pins a
+# square um, where the long buses also pass and the detailed router left most
+# of its markers
+set place_density 0.45
 # Timing-driven global placement stopped in the timer's required-time update
 # (RequiredCmp::requiredsSave assertion) on this level, so timing is repaired
 # after placement instead.

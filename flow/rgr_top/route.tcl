@@ -1,9 +1,10 @@
 # Top routing settings
 
 # Keep a share of each layer's tracks free for detailed routing
-# M2 carries the cells' own wiring; above it the long buses between the spine
-# and the flanks need most of the tracks.
-set layer_adjustments {M2 0.4 M3 0.15 M4 0.1 M5 0.1 M6 0.05 M7 0.05}
+# M2 carries the cells' own wiring. With only 15% of M3 and 10% of M4 kept free
+# the global route ended without overflow, but the detailed router's markers
+# lay on M2 to M4 where the guides filled 85 to 90% of the M4 tracks.
+set layer_adjustments {M2 0.45 M3 0.25 M4 0.2 M5 0.15 M6 0.1 M7 0.05}
 
 # ASAP7 has no antenna rules
 set antenna_iterations 0

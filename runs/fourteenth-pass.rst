@@ -1,0 +1,86 @@
+Fourteenth pass
+===============
+
+The pass changes the top's floorplan, placement density and global-route supply in
+the places where the thirteenth pass's detailed route left its markers
+(:doc:`thirteenth-pass`), and judges each change at placement and global route before
+the detailed route. The RTL and the partition are those of the thirteenth pass. Timing
+is the flow's own at SS and FF with 5% derates and the specification's uncertainties.
+
+The rounds below ran on a machine that was replaced before the pass ended; their logs
+and databases went with it, and the figures are those that the runs printed and that
+were read off them at the time. The round that the flow now holds was built again on
+the new machine (see the last sections).
+
+Where the top's cells crowd
+---------------------------
+
+A probe read the thirteenth pass's tree-stage database (``7_cts.odb``) and its global
+route database in 10 um bins. The top's own standard cells cover only about 22,172
+um2, some 15% of the core outside the partitions and SRAMs, yet the bins in the strip
+under the lower banks and in the spine were filled to 0.8 to 0.92 of their area, with
+11 to 16 signal pins a square um: at the global route 207, 140 and 29 bins stood above
+0.6, 0.7 and 0.8 of their area (at most 0.92), and 234 bins held more than 10 signal
+pins a square um, 111 more than 13 (at most 16.1). These are the bins where the
+detailed router left most of its markers. The placement density of 0.62 lets the
+placer pack the cells that gather at the partitions' and banks' pins that tightly,
+however much open core there is.
+
+Round 1: a taller strip and a lower density
+-------------------------------------------
+
+Changes: strip between the partition row and the lower banks 40 um (was 30), the gap
+between the bank tiers about 30 um, die 767.88 x 395.82 um (was 369.09 um tall),
+placement density 0.45 (was 0.62), layer adjustments unchanged.
+
+- global placement: overflow estimate 14.7% of tiles; after placement setup at SS
+  -90.9 ps;
+- 10 um bins after the tree stage: 47, 3 and 0 above 0.6, 0.7 and 0.8 of their area
+  (at most 0.73), signal pins at most 13.0 a square um;
+- tree: ``clk_core`` mean insertion 527.7 ps (471.9 ps in the thirteenth pass); hold
+  repair 17,610 buffers in function mode and 10,830 in shift mode, hold at FF -39.2 ps
+  on ``clk_core`` after it;
+- first global route: no overflow after 15 extra congestion passes, 18 min 19 s,
+  2,986,280 um; setup at SS -306.3 ps (TNS -31.9 ns) before repair and -93.7 ps (TNS
+  -4.95 ns, 206 endpoints) after it, hold at SS -6.1 ps on ``clk_port``; the
+  incremental route ended with congestion (GRT-0115);
+- detailed route on 12 threads: **97,881** violations after pass 0 (135,385 in the
+  thirteenth pass) in 40 minutes, peak memory 39.4 GB; the largest groups were M2
+  end-of-line keep-out 13,170, shorts on M2 8,469, M4 9,274 and M3 5,211, and M4
+  end-of-line keep-out 9,679. It was stopped 10% into pass 1.
+
+A probe of the global route guides (0.57 um gcells) showed where the supply ran out:
+in the strip the guides used 85 to 89% of the M4 tracks and 59 to 70% of M6, while
+the gap between the bank tiers used only 4 to 6% of its tracks; M6 over the banks 47%,
+the west flank 9%, the fabric entry 66% on M3. The gap between the tiers carried
+almost nothing, and the strip carried the partitions' top-side buses.
+
+A trial of the same tree-stage database with larger layer adjustments (M2 0.5, M3
+0.35, M4 0.25, M5 0.15, M6 0.1, M7 0.1) reached only 24 congestion passes of its first
+global route in about 70 minutes and was stopped by the machine's memory guard.
+
+Round 2: tiers halo to halo, the strip takes the height
+--------------------------------------------------------
+
+Changes against round 1: the lower bank tier stands at y 222.72 um and the upper at
+y 310.704 um, halo to halo, and the strip is 66.1 um tall; die, density as round 1;
+layer adjustments M2 0.45, M3 0.25, M4 0.2, M5 0.15, M6 0.1, M7 0.05 (was M2 0.4, M3
+0.15, M4 0.1, M5 0.1, M6 0.05, M7 0.05), so that the global route reports a shortage
+on M3 and M4 before the detailed router meets it.
+
+- global placement: overflow estimate 12.88% of tiles; after placement setup at SS
+  -59.7 ps on 6 endpoints (``fab_req_valid``);
+- tree: ``clk_core`` mean insertion 543.7 ps, skew 515.5 ps; hold repair 17,631
+  buffers in function mode and 10,324 in shift mode; hold at FF after it -28.1 ps on
+  ``clk_core``, -39.6 ps on ``clk_half`` (TNS -10.6 ns), -32.8 ps on ``clk_port``,
+  +9.1 ps in shift mode;
+- first global route: **no overflow after 12 congestion passes, 8 min 45 s**,
+  2,807,065 um; the guides' share of each layer's wire: M2 19.9%, M3 17.6%, M4 23.5%,
+  M5 10.8%, M6 22.2%, M7 2.5%.
+
+A trial from the same tree-stage database with the old adjustments routed without
+overflow after 7 congestion passes in 3 min 15 s (2,705,503 um), so the larger
+adjustments cost 5 minutes and 4% of wire and left the route without overflow.
+
+The repair after that route and the detailed route of round 2 were not reached before
+the machine was replaced.
