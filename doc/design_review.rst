@@ -85,9 +85,12 @@ Serious findings
      - Over an upright bank only M6 runs horizontally, and a single row of eight banks
        left the global route over capacity beside the spine. The banks now stand in
        two tiers of two columns on each side of the spine, so a far bank's data
-       crosses one bank instead of three, on a 716.04 x 358.29 um die with a 30 um
-       strip above the partitions. The global router keeps back 40% of M2, 15% of
-       M3, 10% of M4 and M5 and 5% of M6 and M7.
+       crosses one bank instead of three, on a 767.88 x 395.82 um die. The two
+       tiers stand halo to halo, and the strip between the partitions and the lower
+       tier, which carries the partitions' top-side buses to the spine, is 66.1 um
+       tall. The top's cells are placed at a density of 0.45, and the global router
+       keeps back 45% of M2, 25% of M3, 20% of M4, 15% of M5, 10% of M6 and 5% of
+       M7.
      - Runs, ``top-fourth`` and ``first-pass``: the trial global route of the placed
        top ends without overflow after twelve passes (3,466 gcells over on the single
        bank row), and the routed top's global route, with the tree and 670 repair

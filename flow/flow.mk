@@ -190,9 +190,11 @@ $(eval $(call level_backend,rgr_port,))
 $(eval $(call level_backend,rgr_top,$(PORT_VIEWS)))
 
 # Write each corner's view in a session of its own, since with several corners
-# loaded the fast view takes the slow delays.
+# loaded the fast view takes the slow delays. Views of the final stage read its
+# parasitics, which the stamp names as a target of their own, so that the views are
+# stamped once, after the final stage has written them.
 ifeq ($(PORT_VIEW_DIR),$(PORT)/views)
-$(PORT)/views.stamp: $(PORT)/$(PORT_VIEW_STAGE).odb $(wildcard $(PORT)/$(PORT_VIEW_STAGE).spef) $(SCRIPTS)/abstract.tcl $(SESSION) $(FLOW_DIR)/rgr_port/level.tcl constraints/rgr_port.func.sdc FORCE
+$(PORT)/views.stamp: $(PORT)/$(PORT_VIEW_STAGE).odb $(if $(filter final,$(PORT_VIEW_STAGE)),$(PORT)/final.spef) $(SCRIPTS)/abstract.tcl $(SESSION) $(FLOW_DIR)/rgr_port/level.tcl constraints/rgr_port.func.sdc FORCE
 	$(stamp)
 $(PORT)/views/rgr_port.SS.lib: $(PORT)/views.stamp
 	$(call run_stage,rgr_port,views_SS,FLOW_VIEW=1 FLOW_CORNER=SS FLOW_STAGE=$(PORT_VIEW_STAGE) $(OPENROAD) $(SCRIPTS)/abstract.tcl)
