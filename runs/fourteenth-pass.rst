@@ -84,3 +84,59 @@ adjustments cost 5 minutes and 4% of wire and left the route without overflow.
 
 The repair after that route and the detailed route of round 2 were not reached before
 the machine was replaced.
+
+Partition, built again
+----------------------
+
+The new machine's build folder was empty. ``make THREADS=8 ROUTE_THREADS=10 final-port
+gds-port views-port`` ran from synthesis at commit 7210b2e (00:15 to 01:41 UTC, with a
+CI run of four threads beside it) and came out as in the twelfth and thirteenth passes:
+38,498 cells after synthesis, 15,324, 2,865, 1,941, 70, 10, 10 and 0 violations after
+the router's passes 0 to 6, and a final picture (``reports/final.png``) byte for byte
+``rgr_port_route_twelfth.png``.
+
+``signoff run signoff/rgr_port.toml -j 6 --out build/signoff/port`` on that final
+database (01:54 to 02:18 UTC, beside the top's tree stage) ends **SIGNOFF PASS** with 27
+checks passing (excerpt in ``rgr_port_signoff_fourteenth.txt``); its mutants check,
+which the thirteenth pass's run did not include in its count, passed with the
+survivors that :doc:`mutants` lists. Its record check compared the figures with
+``signoff.csv`` and passed (setup slack 0.0597 ns over the modes and corners, hold
+0.0011 ns).
+
+The project's scan shift simulation on that final database (``make -o
+build/flow/rgr_port/final.odb check-scan-port SCAN_STAGE=final``, 63 s): "chain 0:
+pass, 82 bits out after exactly 5669 shifts, inverted"; "chain 1: pass, 81 bits out
+after exactly 5670 shifts, true"; "scan check: PASS (2 chains of rgr_port)".
+
+CI
+--
+
+``.ci/run`` in a fresh clone at commit 4f46d28 with an empty ``HOME`` (``make ci
+THREADS=4``, 00:16 to about 01:50 UTC, beside the partition's build) ran to its end with
+no failing step: the model's 43 tests, the top's lock, design, bench (17 of 17),
+mutants and coverage, the partition through global placement with its checks, and both
+``--early`` runs.
+
+Top, built again on round 2
+---------------------------
+
+``make THREADS=8 ROUTE_THREADS=14 groute-top`` ran the top from its floorplan on the new
+partition views (01:51 to 02:37 UTC). Global placement (12.88% of tiles) and the tree
+stage (``clk_core`` mean 543.7 ps, 17,631 and 10,324 hold buffers, hold at FF -28.1 ps
+on ``clk_core``, -39.6 ps on ``clk_half``, -32.8 ps on ``clk_port``, +9.1 ps in shift)
+repeated round 2's figures exactly. The global route stage (``reports/groute.txt``):
+
+- first route: no overflow after 11 extra congestion passes, 8 min 44 s, 2,803,577 um
+  (M2 19.88%, M3 17.56%, M4 23.48%, M5 10.85%, M6 22.20%, M7 2.40%);
+- setup at SS before repair: -269.3 ps on ``clk_core`` (TNS -27.0 ns), -18.8 ps on
+  ``clk_half``;
+- slew and capacitance repair: 644 buffers in 330 nets; setup repair: 7 buffers, 1
+  removed;
+- after repair at SS: setup -42.5 ps on ``clk_core`` (TNS -0.53 ns), ``clk_half`` and
+  ``clk_port`` met; hold -30.2 ps on ``clk_half`` (TNS -0.92 ns), -25.5 ps on
+  ``clk_port``, +4.6 ps on ``clk_core``;
+- the incremental route ended with congestion (GRT-0115), as in the thirteenth pass.
+
+Since the ECO's later sessions repair hold at FF alone, and sign-off judges hold at
+every corner, the ECO's function session (``flow/rgr_top/eco.tcl``) now repairs hold at
+SS after its setup repair.

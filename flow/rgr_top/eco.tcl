@@ -1,7 +1,7 @@
 # Top ECO settings
 
-# One corner a session: slew, capacitance and setup at SS in function mode, then
-# hold at FF in shift mode, then hold at FF in function mode
+# One corner a session: slew, capacitance, setup and hold at SS in function mode,
+# then hold at FF in shift mode, then hold at FF in function mode
 # With the slow and fast corners loaded together the divided clocks read about
 # 100 ps late at the fast corner (flow/rgr_top/cts.tcl), so a hold repair beside
 # the slow corner adds buffers for misses that one-corner timing does not show.
@@ -12,8 +12,12 @@
 set eco_session [expr {[info exists ::env(FLOW_ECO_LAST)] ? "last" : $::env(FLOW_MODE)}]
 if {$eco_session eq "last"} { set ::env(FLOW_MODE) func }
 set eco_modes {func shift}
+# The function session also repairs hold at SS: after the global route stage's
+# setup repair, hold at SS read -30.2 ps on clk_half (TNS -0.92 ns) and -25.5 ps on
+# clk_port (reports/groute.txt of the fourteenth pass), which sessions at FF alone
+# do not see, and sign-off judges hold at every corner.
 switch $eco_session {
-  func { set eco_corners {SS}; set eco_hold 0 }
+  func { set eco_corners {SS}; set eco_hold 1 }
   default { set eco_corners {FF}; set eco_hold 1 }
 }
 # Buffers that the tree stage added for hold are buffers to the setup repair, which

@@ -19,11 +19,12 @@ ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C).
 The partition (`rgr_port`) is built by `make` from synthesis to GDS on the current
 RTL: its detailed route ends without violations, and three ECO sessions on the routed
 database repair slew, setup and hold in function and shift mode. Built again from
-synthesis on a new machine in the thirteenth pass, it came out the same at every stage
-as in the twelfth, and its full `signoff` run ends **SIGNOFF PASS** with 26 checks
-passing; both scan chains pass the project's shift simulation on the final database
-([thirteenth-pass](runs/thirteenth-pass.rst), excerpt in
-[rgr_port_signoff_thirteenth](runs/rgr_port_signoff_thirteenth.txt)).
+synthesis on new machines in the thirteenth and fourteenth passes, it came out the
+same at every stage as in the twelfth (its final picture byte for byte), and its full
+`signoff` run in the fourteenth pass ends **SIGNOFF PASS** with 27 checks passing,
+mutants among them ([fourteenth-pass](runs/fourteenth-pass.rst), excerpt in
+[rgr_port_signoff_fourteenth](runs/rgr_port_signoff_fourteenth.txt)), and both scan
+chains pass the project's shift simulation on its final database.
 
 The top (`rgr_top`) has not been routed to the end on the current RTL and flow. Its
 global route on the current partition views ends without overflow in its first route,
