@@ -100,8 +100,10 @@ database (01:54 to 02:18 UTC, beside the top's tree stage) ends **SIGNOFF PASS**
 checks passing (excerpt in ``rgr_port_signoff_fourteenth.txt``); its mutants check,
 which the thirteenth pass's run did not include in its count, passed with the
 survivors that :doc:`mutants` lists. Its record check compared the figures with
-``signoff.csv`` and passed (setup slack 0.0597 ns over the modes and corners, hold
-0.0011 ns).
+``signoff.csv`` and passed. Its slack items are the thirteenth pass's: setup at SS in
+function mode +189.8 ps to registers and +59.7 ps to the output ``fq_valid`` (the
+figure ``setup_slack_ns``), hold at FF +10.3 ps in function mode and +1.1 ps in shift
+mode (``hold_slack_ns``).
 
 The project's scan shift simulation on that final database (``make -o
 build/flow/rgr_port/final.odb check-scan-port SCAN_STAGE=final``, 63 s): "chain 0:
@@ -140,3 +142,49 @@ repeated round 2's figures exactly. The global route stage (``reports/groute.txt
 Since the ECO's later sessions repair hold at FF alone, and sign-off judges hold at
 every corner, the ECO's function session (``flow/rgr_top/eco.tcl``) now repairs hold at
 SS after its setup repair.
+
+Detailed route of the top
+-------------------------
+
+``make THREADS=8 ROUTE_THREADS=14 route-top`` started at 02:38 UTC with nothing else
+running: the decap fill and pin access, then the router on its own schedule on 14
+threads. Its own counts (``logs/9_route.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - router pass
+     - round 1 (previous machine)
+     - thirteenth pass
+     - this pass
+     - time, memory (this pass)
+   * - 0 (every window)
+     - 97,881
+     - 135,385
+     - **71,670** (M2 end-of-line keep-out 9,930, M4 keep-out 6,165, shorts M2 5,651,
+       M4 5,532, M6 3,534, M3 2,709)
+     - 36 minutes, peak 39.5 GB
+   * - 1 (every window, shifted)
+     - stopped
+     - 72,557
+     - **17,326** (M4 keep-out 2,825, M2 keep-out 2,347, M3 spacing 1,998, M4 shorts
+       1,392, M3 keep-out 1,215, M2 shorts 1,067)
+     - 57 minutes, peak 43.8 GB
+
+The second pass took the count down by a factor of four (the partition's own route,
+which ends clean, by a factor of five), where the thirteenth pass's had left it
+almost where its first had put it.
+
+Where the markers are after pass 1. ``flow/probes/marker_map.py`` on the router's
+report after pass 1 (``reports/route_drc.rpt-1.rpt``, 17,326 markers) over the
+floorplan's blocks (``rgr_top_route_markers_fourteenth.png``: partitions in blue,
+SRAMs in green, full red at 105 markers a 5 um bin or more): 17,096 lie in the open
+core, 221 in the channels between the partitions, 8 over the partitions and 1 over a
+bank. The strip is no longer crowded as a whole; the markers now gather right above
+the partitions' north edges, where their top-side pins come out: 10,064 lie within
+23.4 um of those edges (y 156.6 to 180 um), 5,278 in the rest of the strip and 1,757
+among the banks and over the spine. The densest bins are over partitions 2 and 3
+(x 250 to 275 um, 164 to 211 markers a bin; 2,839 markers in x 225 to 310 um of that
+band) and over partitions 4 and 5 (x 470 to 490 um, 141 to 189; 1,770 in x 440 to
+500 um), and at the fabric entry under the spine (x 380 um; 4,752 markers in the
+column between partitions 3 and 4).

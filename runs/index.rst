@@ -399,6 +399,29 @@ overflow is the global router's.
      - +4.3 (``clk_core``, FF) and -131.0 (shift) after the tree stage
      - 0 in the first route; congestion after the repair's incremental route
      - see the record
+   * - :doc:`fourteenth-pass`
+     - ``rgr_port``, the thirteenth pass's inputs built again on a new machine
+     - routed, ECO, final, GDS and sign-off (SIGNOFF PASS, 27 checks)
+     - 43,852
+     - 86.4 x 155.52
+     - 57.4%
+     - +189.8 to registers and +59.7 to outputs (``fq_valid``), function mode at SS,
+       in sign-off
+     - 0.0
+     - +10.3 (function) and +1.1 (shift) at FF in sign-off
+     - 0 at global route
+     - 0 in the router's table after pass 6 (10 threads)
+   * - :doc:`fourteenth-pass`
+     - ``rgr_top``, 66.1 um strip, tiers halo to halo, density 0.45
+     - detailed route, stopped before its end
+     - 126,850 (the legalizer's count at global route)
+     - 767.88 x 395.82
+     - not reported
+     - -42.5 (``clk_core``, SS, global route estimate)
+     - -0.53
+     - -28.1 (``clk_core``), -39.6 (``clk_half``), +9.1 (shift), FF, after the tree stage
+     - 0 in the first route; congestion after the repair's incremental route
+     - 71,670 and 17,326 in the router's table after passes 0 and 1
 
 Cells after the tree stage count every instance, taps included; the final rows count
 cells without taps and fillers (``reports/cells.final.txt``).

@@ -26,19 +26,19 @@ mutants among them ([fourteenth-pass](runs/fourteenth-pass.rst), excerpt in
 [rgr_port_signoff_fourteenth](runs/rgr_port_signoff_fourteenth.txt)), and both scan
 chains pass the project's shift simulation on its final database.
 
-The top (`rgr_top`) has not been routed to the end on the current RTL and flow. Its
-global route on the current partition views ends without overflow in its first route,
-and its setup repair at SS alone leaves -55.9 ps on `clk_core` (TNS -1.14 ns) and
-meets `clk_half` and `clk_port`, with congestion left after the repair's incremental
-route; hold is repaired at the tree stage with the fast corner alone (-131.0 ps in
-shift mode after it) and is left to the ECO. Its detailed route on
-the router's own schedule (14 threads, up to 43.2 GB) left 135,385 violations after
-its first full pass and 72,557 after its second, and was stopped early in its third,
-with the causes mapped: a third of its markers lie in the strip between the middle partitions
-and the lower banks, where the partitions' load data comes in, and in the spine
-between the bank groups, where the load bus runs
-([thirteenth-pass](runs/thirteenth-pass.rst), map in
-[rgr_top_route_markers_thirteenth](runs/rgr_top_route_markers_thirteenth.png)). The last routed top is the
+The top (`rgr_top`) has not been routed to the end on the current RTL and flow. In the
+fourteenth pass its floorplan gives the strip between the partitions and the lower
+banks 66.1 um, with the bank tiers halo to halo, and its placement density is 0.45.
+Its global route on the current partition views ends without overflow in its first
+route, and its setup repair at SS alone leaves -42.5 ps on `clk_core` (TNS -0.53 ns)
+and meets `clk_half` and `clk_port`, with congestion left after the repair's
+incremental route; hold is repaired at the tree stage with the fast corner alone and
+is left to the ECO (-30.2 ps on `clk_half` at SS after the global route stage). Its
+detailed route on the router's own schedule (14 threads, up to 43.8 GB) left 71,670
+violations after its first full pass and 17,326 after its second (135,385 and 72,557
+in the thirteenth pass), most of them within 23 um of the partitions' north edges
+([fourteenth-pass](runs/fourteenth-pass.rst), map in
+[rgr_top_route_markers_fourteenth](runs/rgr_top_route_markers_fourteenth.png)). The last routed top is the
 fifth pass's (one pass of the detailed router, on the RTL before the tenth pass's
 mends), and its sign-off figures are the sixth pass's: setup at SS -471.3 ps behind
 2,546 slew misses, hold at FF -35.4 ps on 1,251 endpoints, static drop 3.1% against
@@ -62,7 +62,7 @@ the throughput goals. The die outline that the utilization targets give is deriv
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Clock, top | 941.18 ps at SS, within 5% at placement | placed at -0.8 ps on `clk_core`, `clk_half` and `clk_port` met; at global route with setup repair at SS alone -55.9 ps on `clk_core` (TNS -1.14 ns), `clk_half` and `clk_port` met (thirteenth pass; -57.3 ps in the twelfth on five threads); routed -307.4 ps on `clk_core` at SS (flow's timing) | [thirteenth-pass](runs/thirteenth-pass.rst), [twelfth-pass](runs/twelfth-pass.rst), [top-fourth](runs/top-fourth.rst), [first-pass](runs/first-pass.rst) |
+| Clock, top | 941.18 ps at SS, within 5% at placement | placed at -0.8 ps on `clk_core`, `clk_half` and `clk_port` met (first pass); placed at -59.7 ps on `clk_core`, 6 endpoints (fourteenth pass, density 0.45); at global route with setup repair at SS alone -42.5 ps on `clk_core` (TNS -0.53 ns), `clk_half` and `clk_port` met (fourteenth pass, floorplan with the 66.1 um strip; -55.9 ps in the thirteenth); routed -307.4 ps on `clk_core` at SS (flow's timing, first pass) | [fourteenth-pass](runs/fourteenth-pass.rst), [thirteenth-pass](runs/thirteenth-pass.rst), [twelfth-pass](runs/twelfth-pass.rst), [top-fourth](runs/top-fourth.rst), [first-pass](runs/first-pass.rst) |
 | Clock, partition | 3,764.7 ps and 1,882.4 ps at SS | twelfth pass, in sign-off (SIGNOFF PASS): setup +189.8 ps at SS in function mode, hold +10.3 ps at FF, +1.1 ps in shift at FF; flow's final reports: +64.6 ps on `clk_port` at SS, hold +10.3 ps at FF | [twelfth-pass](runs/twelfth-pass.rst) |
 | Throughput | 64 bytes per port cycle, every port | floors for the average over the eight ports, which each of 2,000 seeds of each case met with at least 0.7 to spare, each port's returns in request order and the earliest due first: 53.5 sustained (latency drawn per request, 20 to 350 core cycles, 480 port cycles from 201 after the release); after `rsp_ready` held at 0 on every port for 100 port cycles from 100 after the release, 55.5 at 90 to 110 core cycles over 200 port cycles from 31 after the stall, 40.0 at 20 to 350 from 1 after it; after an out-of-phase `div_sync` right after that window, 55.5 and 41.0 under the same conditions; 64.00 on every port at one constant latency for all ports; the `workload` run fails in its constant-latency part in 45 of those 2,000 seeds (one port or more at 56.3 to 63.4), and the `rephase` run at 20 to 350 with `+rate_delay=0` fails with `+seed=661` after its measured windows (port 0 took 281 of 284 new gets within 200 port cycles in the fill-burst part; not traced) | bench `workload`, `rephase`, `make rate-seeds`, [throughput-floors](runs/throughput-floors.rst) |
 | Eviction to replay state | 16 core cycles at most | held by RTL assertions in all twelve bench runs; 15 at worst across a re-phase in the pipeline model | bench, [models](doc/models.rst) |
@@ -72,10 +72,10 @@ the throughput goals. The die outline that the utilization targets give is deriv
 | Top size | 40,000 cells planned, bar 60,000 | 72,177 synthesized and 66,770 routed, buffers and ties aside (fourth pass) | [synthesis](runs/synthesis.rst), [fourth-pass](runs/fourth-pass.rst) |
 | Partition utilization | 58% | 57.4% routed on 86.4 x 155.52 um (twelfth pass, 43,852 cells) | [twelfth-pass](runs/twelfth-pass.rst), [second-pass](runs/second-pass.rst) |
 | Top utilization | 52% | 25.1% placed on 767.88 x 369.09 um (second pass); 28.0% routed on 716.04 x 358.29 um in the first pass | [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
-| Outline | about 3:1, long edge south | 767.88 x 369.09 um, 2.1:1 (second pass, for the partitions at their derived outline); the targets give about 766 x 255 um | [outline](runs/outline.rst), [second-pass](runs/second-pass.rst) |
+| Outline | about 3:1, long edge south | 767.88 x 395.82 um, 1.94:1 (fourteenth pass, with a 66.1 um strip between the partitions and the lower banks for routing); 767.88 x 369.09 um, 2.1:1, from the second to the thirteenth pass; the targets give about 766 x 255 um | [fourteenth-pass](runs/fourteenth-pass.rst), [outline](runs/outline.rst), [second-pass](runs/second-pass.rst) |
 | Channels between partitions | at most 12 um | 4 um | flow settings |
 | SLVT share | at most 28% at each level | 0.9% partition (routed, twelfth pass), 4.4% top (routed, first pass), by cell count | `reports/cells.final.txt` |
-| Routing layers | M1-M6 partition, M1-M7 top | partition routed within its layers without violations, clock nets on M4 to M6 (ninth to twelfth passes; sign-off `routing` and `drc` pass); in the second and fourth passes three router passes left 8,697; top on the current RTL (thirteenth pass): 135,385 and 72,557 violations after the router's first two full passes, then stopped; top routed with one pass in the first pass (39,690 left) the fourth (47,581 left, clock nets on M4-M7) and the fifth (72,805 in the router's own table against 68,889 in the fourth pass's, clock nets routed first); global routes without overflow | [thirteenth-pass](runs/thirteenth-pass.rst), [fifth-pass](runs/fifth-pass.rst), [fourth-pass](runs/fourth-pass.rst), [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
+| Routing layers | M1-M6 partition, M1-M7 top | partition routed within its layers without violations, clock nets on M4 to M6 (ninth to twelfth passes; sign-off `routing` and `drc` pass); in the second and fourth passes three router passes left 8,697; top on the current RTL: 71,670 and 17,326 violations after the router's first two full passes in the fourteenth pass (135,385 and 72,557 in the thirteenth, on the earlier floorplan); top routed with one pass in the first pass (39,690 left) the fourth (47,581 left, clock nets on M4-M7) and the fifth (72,805 in the router's own table against 68,889 in the fourth pass's, clock nets routed first); global routes without overflow | [fourteenth-pass](runs/fourteenth-pass.rst), [thirteenth-pass](runs/thirteenth-pass.rst), [fifth-pass](runs/fifth-pass.rst), [fourth-pass](runs/fourth-pass.rst), [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
 | Insertion delay and skew | 350/420/710 ps, 80/100 ps | partition, twelfth pass, final stage at SS: `clk_port` 356.1 to 438.6 ps (82.5 ps), mean 391.9 ps, `clk_half` 361.3 to 398.9 ps (37.5 ps), mean 391.3 ps; skew at the port registers in sign-off 46.2 ps (`clk_port`) and 29.9 ps (`clk_half`); top, second pass: `clk_core` 486.7 ps mean and about 130 ps spread apart from the divider's two root flops, the three clocks' means within 6 ps, SRAMs 442 to 467 ps | [twelfth-pass](runs/twelfth-pass.rst), [second-pass](runs/second-pass.rst) |
 | Hold at FF | no violation | fifth pass's routed top in sign-off (sixth pass, run `top6`): -35.4 ps on 1,251 endpoints, -31.6 ps in shift; flat across the hierarchy -49.5 ps inside `u_port7` (`clk_port`, 2,430 endpoints, not traced); fifth pass, top routed with its clock nets first (flow's extraction, FF alone): -35.4 ps on 1,127 endpoints, -149.2 ps in shift; fourth pass's routed top in sign-off -336.9 ps on 8,625; fourth pass, top after the tree at FF alone: -23.1 ps (`clk_port`) after 17,034 buffers, -90.4 ps in shift after 12,787; at the top's global route -466.3 ps (`clk_half`, both corners loaded); partition met after the tree in both modes (second pass); top after the tree, repaired at FF alone: -97.6 ps (`clk_port`) after 11,312 buffers and -124.7 ps in shift (second pass); on the first pass's routed top -264.7 ps and -429.2 ps in shift | [fifth-pass](runs/fifth-pass.rst), [fourth-pass](runs/fourth-pass.rst), [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
 | Static IR drop | 1% partition, 2% top | top: 3.12% on VDD and 3.06% on VSS in sign-off, at the metadata macro `u_alloc/u_meta_g1` (fifth pass's routed top, sixth pass, run `top6`); the grid at the SRAMs reworked in the seventh pass and not yet signed off (OpenROAD's analysis of the placed top, SRAM power as specified: 11.85 mV worst on the old grid, 6.06 mV on the new, an estimate); partition: sign-off's `ir` check passes (static, ideal supplies over its M6 pins); the shares by the project's script not yet run on the routed levels | [first-pass](runs/first-pass.rst) |
