@@ -170,10 +170,28 @@ threads. Its own counts (``logs/9_route.log``):
      - **17,326** (M4 keep-out 2,825, M2 keep-out 2,347, M3 spacing 1,998, M4 shorts
        1,392, M3 keep-out 1,215, M2 shorts 1,067)
      - 57 minutes, peak 43.8 GB
+   * - 2 (every window, shifted again)
+     -
+     - stopped 10% into it
+     - 13,611
+     - 42 minutes
+   * - 3 (windows with violations)
+     -
+     -
+     - 2,483 (shorts M2 344, M4 225, M3 147; end-of-line keep-out M4 375, M2 346)
+     - 28 minutes
+   * - 4 (windows with violations)
+     -
+     -
+     - **1,378** (shorts M2 244, M4 118, M3 80; end-of-line keep-out M4 205, M2 189,
+       M3 104)
+     - 12 minutes
 
-The second pass took the count down by a factor of four (the partition's own route,
-which ends clean, by a factor of five), where the thirteenth pass's had left it
-almost where its first had put it.
+Pass 1 took the count down by a factor of four (in the partition's own route, which
+ends clean, by a factor of five), where the thirteenth pass's pass 1 had left it
+almost where its pass 0 had put it; pass 2 gained little, and pass 3, the first that
+routes again only the windows that hold violations, took it down by a factor of five
+again.
 
 Where the markers are after pass 1. ``flow/probes/marker_map.py`` on the router's
 report after pass 1 (``reports/route_drc.rpt-1.rpt``, 17,326 markers) over the
@@ -188,3 +206,37 @@ among the banks and over the spine. The densest bins are over partitions 2 and 3
 band) and over partitions 4 and 5 (x 470 to 490 um, 141 to 189; 1,770 in x 440 to
 500 um), and at the fabric entry under the spine (x 380 um; 4,752 markers in the
 column between partitions 3 and 4).
+
+Where the markers are after pass 4 (``reports/route_drc.rpt-4.rpt``, 1,378 markers;
+``rgr_top_route_markers_fourteenth_pass4.png``, full red at 106 a bin): 1,372 lie in
+the open core, and they are now in two small places. About 520 lie in the four bins
+at x 250 to 270 um, y 160 to 165 um, right above the north-east corner of partition 2
+(its east edge is at x 269.1 um), 212 in the densest bin alone; about 290 lie at x 465
+to 485 um, y 170 to 180 um, above the east half of partition 4; the fabric entry
+keeps some 120 (x 380 to 410 um). The nets that the markers of pass 2 named in those
+places are mostly the buffers' nets of the repairs (``netNNNNN``) and synthesized
+nets, with the partitions' ``ld_data``, ``fq_addr`` and ``rg_wdata`` and the supply
+rails next; this reading suggests that repair and hold buffers crowd at the
+partitions' top-side pins there, which has not been checked against the placement.
+
+Stopped
+-------
+
+The route was stopped at the end of the session's time, in its pass 5, and its stage
+wrote no ``9_route.odb``; the router's databases after each pass stay in the build
+folder (``route_snapshots``), which the machine does not keep. At the rate of passes 3
+and 4 the router's later passes were converging, so the next pass of the top runs the
+same inputs again (they repeat exactly at a fixed thread count, as this pass's
+placement and tree showed) and lets the route run to its end, then the ECO, final
+stage, GDS and sign-off. Ways to thin the two remaining places, for a later pass and
+not tried: a partial placement blockage over the first few microns above the
+partitions' north edges, or the partitions' top-side pins spread over more of their
+north edges.
+
+Not run
+-------
+
+- The top's detailed route to its end, its ECO, final stage, GDS and sign-off.
+- ``make signoff-checks`` (it needs both levels' final databases).
+- CI after the commits that followed 4f46d28; they change records, the README, the
+  partition's views stamp and the top's ECO settings.
