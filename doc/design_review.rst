@@ -103,9 +103,9 @@ Serious findings
        6.24%; 2,931,386 um), with the clock nets on M4 to M7. Run
        ``fourteenth-pass``, on the current floorplan: the first global route ends
        without overflow after 11 extra passes (M4 23.48%, M6 22.20% used), and the
-       detailed router left 71,670, 17,326, 13,611, 2,483 and 1,378 violations
-       after its passes 0 to 4, the last in two small places above partitions 2 and
-       4; it was stopped in pass 5, so R9 stays open until a top routes clean
+       detailed router left 71,670, 17,326, 13,611, 2,483, 1,378 and 977 violations
+       after its passes 0 to 5, after pass 4 in two small places above partitions 2
+       and 4; it was stopped at the start of pass 6, so R9 stays open until a top routes clean
    * - R10
      - The spine and the top's cell estimate were undersized.
      - medium

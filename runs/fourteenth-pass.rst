@@ -183,9 +183,15 @@ threads. Its own counts (``logs/9_route.log``):
    * - 4 (windows with violations)
      -
      -
-     - **1,378** (shorts M2 244, M4 118, M3 80; end-of-line keep-out M4 205, M2 189,
+     - 1,378 (shorts M2 244, M4 118, M3 80; end-of-line keep-out M4 205, M2 189,
        M3 104)
      - 12 minutes
+   * - 5 (windows with violations)
+     -
+     -
+     - **977** (shorts M2 194, M4 77, M3 54; end-of-line keep-out M4 121, M2 117, M3
+       83)
+     - 11 minutes
 
 Pass 1 took the count down by a factor of four (in the partition's own route, which
 ends clean, by a factor of five), where the thirteenth pass's pass 1 had left it
@@ -222,10 +228,10 @@ partitions' top-side pins there, which has not been checked against the placemen
 Stopped
 -------
 
-The route was stopped at the end of the session's time, in its pass 5, and its stage
-wrote no ``9_route.odb``; the router's databases after each pass stay in the build
+The route was stopped at 05:50 UTC, at the start of its pass 6, for the end of the
+session's time, and its stage wrote no ``9_route.odb``; the router's databases after each pass stay in the build
 folder (``route_snapshots``), which the machine does not keep. At the rate of passes 3
-and 4 the router's later passes were converging, so the next pass of the top runs the
+to 5 the router's later passes were converging, so the next pass of the top runs the
 same inputs again (they repeat exactly at a fixed thread count, as this pass's
 placement and tree showed) and lets the route run to its end, then the ECO, final
 stage, GDS and sign-off. Ways to thin the two remaining places, for a later pass and

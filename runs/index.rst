@@ -413,7 +413,7 @@ overflow is the global router's.
      - 0 in the router's table after pass 6 (10 threads)
    * - :doc:`fourteenth-pass`
      - ``rgr_top``, 66.1 um strip, tiers halo to halo, density 0.45
-     - detailed route, stopped in its pass 5
+     - detailed route, stopped at the start of its pass 6
      - 126,850 (the legalizer's count at global route)
      - 767.88 x 395.82
      - not reported
@@ -421,8 +421,8 @@ overflow is the global router's.
      - -0.53
      - -28.1 (``clk_core``), -39.6 (``clk_half``), +9.1 (shift), FF, after the tree stage
      - 0 in the first route; congestion after the repair's incremental route
-     - 71,670, 17,326, 13,611, 2,483 and 1,378 in the router's table after passes 0
-       to 4
+     - 71,670, 17,326, 13,611, 2,483, 1,378 and 977 in the router's table after
+       passes 0 to 5
 
 Cells after the tree stage count every instance, taps included; the final rows count
 cells without taps and fillers (``reports/cells.final.txt``).
