@@ -20,6 +20,10 @@ switch $eco_session {
   func { set eco_corners {SS}; set eco_hold 1 }
   default { set eco_corners {FF}; set eco_hold 1 }
 }
+# The ECO's detailed routes run on the router's own schedule, to its default last
+# pass (64): the cap that stops the route stage after pass 5 (flow/rgr_top/droute.tcl)
+# is for the route stage alone, whose database the route repair stage continues.
+unset -nocomplain route_end_iteration
 # Buffers that the tree stage added for hold are buffers to the setup repair, which
 # would remove them where they slow a path: keep them.
 set eco_setup_args {-repair_tns 100 -max_passes 4 -skip_buffer_removal}

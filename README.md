@@ -97,7 +97,7 @@ platform is read in place from `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make ci` | the checks that CI runs: reference-model tests, `signoff` on the lock, design, bench, mutants and coverage, the partition through global placement with its constraint, macro, supply and target checks, and `signoff --early` on the placed partition and the synthesized top; `.ci/run` installs what it needs and calls this |
 | `make place-port`, `make place-top` | each level from synthesis through placement, with reports and a picture under `build/flow/LEVEL/` |
-| `make cts-port`, `groute-port`, `route-port`, `final-port`, `gds-port` | the partition's stages after placement, each from the database of the one before (the same targets exist for the top); `route-port` runs the detailed route and then the route repair stage, which continues the router into its marker-repair passes where a level sets `repair_end_iteration` (no level does now) and otherwise passes the database on |
+| `make cts-port`, `groute-port`, `route-port`, `final-port`, `gds-port` | the partition's stages after placement, each from the database of the one before (the same targets exist for the top); `route-port` runs the detailed route and then the route repair stage, which continues the router into its marker-repair passes where a level sets `repair_end_iteration` (the top does: its route stage stops after the router's pass 5, and the repair stage routes on from that database; `flow/rgr_top/droute.tcl`, `flow/rgr_top/repair.tcl`) and otherwise passes the database on |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, and the project's own sign-off scripts; it takes hours and runs outside CI |
 | `make signoff-checks` | the project's own scripts: paths between the clocks (requirement 7), flat timing across the hierarchy, the measured targets, the scan shift simulation of every chain, the divided-clock simulation and the four-state reset check; `make signoff-faults` shows each failing on a bad input |
 | `make check-divider`, `make check-xprop` | the divided-clock simulation of requirement 8, and the four-state check that no control output is unknown after reset (each has a `-fault` target) |
