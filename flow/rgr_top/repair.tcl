@@ -7,24 +7,31 @@
 # follow the router's own schedule for windows with violations.
 set repair_end_iteration 64
 
-# Take up the wires of nets whose pins reach into a first-pass window by a sliver
-# On the routed top the repair session's first pass stopped 27 minutes in, at 65%
-# of its windows, with DRT-1231 on u_deliver4/g_line[0].stored[67]/SE, whose net
-# had its wires. In that pass the router takes a routed net's pins from the pin
-# shapes that touch a window, and their access points only from inside it: this
-# pin's shape runs from x 502.735 to 503.774 um, the windows of seven 0.57 um
-# gcells meet at x 502.740 um, and its access points lie to the right of that line,
-# so the window on the left held 5 nm of the pin and none of its access points.
-# An unrouted net's pins are placed by their access points, as in the route
-# stage, which met no such stop. So the nets with a pin that reaches less than
-# repair_sliver_nm into a first-pass window lose their wires here and are routed
-# again in the first pass (a probe of the route stage's database counted 8,090 such
-# pins under 20 nm).
+# Take up the wires of nets whose pins reach into a window of the first three passes
+# by a sliver
+# On the routed top a repair session on the route stage's database stopped 27
+# minutes in, at 65% of its pass 0, with DRT-1231 on
+# u_deliver4/g_line[0].stored[67]/SE, whose net had its wires. On a routed database
+# the router's passes 0 to 2 route only the nets without wires, and there it takes
+# a routed net's pins from the pin shapes that touch a window, but their access
+# points only from inside it: this pin's shape runs from x 502.735 to 503.774 um,
+# the windows of seven 0.57 um gcells meet at x 502.740 um, and its access points
+# lie to the right of that line, so the window on the left held 5 nm of the pin and
+# none of its access points. The route stage, where no net has wires at the start,
+# met no such stop. With the nets of such pins taken up at the lines of pass 0's
+# windows (7,621 nets), the next session stopped in pass 2, whose windows are
+# shifted by five gcells, on u_link_tx7/u_notice/fill_lane_data[1]/SI (2 nm past
+# the line at gcell 1213) and, after its wires were taken up and the route run
+# again, on u_deliver7/g_line[0].stored[780]/SI (8 nm past gcell 968). So the nets
+# with a pin that reaches less than repair_sliver_nm into a window of any of the
+# three passes, whose windows start at gcells 0, -2 and -5 (repair_window_offsets),
+# lose their wires here and are routed again in pass 0.
 set repair_sliver_nm 20
 set repair_window_gcells 7
+set repair_window_offsets {0 -2 -5}
 
 proc repair_release_sliver_nets {} {
-  global repair_sliver_nm repair_window_gcells report
+  global repair_sliver_nm repair_window_gcells repair_window_offsets report
   set block [ord::get_db_block]
   set grid [$block getGCellGrid]
   set reach [expr {round($repair_sliver_nm * [$block getDbUnitsPerMicron] / 1000.0)}]
@@ -32,8 +39,10 @@ proc repair_release_sliver_nets {} {
   foreach axis {X Y} {
     set lines [$grid getGrid$axis]
     set list {}
-    for {set i $repair_window_gcells} {$i < [llength $lines]} {incr i $repair_window_gcells} {
-      lappend list [lindex $lines $i]
+    for {set i 1} {$i < [llength $lines]} {incr i} {
+      foreach offset $repair_window_offsets {
+        if {($i - $offset) % $repair_window_gcells == 0} { lappend list [lindex $lines $i]; break }
+      }
     }
     lappend bounds $list
   }
@@ -62,7 +71,7 @@ proc repair_release_sliver_nets {} {
       incr released
     }
   }
-  report_line $report "repair released the wires of $released nets with a pin under $repair_sliver_nm nm into a first-pass window"
+  report_line $report "repair released the wires of $released nets with a pin under $repair_sliver_nm nm into a window of the first three passes"
 }
 
 # Should the router still stop with DRT-1231, take up the wires of the named pin's
