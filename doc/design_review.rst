@@ -105,7 +105,11 @@ Serious findings
        without overflow after 11 extra passes (M4 23.48%, M6 22.20% used), and the
        detailed router left 71,670, 17,326, 13,611, 2,483, 1,378 and 977 violations
        after its passes 0 to 5, after pass 4 in two small places above partitions 2
-       and 4; it was stopped at the start of pass 6, so R9 stays open until a top routes clean
+       and 4; it was stopped at the start of pass 6. Run ``fifteenth-pass``: the
+       route repair stage on that database, with the wires of 19,839 nets whose pins
+       reach a router window by under 20 nm taken up, left 52,290, 6,641 and 4,840
+       violations after its passes 0 to 2 and 1,430 after its pass 3, and was
+       stopped, so R9 stays open until a top routes clean
    * - R10
      - The spine and the top's cell estimate were undersized.
      - medium

@@ -423,6 +423,19 @@ overflow is the global router's.
      - 0 in the first route; congestion after the repair's incremental route
      - 71,670, 17,326, 13,611, 2,483, 1,378 and 977 in the router's table after
        passes 0 to 5
+   * - :doc:`fifteenth-pass`
+     - ``rgr_top``, the fourteenth pass's route continued
+     - route repair on the route stage's database (after the router's pass 5),
+       stopped at the start of its pass 4
+     - as in the fourteenth pass
+     - 767.88 x 395.82
+     - not reported
+     - not read
+     - not read
+     - not read
+     - as in the fourteenth pass
+     - 52,290, 6,641 and 4,840 in the router's table after the repair's passes 0 to
+       2 and 1,430 after its pass 3, with the wires of 19,839 nets taken up first
 
 Cells after the tree stage count every instance, taps included; the final rows count
 cells without taps and fillers (``reports/cells.final.txt``).

@@ -35,11 +35,17 @@ and meets `clk_half` and `clk_port`, with congestion left after the repair's
 incremental route; hold is repaired at the tree stage with the fast corner alone and
 is left to the ECO (-30.2 ps on `clk_half` at SS after the global route stage). Its
 detailed route on the router's own schedule (14 threads, up to 43.8 GB) left 71,670,
-17,326, 13,611, 2,483, 1,378 and 977 violations after its passes 0 to 5 (135,385 and
-72,557 after passes 0 and 1 in the thirteenth pass), and was stopped at the start of
-its pass 6 at the end of the session's time, so no routed top exists on the current
-RTL; after pass 4 the markers lay in two small places above partitions 2 and 4
-([fourteenth-pass](runs/fourteenth-pass.rst), maps in
+17,326, 13,611, 2,483, 1,378 and 977 violations after its passes 0 to 5 (fourteenth
+pass); the route stage now stops there (`flow/rgr_top/droute.tcl`) and the route
+repair stage continues on its database. In the fifteenth pass the repair's first
+sessions stopped with the router's DRT-1231 on pins of routed nets that reach one of
+its windows by 2 to 8 nm; the stage now first takes up the wires of such nets (19,839
+nets) and routes them again, and in its last session the router's passes 0 to 2
+left 52,290, 6,641 and 4,840 violations with no such stop, and its pass 3, the first that
+routes again only the windows with violations, 1,430. That session was
+stopped for the end of the session's time, so no routed top exists on the current RTL
+([fifteenth-pass](runs/fifteenth-pass.rst), [fourteenth-pass](runs/fourteenth-pass.rst),
+maps of the fourteenth pass's markers in
 [rgr_top_route_markers_fourteenth](runs/rgr_top_route_markers_fourteenth.png) and
 [rgr_top_route_markers_fourteenth_pass4](runs/rgr_top_route_markers_fourteenth_pass4.png)). The last routed top is the
 fifth pass's (one pass of the detailed router, on the RTL before the tenth pass's
@@ -78,7 +84,7 @@ the throughput goals. The die outline that the utilization targets give is deriv
 | Outline | about 3:1, long edge south | 767.88 x 395.82 um, 1.94:1 (fourteenth pass, with a 66.1 um strip between the partitions and the lower banks for routing); 767.88 x 369.09 um, 2.1:1, from the second to the thirteenth pass; the targets give about 766 x 255 um | [fourteenth-pass](runs/fourteenth-pass.rst), [outline](runs/outline.rst), [second-pass](runs/second-pass.rst) |
 | Channels between partitions | at most 12 um | 4 um | flow settings |
 | SLVT share | at most 28% at each level | 0.9% partition (routed, twelfth pass), 4.4% top (routed, first pass), by cell count | `reports/cells.final.txt` |
-| Routing layers | M1-M6 partition, M1-M7 top | partition routed within its layers without violations, clock nets on M4 to M6 (ninth to twelfth passes; sign-off `routing` and `drc` pass); in the second and fourth passes three router passes left 8,697; top on the current RTL: 71,670, 17,326, 13,611, 2,483, 1,378 and 977 violations after the router's passes 0 to 5 in the fourteenth pass, then stopped (135,385 and 72,557 after passes 0 and 1 in the thirteenth, on the earlier floorplan); top routed with one pass in the first pass (39,690 left) the fourth (47,581 left, clock nets on M4-M7) and the fifth (72,805 in the router's own table against 68,889 in the fourth pass's, clock nets routed first); global routes without overflow | [fourteenth-pass](runs/fourteenth-pass.rst), [thirteenth-pass](runs/thirteenth-pass.rst), [fifth-pass](runs/fifth-pass.rst), [fourth-pass](runs/fourth-pass.rst), [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
+| Routing layers | M1-M6 partition, M1-M7 top | partition routed within its layers without violations, clock nets on M4 to M6 (ninth to twelfth passes; sign-off `routing` and `drc` pass); in the second and fourth passes three router passes left 8,697; top on the current RTL: 71,670, 17,326, 13,611, 2,483, 1,378 and 977 violations after the router's passes 0 to 5 in the fourteenth pass, then stopped; the route repair on that database in the fifteenth pass, with the wires of 19,839 nets taken up, left 52,290, 6,641 and 4,840 after its passes 0 to 2 and 1,430 after its pass 3, then stopped (135,385 and 72,557 after passes 0 and 1 in the thirteenth, on the earlier floorplan); top routed with one pass in the first pass (39,690 left) the fourth (47,581 left, clock nets on M4-M7) and the fifth (72,805 in the router's own table against 68,889 in the fourth pass's, clock nets routed first); global routes without overflow | [fifteenth-pass](runs/fifteenth-pass.rst), [fourteenth-pass](runs/fourteenth-pass.rst), [thirteenth-pass](runs/thirteenth-pass.rst), [fifth-pass](runs/fifth-pass.rst), [fourth-pass](runs/fourth-pass.rst), [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
 | Insertion delay and skew | 350/420/710 ps, 80/100 ps | partition, twelfth pass, final stage at SS: `clk_port` 356.1 to 438.6 ps (82.5 ps), mean 391.9 ps, `clk_half` 361.3 to 398.9 ps (37.5 ps), mean 391.3 ps; skew at the port registers in sign-off 46.2 ps (`clk_port`) and 29.9 ps (`clk_half`); top, second pass: `clk_core` 486.7 ps mean and about 130 ps spread apart from the divider's two root flops, the three clocks' means within 6 ps, SRAMs 442 to 467 ps | [twelfth-pass](runs/twelfth-pass.rst), [second-pass](runs/second-pass.rst) |
 | Hold at FF | no violation | fifth pass's routed top in sign-off (sixth pass, run `top6`): -35.4 ps on 1,251 endpoints, -31.6 ps in shift; flat across the hierarchy -49.5 ps inside `u_port7` (`clk_port`, 2,430 endpoints, not traced); fifth pass, top routed with its clock nets first (flow's extraction, FF alone): -35.4 ps on 1,127 endpoints, -149.2 ps in shift; fourth pass's routed top in sign-off -336.9 ps on 8,625; fourth pass, top after the tree at FF alone: -23.1 ps (`clk_port`) after 17,034 buffers, -90.4 ps in shift after 12,787; at the top's global route -466.3 ps (`clk_half`, both corners loaded); partition met after the tree in both modes (second pass); top after the tree, repaired at FF alone: -97.6 ps (`clk_port`) after 11,312 buffers and -124.7 ps in shift (second pass); on the first pass's routed top -264.7 ps and -429.2 ps in shift | [fifth-pass](runs/fifth-pass.rst), [fourth-pass](runs/fourth-pass.rst), [second-pass](runs/second-pass.rst), [first-pass](runs/first-pass.rst) |
 | Static IR drop | 1% partition, 2% top | top: 3.12% on VDD and 3.06% on VSS in sign-off, at the metadata macro `u_alloc/u_meta_g1` (fifth pass's routed top, sixth pass, run `top6`); the grid at the SRAMs reworked in the seventh pass and not yet signed off (OpenROAD's analysis of the placed top, SRAM power as specified: 11.85 mV worst on the old grid, 6.06 mV on the new, an estimate); partition: sign-off's `ir` check passes (static, ideal supplies over its M6 pins); the shares by the project's script not yet run on the routed levels | [first-pass](runs/first-pass.rst) |
