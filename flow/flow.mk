@@ -118,7 +118,7 @@ $(FLOW_BUILD)/$(1)/route.stamp: $(FLOW_BUILD)/$(1)/8_groute.odb $(SCRIPTS)/route
 $(FLOW_BUILD)/$(1)/9_route.odb: $(FLOW_BUILD)/$(1)/route.stamp
 	$$(call run_stage,$(1),9_route,$(ROUTE_OPENROAD) $(SCRIPTS)/route.tcl)
 
-$(FLOW_BUILD)/$(1)/repair.stamp: $(FLOW_BUILD)/$(1)/9_route.odb $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/snapshots.tcl $(BACKEND) $(FLOW_DIR)/$(1)/level.tcl $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/$(1)/route.tcl $(wildcard $(FLOW_DIR)/$(1)/droute.tcl $(FLOW_DIR)/$(1)/repair.tcl) FORCE
+$(FLOW_BUILD)/$(1)/repair.stamp: $(FLOW_BUILD)/$(1)/9_route.odb $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/snapshots.tcl $(BACKEND) $(FLOW_DIR)/$(1)/level.tcl $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/$(1)/route.tcl $(wildcard $(FLOW_DIR)/$(1)/droute.tcl $(FLOW_DIR)/$(1)/repair.tcl $(FLOW_DIR)/$(1)/route_steps.tcl) FORCE
 	$$(stamp)
 $(FLOW_BUILD)/$(1)/9_repair.odb: $(FLOW_BUILD)/$(1)/repair.stamp
 	$$(call run_stage,$(1),9_repair,$(ROUTE_OPENROAD) $(SCRIPTS)/route_repair.tcl)
@@ -141,7 +141,7 @@ $(FLOW_BUILD)/$(1)/eco_hold.setting: FORCE
 	@echo '$$(ECO_HOLD)' > $$@.new
 	@cmp -s $$@.new $$@ || mv $$@.new $$@
 	@rm -f $$@.new
-$(FLOW_BUILD)/$(1)/eco.stamp: $(FLOW_BUILD)/$(1)/10_fill.odb $(FLOW_BUILD)/$(1)/eco_hold.setting $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/fillers.tcl $(BACKEND) $(FLOW_DIR)/$(1)/level.tcl $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/$(1)/place.tcl $(FLOW_DIR)/$(1)/cts.tcl $(FLOW_DIR)/$(1)/route.tcl $(wildcard $(FLOW_DIR)/$(1)/droute.tcl $(FLOW_DIR)/$(1)/eco.tcl) constraints/$(1).func.sdc constraints/$(1).shift.sdc $(2) FORCE
+$(FLOW_BUILD)/$(1)/eco.stamp: $(FLOW_BUILD)/$(1)/10_fill.odb $(FLOW_BUILD)/$(1)/eco_hold.setting $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/fillers.tcl $(BACKEND) $(FLOW_DIR)/$(1)/level.tcl $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/$(1)/place.tcl $(FLOW_DIR)/$(1)/cts.tcl $(FLOW_DIR)/$(1)/route.tcl $(wildcard $(FLOW_DIR)/$(1)/droute.tcl $(FLOW_DIR)/$(1)/eco.tcl $(FLOW_DIR)/$(1)/route_steps.tcl) constraints/$(1).func.sdc constraints/$(1).shift.sdc $(2) FORCE
 	$$(stamp)
 $(FLOW_BUILD)/$(1)/11_eco.odb: $(FLOW_BUILD)/$(1)/eco.stamp
 	$$(call run_stage,$(1),11_eco_func,FLOW_ECO_HOLD='$$(ECO_HOLD)' FLOW_MODE=func FLOW_FROM=10_fill FLOW_TO=11_eco_func $(OPENROAD) $(SCRIPTS)/eco.tcl)

@@ -89,38 +89,17 @@ proc repair_hold {} {
   if {$::mode eq "shift"} { pad_output_hold }
 }
 
-# Route again only the nets on new, resized or moved cells, and every net where
-# the router finds a pin without an access point
-# The sixth pass's first trial of routing only the changed nets stopped two minutes
-# into the router's first pass with DRT-1231 (no access point) on pins of three
-# untouched registers, line registers of u_deliver1 and u_deliver3 and a held entry
-# of u_alloc, while the same database with every net taken up passed pin access. A
-# full route of the top on the router's whole schedule takes hours and up to 36 GB,
-# three times in a stage, so the changed nets alone are routed first; if the router
-# stops with DRT-1231, the wires of every signal net are taken up and the route runs
-# once more, on the guides of the ECO's global route.
-set eco_reroute_all 0
-if {![llength [info commands detailed_route_once]]} {
-  rename detailed_route detailed_route_once
-  proc detailed_route {args} {
-    global report
-    # The router's error gives only its number; the pin is named in its output
-    set ::eco_route_output ""
-    if {![catch {tee -variable ::eco_route_output [concat detailed_route_once $args]} message]} return
-    if {![string match *DRT-1231* $message] ||
-        ![regexp {DRT-1231\] Pin (\S+) does not have access point} $::eco_route_output -> pin_name]} {
-      error $message
-    }
-    set nets 0
-    foreach net [[ord::get_db_block] getNets] {
-      if {[$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr nets }
-    }
-    report_line $report "eco route: DRT-1231 on $pin_name; wires of all $nets routed nets taken up, route again"
-    detailed_route_once {*}$args
-  }
-}
+# Route again only the nets on new, resized or moved cells, as a checking pass and
+# then the router's own schedule from its pass 3 on, one pass at a time
+# (flow/rgr_top/route_steps.tcl)
+# The router's full schedule on the routed top would first check every window of
+# the die three times (passes 0 to 2, 33 to 19 minutes each on fourteen threads),
+# in each of the stage's three detailed routes. Its checking passes stop with
+# DRT-1231 on pins that reach a window by a sliver (the sixth pass's first trial of
+# routing only the changed nets stopped two minutes in, on pins of untouched line
+# registers of u_deliver1 and u_deliver3 and a held entry of u_alloc); the stepped
+# route takes up those nets' wires first.
+source $flow_dir/$level/route_steps.tcl
 
 # Give the clock nets back their own guides if the ECO's global route rewrote them
 # The clock nets' guides come from the global route stage's clock-only routes
