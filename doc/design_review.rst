@@ -101,15 +101,12 @@ Serious findings
        and 12,787 shift hold buffers in (143,388 cells) ends without overflow after
        fifteen extra passes (M2 19.65%, M3 18.73%, M4 21.77%, M5 14.88%, M6 23.57%, M7
        6.24%; 2,931,386 um), with the clock nets on M4 to M7. Run
-       ``fourteenth-pass``, on the current floorplan: the first global route ends
-       without overflow after 11 extra passes (M4 23.48%, M6 22.20% used), and the
-       detailed router left 71,670, 17,326, 13,611, 2,483, 1,378 and 977 violations
-       after its passes 0 to 5, after pass 4 in two small places above partitions 2
-       and 4; it was stopped at the start of pass 6. Run ``fifteenth-pass``: the
-       route repair stage on that database, with the wires of 19,839 nets whose pins
-       reach a router window by under 20 nm taken up, left 52,290, 6,641 and 4,840
-       violations after its passes 0 to 2 and 1,430 after its pass 3, and was
-       stopped, so R9 stays open until a top routes clean
+       ``sixteenth-pass``, on the current floorplan built again: the first global
+       route ends without overflow after 10 extra passes, and the route stage left
+       71,947, 17,524, 14,061, 2,474, 1,351, 878 and 656 violations after the
+       router's passes 0 to 6 (M2 and M4 shorts and end-of-line keep-out most of
+       them); the route repair stage took up the wires of 8,921 nets, left 33,545 after
+       its checking pass and was stopped, so R9 stays open until a top routes clean
    * - R10
      - The spine and the top's cell estimate were undersized.
      - medium

@@ -436,6 +436,32 @@ overflow is the global router's.
      - as in the fourteenth pass
      - 52,290, 6,641 and 4,840 in the router's table after the repair's passes 0 to
        2 and 1,430 after its pass 3, with the wires of 19,839 nets taken up first
+   * - :doc:`sixteenth-pass`
+     - ``rgr_port``, built again on a new machine
+     - routed, ECO, final, GDS (sign-off not run again)
+     - as in the fourteenth pass
+     - 86.4 x 155.52
+     - 57.4%
+     - not read
+     - not read
+     - not read
+     - 0 at global route
+     - 0 in the router's table after pass 6 (10 threads); final picture byte for byte
+       the twelfth pass's
+   * - :doc:`sixteenth-pass`
+     - ``rgr_top``, built again on a new machine, same inputs as the fourteenth pass
+     - route stage to the router's pass 6; route repair, one router pass at a time,
+       stopped at the start of its pass 3
+     - not counted
+     - 767.88 x 395.82
+     - not reported
+     - -75.2 (``clk_core``, SS, global route estimate)
+     - -0.88
+     - -28.1 (``clk_core``), -39.6 (``clk_half``), +9.1 (shift), FF, after the tree stage
+     - 0 in the first route; congestion after the repair's incremental route
+     - 71,947, 17,524, 14,061, 2,474, 1,351, 878 and 656 in the router's table after
+       passes 0 to 6; 33,545 after the repair's checking pass, with the wires of 8,921
+       nets taken up first
 
 Cells after the tree stage count every instance, taps included; the final rows count
 cells without taps and fillers (``reports/cells.final.txt``).

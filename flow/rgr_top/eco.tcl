@@ -21,7 +21,7 @@ switch $eco_session {
   default { set eco_corners {FF}; set eco_hold 1 }
 }
 # The ECO's detailed routes run on the router's own schedule, to its default last
-# pass (64): the cap that stops the route stage after pass 5 (flow/rgr_top/droute.tcl)
+# pass (64): the cap that stops the route stage after pass 6 (flow/rgr_top/droute.tcl)
 # is for the route stage alone, whose database the route repair stage continues.
 unset -nocomplain route_end_iteration
 # Buffers that the tree stage added for hold are buffers to the setup repair, which
